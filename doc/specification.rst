@@ -1,0 +1,362 @@
+Pompano-RTX specification
+=========================
+
+Pompano-RTX tracks every packet that one port of an 800G NIC transmits, from the send event until the packet is
+acknowledged or times out. It timestamps send events from the transmit scheduler, keeps 32 outstanding packets for each of
+128 resident connections in 16 single-port ring banks, retires them from cumulative and selective acknowledgments, keeps a
+smoothed round-trip time per connection and path, and times every outstanding packet on a 256-slot timer wheel. A packet
+whose retransmit timeout passes is returned to the scheduler as a loss request.
+
+The block is one flat ASAP7 partition named ``pompano_rtx`` with 22 SRAM macros. Its main clock, clk_core, runs at 900 MHz.
+The transmit interface runs on clk_tx at 1 GHz and the register ring on clk_ring at 100 MHz. The ports, registers and the
+outcome of every collision seen at the ports are given in the interface specification. The clock controllers, clock
+multiplexers and reset synchronizers are described in the clocking section, and the review of this plan is kept in the
+design review table.
+
+Sizes
+-----
+
+===================================  ==============================================  ==========
+Item                                 Derivation                                      Value
+===================================  ==============================================  ==========
+Resident connections (NUM_CONN)      chosen at first synthesis, 96 to 128            128
+Ring entries                         128 connections x 32 packets                    4,096
+Ring banks                           16 x 256 rows x 64 bits (fakeram_256x64)        16
+RTT pairs                            128 connections x 8 paths, 4 x 256 x 32 bits    1,024
+Wheel slots                          256 slots of 1 us, 2 x 128 x 64 (two-port)      256
+Connection-state flops               128 x (1 + 16 + 16 + 32 + 32 + 11 + 3 + 1)     14,336
+Macro area                           16 x 702.2 + 4 x 351.1 + 2 x 280.9 um2          13,202 um2
+Send rate                            1 per 2 tx cycles = 0.556 per core cycle
+Acknowledgment rate                  1 per 2 core cycles
+Drain and insert rate                1 each per core cycle
+===================================  ==============================================  ==========
+
+Connection rows and RTT pairs at or above NUM_CONN are not built. The macros stay at full size for any NUM_CONN.
+
+Formats
+-------
+
+Every word is given most significant field first.
+
+==============  =====  ===========================================================================================
+Word            Bits   Fields
+==============  =====  ===========================================================================================
+Send event      40     connection 7, sequence 16, path 3, length 14
+Acknowledgment  64     connection 7, cumulative sequence 16, selective bitmap 32, echoed path 3, reserved 6
+Loss request    32     connection 7, sequence 16, path 3, retry count 3, reserved 3 (zero)
+Ring entry      64     send time 21, path 3, sequence[15:5] 11, length 14, retry count 3, wheel link 12
+Slot record     64     list 0 head 12, list 0 tail 12, list 1 head 12, list 1 tail 12, count 13, next list 1,
+                       list 1 valid 1, list 0 valid 1
+RTT word        32     smoothed RTT x 8 in ticks 17, RTT variance x 4 in ticks 15
+==============  =====  ===========================================================================================
+
+A packet's ring slot is its sequence number modulo 32, so the entry stores only sequence[15:5]. The entry of connection
+*c* and sequence *s* lies in bank ``s[3:0] XOR c[3:0]`` at row ``{c, s[4]}``. The XOR spreads connections that are served
+in turn and start at the same sequence number over all 16 banks; without it, 128 connections starting at sequence 0 put
+128 consecutive events into one bank. A wheel link and a list head or tail hold an entry's location in the same bank and
+row form (bank 4 bits, row 8 bits), so the drain needs no translation between a link and a bank address. The location
+``{bank, row}`` converts back to the connection (``row[7:1]``) and sequence[4:0] (``{row[0], bank XOR row[4:1]}``).
+
+Time
+----
+
+Times are counted in ticks of 1/16 us. A fractional prescaler adds 16 every core cycle and produces a tick whenever the sum
+reaches CYCLES_PER_US (900 after reset, so one tick every 56.25 cycles), subtracting CYCLES_PER_US. The 21-bit tick
+counter ``now`` wraps after 131 ms. Wheel slot *k* covers ticks 16k to 16k + 15, so the wheel pointer is ``now[11:4]``.
+
+Two times are compared modulo 2^21: *a* has passed at *now* when ``(now - a) mod 2^21 < 2^20``.
+
+Connection state
+----------------
+
+Each connection has these flops in conn_table:
+
+=============  ====  ===================================================================================
+Field          Bits  Meaning
+=============  ====  ===================================================================================
+valid          1     the connection has been learned since the last core reset
+next_seq       16    the next new sequence number
+una            16    the oldest unacknowledged sequence number
+acked          32    selective acknowledgment, one bit per ring slot
+in_wheel       32    the ring slot's entry is linked in a wheel list
+rto            11    retransmit timeout in slots (1 us), 1 to 2,047
+rto_path       3     the path whose sample set rto
+backoff        1     rto was doubled by a loss and no sample has arrived since
+=============  ====  ===================================================================================
+
+A packet of sequence *s* is outstanding when ``(s - una) mod 2^16 < (next_seq - una) mod 2^16``, which is at most 32. An
+outstanding packet is live when its acked bit is clear. A core reset clears valid and every in_wheel bit. The other fields
+are loaded when the connection is learned.
+
+Send events
+-----------
+
+A send event leaves the send FIFO only while the core is ready. An event with a connection at or above NUM_CONN is dropped
+and counted (SEND_DROP_COUNT). Otherwise it is classified against the connection state:
+
+=================================================  =========================================================================
+Case                                               Action
+=================================================  =========================================================================
+connection not valid                               learn: valid set, una = s, next_seq = s + 1, acked cleared, rto =
+                                                   INITIAL_RTO, backoff cleared; a new packet
+s = next_seq and next_seq - una < 32               new packet: next_seq = s + 1, acked[s] cleared
+s = next_seq and next_seq - una = 32               window full: dropped and counted
+s outstanding                                      retransmission
+anything else                                      stale: dropped and counted
+=================================================  =========================================================================
+
+A new packet or retransmission is timestamped with ``now`` and written to its ring entry by one send merge. If in_wheel[s]
+is clear, the entry is inserted into the wheel at the slot of its deadline, ``now + 16 x rto`` ticks (the backed-off
+timeout is applied when the drain visits it), and in_wheel[s] is set in the same cycle as the rest of the commit. The send
+merge then carries the list link that the insert returned. If in_wheel[s] is set, the entry is already linked (usually from
+the previous packet in that ring slot), and the send merge keeps the stored link. The send merge sets the retry count to
+the stored count plus one, saturating at 7, for a retransmission, and to 0 for a new packet. SEND_COUNT counts every event
+that is not dropped.
+
+Acknowledgments
+---------------
+
+An acknowledgment is taken from its port register at most every second core cycle. It is dropped and counted
+(ACK_DROP_COUNT) when the core is not ready, when its connection is at or above NUM_CONN or not valid, or when its
+cumulative sequence C is not in the range ``una`` to ``next_seq``. Otherwise every outstanding packet below C is
+acknowledged cumulatively (una becomes C), and bit *i* of the selective bitmap acknowledges sequence ``C + 1 + i`` if that
+packet is outstanding. The acked bits of newly acknowledged packets are set. ACK_COUNT counts every acknowledgment that is
+not dropped.
+
+The newest newly acknowledged packet (the highest sequence among them) gives the RTT sample. Its ring entry is read, and
+the sample is ``now - send time`` in ticks, limited to 1 to 16,383, provided that the entry holds that sequence and its
+retry count is 0. A packet sent more than once gives no sample, because its send time belongs to the last copy while the
+acknowledgment may belong to an earlier one. The sample updates the pair (connection, echoed path) in the RTT macros:
+
+* first sample of the pair (stored smoothed RTT of 0): srtt = R, rttvar = R / 2
+* otherwise: err = R - srtt, srtt = srtt + err / 8, rttvar = rttvar + (abs(err) - rttvar) / 4
+
+with srtt kept x 8 (17 bits) and rttvar x 4 (15 bits, saturating). The new timeout is ``srtt + 4 x rttvar`` ticks,
+rounded up to whole slots and limited to 1 to 2,047 slots. It replaces the connection's rto when it is at least the
+stored rto, when it comes from rto_path, or when backoff is set; rto_path takes the sample's path and backoff is
+cleared. The connection's rto is therefore the largest recent timeout of its paths.
+
+From the acknowledgment port register to the RTT macro write takes 7 core cycles. The RTT macro of a pair is read in one
+cycle and written in the next, so with acknowledgments at least two cycles apart its single port is always free.
+
+Timer wheel
+-----------
+
+The wheel has 256 slots. Each slot keeps two singly linked lists of ring entries, each with head and tail, and a count.
+Slot records are held in two 128 x 64 two-port macros, slot[0] selecting the macro and slot[7:1] the row. An entry whose
+deadline is *d* ticks is inserted in the first slot that starts at or after *d*, slot ``ceil(d / 16)``, but never more
+than 255 slots after the wheel pointer. An insert puts the entry at the head of the slot's list named by its next-list
+bit and toggles that bit, so the lists differ in length by at most one. Only the inserted entry's link changes: the old
+head becomes its link, and if the list was empty the entry also becomes the tail.
+
+Inserts come from three sources, one per cycle, in this priority: sends, the drain's re-inserts, and the recovery sweep.
+The slot table is read and written every cycle. A record write is forwarded to the insert or drain of the same slot in the
+next two cycles, so a burst of inserts to one slot is exact.
+
+The drain pointer follows the wheel pointer. When the wheel pointer has reached a slot that the drain has not taken, the
+drain reads the slot's record and writes an empty record in its place. Inserts aimed at that slot afterwards, including an
+entry that the drain itself puts back one lap ahead, build the next revolution's list, and the drain never writes the slot
+back. The drain reads the next due record while it finishes the current one, and each list continues into the next slot's
+list of the same number without a gap, so a backlog drains one entry per core cycle.
+
+Each list is followed by a two-cycle pointer chase: the bank read of an entry, then the returned word's link names the next
+request. The two lists alternate, one request per cycle. A list ends at its tail. For each entry the drain decides from the
+returned word and the connection state read in its decision stage:
+
+============================================================  ====================================================
+Case                                                          Action
+============================================================  ====================================================
+a send to this entry committed after the drain's bank read    re-insert at the next slot; in_wheel stays set
+was granted (touched)
+the packet in the word is not live (connection not valid,     drop: in_wheel cleared
+sequence not outstanding, or acked)
+live, and ``send time + 16 x min(rto << retry, 2047)`` has     expire: in_wheel cleared, loss request {connection,
+passed                                                        sequence, path, retry count}, rto doubled (at most
+                                                              2,047) and backoff set
+live and not yet due                                          re-insert at the slot of its deadline; in_wheel
+                                                              stays set
+============================================================  ====================================================
+
+A re-insert's new link is written by a link merge to the entry's bank. A timeout beyond the wheel's 255-slot horizon is
+inserted 255 slots ahead and inserted again each time it is visited early. LOSS_COUNT counts loss requests.
+
+After a core reset, the wheel writes an empty record to all 256 slots (128 cycles) and raises ``init_done``. The core
+is ready (``core_ready``) once the wheel and the rtt_unit have both raised ``init_done``.
+
+Ring banks and merges
+---------------------
+
+The 16 ring banks have no write mask, so every entry update is a read-merge-write done at the bank by its merge engine from
+one merge request. A send merge writes the send time, path, sequence[15:5] and length, sets the retry count, and writes the
+given link unless told to keep the stored one. A link merge writes the link alone. Because a merge reads the word when it
+executes, merges from the send path and the wheel compose in either order.
+
+Each bank serves one access per cycle in this priority: an acknowledgment read, a drain read, the merge engine's write, the
+merge engine's read of its next queued merge. An acknowledgment read is always served and returns its word two cycles after
+the request. A drain read is held back while a merge for the same entry is queued at the bank, under way in its merge engine,
+or held in the send path or the wheel's link-merge register. A read issued while the merge engine holds the merged word of
+the same row, not yet written, returns that merged word.
+
+Each bank queues up to four merges and accepts one a cycle, link merges ahead of send merges for the same bank. At full rates
+a bank is busy about one cycle in four.
+
+Ordering rules
+--------------
+
+The in_wheel and acked bits are written by three pipelines, each in one commit stage. These rules make the result
+independent of how the pipelines interleave, and the pipeline model checks them.
+
+* A send commits its classification, next_seq, acked and in_wheel bits, and its wheel insert, in one cycle.
+* A drain entry is touched when a send to the same entry commits in any cycle from the grant of the drain's bank read up to
+  and including the drain's commit. A touched entry is re-inserted and its in_wheel bit kept, whatever the word said.
+* A drain read never returns a word with a merge still pending for it, so a drain never follows a stale link.
+* If a send sets and the drain clears the same in_wheel bit in one cycle, the bit is set.
+* An acknowledgment only sets acked bits. A new packet clears its own acked bit.
+* If the RTT unit and the drain write one connection's rto in the same cycle, the RTT unit's value is kept.
+* An acknowledgment is judged against the connection state of the cycle in which it is classified. A packet sent a few
+  cycles earlier may not be outstanding yet, so such an acknowledgment is dropped as out of range. The order of a send and
+  an acknowledgment of it within 16 core cycles of the send leaving the send FIFO is free.
+* An acknowledgment read is not held back by a queued merge. If the merge of that packet's send is still queued, the word
+  holds another sequence or a non-zero retry count and no sample is taken.
+
+Recovery after a transmit reset
+-------------------------------
+
+A tx reset clears both halves of the loss FIFO, so loss requests queued there are lost. Their entries are no longer in the
+wheel, so nothing would visit them again. When the core sees the tx domain leave reset, the recovery sweep visits every
+valid connection and inserts each live packet whose in_wheel bit is clear at the slot after the wheel pointer, setting
+in_wheel. The drain then reports each of them again as a loss request. A packet whose loss request had already reached the
+scheduler before the reset is reported a second time.
+
+Core pipeline units
+-------------------
+
+The units of the core domain and their connections are listed below. All run on clk_core with the synchronous core reset.
+Location means an entry location ``{bank, row}``.
+
+time_base
+~~~~~~~~~
+
+============================  ===  ========================================================
+Signal                        Dir  Meaning
+============================  ===  ========================================================
+cfg_cycles_per_us[9:0]        in   prescaler divisor, 16 to 1,023
+now_ticks[20:0]               out  tick counter
+now_slot[7:0]                 out  wheel pointer, now_ticks[11:4]
+============================  ===  ========================================================
+
+conn_table
+~~~~~~~~~~
+
+Read ports are combinational multiplexers from the flops. Writes take effect at the end of the cycle.
+
+====================================================  ===  ============================================================
+Signal                                                Dir  Meaning
+====================================================  ===  ============================================================
+send_rd_conn[6:0], send_rd_slot[4:0]                  in   send port read address
+send_rd_valid, send_rd_next_seq, send_rd_una,         out  connection state, in_wheel bit of the slot
+send_rd_in_wheel, send_rd_rto
+send_wr_en, send_wr_conn, send_wr_slot, send_wr_seq   in   send commit
+send_wr_learn, send_wr_new, send_wr_set_in_wheel      in   learn, new packet, entry inserted
+ack_rd_conn                                           in   acknowledgment port read address
+ack_rd_valid, ack_rd_una, ack_rd_next_seq,            out
+ack_rd_acked[31:0]
+ack_wr_en, ack_wr_conn, ack_wr_una, ack_wr_set[31:0]  in   una update and acked bits to set
+rto_rd_conn                                           in   RTT port read address
+rto_rd_rto, rto_rd_path, rto_rd_backoff               out
+rto_wr_en, rto_wr_conn, rto_wr_rto, rto_wr_path       in   new rto and path, clears backoff
+drain_rd_conn, drain_rd_slot                          in   drain port read address
+drain_rd_valid, drain_rd_una, drain_rd_next_seq,      out
+drain_rd_acked, drain_rd_rto
+drain_wr_en, drain_wr_conn, drain_wr_slot,            in   drain commit: clear in_wheel, double rto and set backoff
+drain_wr_clear, drain_wr_backoff
+tx_ready                                              in   tx domain out of reset (synchronized); a rising edge starts
+                                                           the recovery sweep
+recover_valid, recover_location[11:0]                 out  recovery insert request
+recover_ready                                         in   insert accepted; conn_table sets the in_wheel bit
+cfg_initial_rto[10:0]                                 in   rto of a learned connection
+====================================================  ===  ============================================================
+
+send_unit
+~~~~~~~~~
+
+====================================================  ===  ============================================================
+Signal                                                Dir  Meaning
+====================================================  ===  ============================================================
+core_ready                                            in   pop nothing before it is set
+send_fifo_empty, send_fifo_data[39:0], send_fifo_pop  -    send FIFO read side (show-ahead)
+now_ticks, now_slot                                   in   from time_base
+send port of conn_table                               -    as above
+send_ins_valid, send_ins_slot[7:0],                   out  wheel insert request
+send_ins_location[11:0]
+send_ins_ready                                        in   insert accepted this cycle
+send_ins_link_valid, send_ins_link[11:0]              in   old list head, exactly two cycles after acceptance
+send_commit_valid, send_commit_location[11:0]         out  commit broadcast to the wheel for the touched check
+send_merge_valid, send_merge_location,                out  head of the send merge buffer
+send_merge_time, send_merge_path, send_merge_seq_hi,
+send_merge_length, send_merge_retransmit,
+send_merge_keep_link, send_merge_link
+send_merge_ready                                      in   accepted by the bank queue
+send_pending_valid[1:0],                              out  every merge held in the send path from its commit on,
+send_pending_location[1:0][11:0]                           head included, for the drain's hold-back check
+send_accepted, send_dropped                           out  counter pulses
+====================================================  ===  ============================================================
+
+ack_unit
+~~~~~~~~
+
+====================================================  ===  ============================================================
+Signal                                                Dir  Meaning
+====================================================  ===  ============================================================
+ack_valid, ack_data[63:0]                             in   from the top-level ports, registered here first
+core_ready                                            in   acknowledgments before it are dropped and counted
+now_ticks                                             in
+acknowledgment port of conn_table                     -    as above
+ack_read_valid, ack_read_location[11:0]               out  ring read of the newest newly acknowledged entry
+ack_read_data[63:0]                                   in   returned two cycles after the request
+sample_valid, sample_conn, sample_path,               out  RTT sample to rtt_unit
+sample_ticks[13:0]
+ack_processed, ack_dropped                            out  counter pulses
+====================================================  ===  ============================================================
+
+rtt_unit
+~~~~~~~~
+
+Holds the four rtt_bank macros (``g_bank[i].u_rtt_bank``, i = connection[1:0], row ``{connection[6:2], path}``). Its
+input is the sample port of ack_unit and its output the RTT port of conn_table. The macros' contents are undefined at
+power-up, so after a core reset the rtt_unit writes zero to all 256 rows of the four macros (256 cycles) and then raises
+``init_done``. A connection is learned only once between core resets, so its pairs are clean when its first sample
+arrives.
+
+ring_xbar
+~~~~~~~~~
+
+====================================================  ===  ============================================================
+Signal                                                Dir  Meaning
+====================================================  ===  ============================================================
+ack_read_valid, ack_read_location                     in   acknowledgment read, always served
+ack_read_data[63:0]                                   out  two cycles after the request
+drain_read_valid, drain_read_location                 in   drain read request
+drain_read_grant                                      out  same cycle
+drain_read_data_valid, drain_read_data[63:0]          out  two cycles after a grant, from the return register
+send merge port and send_pending_*                    in   from send_unit
+link_merge_valid, link_merge_location,                in   from timer_wheel
+link_merge_link
+link_merge_ready                                      out
+====================================================  ===  ============================================================
+
+timer_wheel
+~~~~~~~~~~~
+
+Holds the two slot_ram macros, the insert pipeline, the drain engine and its decision pipeline, and the initialization
+sweep. Its ports are the send insert port, the recovery insert port, the commit broadcast, the drain port of conn_table, the
+drain read and link merge ports of ring_xbar, ``now_ticks`` and ``now_slot``, and:
+
+====================================================  ===  ============================================================
+Signal                                                Dir  Meaning
+====================================================  ===  ============================================================
+init_done                                             out  set once the slot table has been cleared after reset
+loss_valid, loss_data[31:0]                           out  loss request to the loss FIFO
+loss_ready                                            in   the loss FIFO is not full
+loss_issued                                           out  counter pulse
+====================================================  ===  ============================================================

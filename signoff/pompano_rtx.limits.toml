@@ -1,0 +1,107 @@
+# Pompano-RTX sign-off limits, from the specification
+
+kind = "block"
+kit = "asap7"
+
+# Planned size: a ceiling of twice the 50,000-cell estimate
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[timing]
+max_delay_ns = 1.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Macro power for IR analysis, at full activity
+[power]
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeram7_256x32 = 2.0
+
+# Clocks by mode
+[[timing.clock]]
+name = "clk_core"
+modes = ["func", "capture"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = "clk_tx"
+modes = ["func", "capture"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk_ring"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift", "capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.008, 0.033]
+
+# Transmit scheduler, west edge, timed against the clock pin
+[[timing.port]]
+name = "tx_*"
+modes = ["func", "capture"]
+input_ns = [0.1, 0.65]
+output_ns = [0.1, 0.65]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Acknowledgments, north edge
+[[timing.port]]
+name = "ack_*"
+modes = ["func", "capture"]
+input_ns = [0.1, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Register ring, south edge
+[[timing.port]]
+name = "ring_*"
+modes = ["func", "capture"]
+input_ns = [0.1, 4.0]
+output_ns = [0.1, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Scan shift: scan ports and every other timed port, south edge budget
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.1, 4.0]
+output_ns = [0.1, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Clocks, resets and static test controls
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Sustained rates from the top-level workload
+[[goal]]
+figure = "bench_send_interval_milli"
+max = 2000
+
+[[goal]]
+figure = "bench_ack_interval_milli"
+max = 2000
+
+[[goal]]
+figure = "bench_drain_interval_milli"
+max = 1000
