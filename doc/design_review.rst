@@ -54,8 +54,8 @@ L3    A synchronizing mux switched on every pattern         serious   The synchr
       and swallows the first two shift pulses.                        selects within a pattern; the trigger arms  (after stitching) 
                                                                       once per scan_en low
 L4    With 16-bit send times, RTO 200 us at retry 4 wraps   serious   21-bit send time, backed-off timeout        bench long_timeout
-      and is taken as passed at 129 us; a retry count of              clamped at 2,047 us, timeouts beyond 255 us
-      7 wraps to 0.                                                   inserted again each lap, retry count
+      and is taken as passed at 129 us; a retry count of              clamped at 2,047 us, timeouts beyond 255
+      7 wraps to 0.                                                   us inserted again each lap, retry count
                                                                       saturating at 7
 L5    With NUM_CONN = 96, a send to connection 100          moderate  Connections at or above NUM_CONN are        bench range
       writes an entry and a wheel list with no conn_table             checked at the send FIFO read and the
@@ -79,7 +79,7 @@ B3    A registered tx_loss_ready halves the loss rate to    serious   tx_loss_re
       one per two tx cycles, so drain_interval_milli                  two-entry output stage in the same cycle
       settles near 1,800.
 B4    Two acknowledgments to one RTT macro two cycles       moderate  The pair is read once the sample is formed  acknowledgment-to-RTT
-      apart put the second read on the first write.                   and written in the next cycle              latency test (unit bench)
+      apart put the second read on the first write.                   and written in the next cycle               latency test (unit bench)
 B5    OCC A in LVT (147 ps) and a stock tree (300 ps)       moderate  At most 100 ps through OCC A (SLVT, burst   insertion-delay and skew
       exceed 350 ps of clk_core insertion delay.                      gate merged into the functional ICG) and    script (after the clock
                                                                       250 ps of trunk and tree                    tree)

@@ -131,9 +131,9 @@ Collisions
 =====================================================  ===============================================================
 Requests that meet                                     Outcome
 =====================================================  ===============================================================
-Send and acknowledgment to one connection in one      The acknowledgment is judged against the state before the send.
+Send and acknowledgment to one connection in one       The acknowledgment is judged against the state before the send.
 cycle                                                  An acknowledgment of that very send is dropped as out of range.
-Merges and reads queued for one ring word             Merges compose in either order. A drain read waits for them. An
+Merges and reads queued for one ring word              Merges compose in either order. A drain read waits for them. An
                                                        acknowledgment read does not wait, and takes no RTT sample if
                                                        the word does not yet hold the acknowledged packet.
 Insert and drain on one slot                           An insert into the slot that the drain holds goes to the next

@@ -24,7 +24,7 @@ Ring entries                         128 connections x 32 packets               
 Ring banks                           16 x 256 rows x 64 bits (fakeram_256x64)        16
 RTT pairs                            128 connections x 8 paths, 4 x 256 x 32 bits    1,024
 Wheel slots                          256 slots of 1 us, 2 x 128 x 64 (two-port)      256
-Connection-state flops               128 x (1 + 16 + 16 + 32 + 32 + 11 + 3 + 1)     14,336
+Connection-state flops               128 x (1 + 16 + 16 + 32 + 32 + 11 + 3 + 1)      14,336
 Macro area                           16 x 702.2 + 4 x 351.1 + 2 x 280.9 um2          13,202 um2
 Send rate                            1 per 2 tx cycles = 0.556 per core cycle
 Acknowledgment rate                  1 per 2 core cycles

@@ -1,0 +1,21 @@
+// ICGx1_ASAP7_75t_SL simulation model
+
+module ICGx1_ASAP7_75t_SL (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // Follow the enables while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA || SE;
+    end
+  end
+
+  assign GCLK = CLK && enable_latched;
+
+endmodule
