@@ -118,8 +118,8 @@ rst_tx_n       Clears the tx port stages and both halves of both FIFOs, so send 
                outstanding packet that is not acknowledged and not in the wheel, including each packet whose loss request
                was lost, is timed again from the slot after the wheel pointer and reported again as a loss request. A
                packet whose loss request was taken before the reset and not yet retransmitted is reported again too.
-rst_ring_n     Clears the ring node only. A register access in progress is abandoned and no response is sent. The
-               registers keep their values.
+rst_ring_n     Clears the ring node only. A response frame being sent is cut off, and an access already passed to the
+               core domain may still be carried out there without a response. The registers keep their values.
 =============  ==========================================================================================================
 
 No port accepts or offers a transfer while the logic behind it is in reset. In the first cycle after a reset ends, the
