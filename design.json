@@ -17,8 +17,11 @@
     "rtl/rtt_bank.sv",
     "rtl/rtt_unit.sv",
     "rtl/ring_bank.sv",
+    "rtl/bank_merge_engine.sv",
     "rtl/ring_xbar.sv",
     "rtl/slot_ram.sv",
+    "rtl/drain_engine.sv",
+    "rtl/drain_decision.sv",
     "rtl/timer_wheel.sv",
     "rtl/pompano_rtx.sv"
   ],
@@ -73,7 +76,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=drain",
+      "+test=reset_core",
+      "+test=reset_tx",
+      "+test=reset_ring",
+      "+test=reuse",
+      "+test=long_timeout",
+      "+test=two_path",
+      "+test=range",
+      "+test=loss_ready",
+      "+test=collisions"
     ]
   },
   "spec": "doc/specification.rst",

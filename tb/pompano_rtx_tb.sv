@@ -1,0 +1,1764 @@
+// Pompano-RTX top-level testbench
+
+`timescale 1ns/1ps
+
+module pompano_rtx_tb;
+
+  import pompano_pkg::*;
+  import pompano_rtx_model_pkg::*;
+
+  localparam int NUM_CONN = 128;
+  localparam int REG_ID = 0;
+  localparam int REG_STATUS = 1;
+  localparam int REG_CYCLES_PER_US = 2;
+  localparam int REG_INITIAL_RTO = 3;
+  localparam int REG_ACK_COUNT = 4;
+  localparam int REG_ACK_DROP_COUNT = 5;
+  localparam int REG_SEND_COUNT = 6;
+  localparam int REG_SEND_DROP_COUNT = 7;
+  localparam int REG_LOSS_COUNT = 8;
+  localparam logic [31:0] BLOCK_ID = 32'h50525458;
+
+  localparam int SRC_DIRECTED = 0;
+  localparam int SRC_RETRANSMIT = 1;
+  localparam int SRC_AUTO = 2;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_ALTERNATE = 2;
+  localparam int READY_LOW = 3;
+  localparam int READY_BURSTY = 4;
+
+  // Clocks
+  real core_ns = 1.111;
+  real core_hi_ns = 0.555;
+  real core_lo_ns = 0.556;
+  real tx_ns = 1.0;
+  real ring_ns = 10.0;
+  logic clk_core = 1'b0;
+  logic clk_tx = 1'b0;
+  logic clk_ring = 1'b0;
+  logic scan_clk = 1'b0;
+
+  // Ports
+  logic rst_core_n = 1'b0;
+  logic rst_tx_n = 1'b0;
+  logic rst_ring_n = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [47:0] scan_in = '0;
+  logic [47:0] scan_out;
+  logic tx_send_valid = 1'b0;
+  logic [39:0] tx_send_data = '0;
+  logic tx_send_ready;
+  logic tx_loss_valid;
+  logic [31:0] tx_loss_data;
+  logic tx_loss_ready = 1'b0;
+  logic ack_valid = 1'b0;
+  logic [63:0] ack_data = '0;
+  logic ring_in_valid = 1'b0;
+  logic [7:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [7:0] ring_out_data;
+
+  pompano_rtx dut (
+    .clk_core(clk_core),
+    .clk_tx(clk_tx),
+    .clk_ring(clk_ring),
+    .scan_clk(scan_clk),
+    .rst_core_n(rst_core_n),
+    .rst_tx_n(rst_tx_n),
+    .rst_ring_n(rst_ring_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .tx_send_valid(tx_send_valid),
+    .tx_send_data(tx_send_data),
+    .tx_send_ready(tx_send_ready),
+    .tx_loss_valid(tx_loss_valid),
+    .tx_loss_data(tx_loss_data),
+    .tx_loss_ready(tx_loss_ready),
+    .ack_valid(ack_valid),
+    .ack_data(ack_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  pompano_rtx_model model;
+
+  // Run control
+  string test_name = "workload";
+  int seed = 1;
+  real watchdog_us = 400.0;
+  bit bench_ready = 1'b0;
+  bit run_done = 1'b0;
+  bit trace = 1'b0;
+  int bench_errors = 0;
+  bit [31:0] rng_state = 32'h1234_5678;
+
+  // Send port state
+  bit offer_valid = 1'b0;
+  int offer_conn = 0;
+  int offer_seq = 0;
+  int offer_path = 0;
+  int offer_len = 0;
+  int offer_src = 0;
+  int offer_ticket = 0;
+  bit send_ready_seen = 1'b0;
+  bit hold_offers = 1'b0;
+  longint tx_cycles = 0;
+  longint tx_valid_cycles = 0;
+  longint sends_accepted = 0;
+
+  // Directed sends
+  int dq_conn[$];
+  int dq_seq[$];
+  int dq_path[$];
+  int dq_ticket[$];
+  int next_ticket = 1;
+  int done_ticket = 0;
+  send_kind_e ticket_kind[int];
+  real ticket_time[int];
+
+  // Retransmissions waiting for their time
+  int rq_conn[$];
+  int rq_seq[$];
+  real rq_time[$];
+
+  // Scheduler, per connection
+  bit traffic_on = 1'b0;
+  int rr_ptr = 0;
+  bit sched_active[NUM_CONN];
+  int sched_next[NUM_CONN];
+  int path_a[NUM_CONN];
+  int path_b[NUM_CONN];
+  bit path_alternate[NUM_CONN];
+  real pace_ns[NUM_CONN];
+  real pace_next[NUM_CONN];
+  int window_limit = 30;
+  bit retx_on_loss[NUM_CONN];
+  int retx_budget[NUM_CONN];
+  real retx_delay_ns = 0.0;
+  bit tainted[NUM_CONN];
+
+  // Receiver: network delay, drops, cumulative and selective state
+  bit rx_enabled[NUM_CONN];
+  real rtt_ns[NUM_CONN][8];
+  real rtt_alt_ns[NUM_CONN][8];
+  real jitter_ns = 0.0;
+  int drop_per_mille = 0;
+  int rx_base[NUM_CONN];
+  bit [63:0] rx_map[NUM_CONN];
+  bit rx_pending[NUM_CONN];
+  int rx_path[NUM_CONN];
+  int rx_newest[NUM_CONN];
+  int rx_fifo[$];
+  int dl_item[int][$];
+
+  // Acknowledgment port state
+  bit ack_suspend = 1'b0;
+  int since_ack = 10;
+  int ack_budget = -1;
+  bit ack_fill = 1'b0;
+  int fill_ptr = 0;
+  int da_conn[$];
+  int da_cum[$];
+  bit [31:0] da_bitmap[$];
+  int da_path[$];
+  bit da_either[$];
+  int ack_cum[NUM_CONN];
+  int ack_cum_prev[NUM_CONN];
+  real ack_cum_t[NUM_CONN];
+  longint core_cycles = 0;
+  longint acks_sent = 0;
+  bit ack_now_request = 1'b0;
+  int ack_on_accept_conn = -1;
+  int ack_now_conn = 0;
+  int ack_now_cum = 0;
+  int core_reset_state = 0;
+  int core_release_cycles = 0;
+
+  // Loss port state
+  bit loss_valid_seen = 1'b0;
+  logic [31:0] loss_data_seen = '0;
+  bit loss_ready_drv = 1'b0;
+  int ready_mode = READY_HIGH;
+  int ready_percent = 50;
+  int burst_low = 150;
+  int burst_high = 30;
+  int burst_phase = 0;
+  longint losses_taken = 0;
+  int loss_log_conn[$];
+  int loss_log_seq[$];
+  int loss_log_path[$];
+  int loss_log_retry[$];
+  real loss_log_time[$];
+
+  // Reset tracking
+  int tx_rst_low = 0;
+  int core_rst_low_tx = 0;
+  int tx_since_release = 1000;
+  real core_release_t = -1.0e9;
+  bit rst_exempt = 1'b0;
+
+  // Register ring
+  bit ring_expect = 1'b0;
+  logic [7:0] ring_rx[$];
+  int ring_rst_low = 0;
+
+  // Random numbers, independent of the simulator's generator
+  function automatic int rand_below(int n);
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    if (n <= 1) return 0;
+    return int'(rng_state % n);
+  endfunction
+
+  function automatic void fail(string msg);
+    bench_errors++;
+    if (bench_errors <= 30) begin
+      $display("[%0t] MISMATCH %s", $time, msg);
+    end
+  endfunction
+
+  function automatic int seq_add(int a, int b);
+    return (a + b) & 16'hFFFF;
+  endfunction
+
+  function automatic int seq_diff(int a, int b);
+    return (a - b) & 16'hFFFF;
+  endfunction
+
+  // Convert model time (microseconds of the block's time base) into ns
+  function automatic real us_ns(real us);
+    return us * real'(model.cycles_per_us) * core_ns;
+  endfunction
+
+  function automatic real slot_ns();
+    return real'(model.cycles_per_us) * core_ns;
+  endfunction
+
+  // Clock generator. One process makes all three clocks and runs each domain's bench step at its falling edge,
+  // so that the run's own thread, which waits on the same edges, always acts after the steps of that edge and the
+  // order of events does not depend on how the simulator schedules processes. scan_clk stays low in every run.
+  initial begin
+    longint now_ps;
+    longint core_next;
+    longint tx_next;
+    longint ring_next;
+    longint next_ps;
+    longint core_hi_ps;
+    longint core_lo_ps;
+    bit core_fell;
+    bit tx_fell;
+    bit ring_fell;
+
+    if ($value$plusargs("period_ns=%f", core_ns)) begin
+      core_hi_ns = $floor(core_ns * 500.0 + 0.5) / 1000.0;
+      core_lo_ns = core_ns - core_hi_ns;
+    end
+    core_hi_ps = longint'(core_hi_ns * 1000.0 + 0.5);
+    core_lo_ps = longint'(core_lo_ns * 1000.0 + 0.5);
+    now_ps = 0;
+    core_next = core_lo_ps;
+    tx_next = 500;
+    ring_next = 5000;
+    forever begin
+      next_ps = core_next;
+      if (tx_next < next_ps) next_ps = tx_next;
+      if (ring_next < next_ps) next_ps = ring_next;
+      #(real'(next_ps - now_ps) / 1000.0);
+      now_ps = next_ps;
+      core_fell = 1'b0;
+      tx_fell = 1'b0;
+      ring_fell = 1'b0;
+      if (core_next == now_ps) begin
+        clk_core = ~clk_core;
+        core_fell = !clk_core;
+        core_next += clk_core ? core_hi_ps : core_lo_ps;
+      end
+      if (tx_next == now_ps) begin
+        clk_tx = ~clk_tx;
+        tx_fell = !clk_tx;
+        tx_next += 500;
+      end
+      if (ring_next == now_ps) begin
+        clk_ring = ~clk_ring;
+        ring_fell = !clk_ring;
+        ring_next += 5000;
+      end
+      if (bench_ready) begin
+        if (tx_fell) tx_step();
+        if (core_fell) core_step();
+        if (ring_fell) ring_step();
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Transmit domain: send offers, loss requests, reset rules
+
+  function automatic bit window_room(int c, real t);
+    int settled;
+    settled = (t - ack_cum_t[c] > 40.0 * core_ns) ? ack_cum[c] : ack_cum_prev[c];
+    return seq_diff(sched_next[c], settled) < window_limit;
+  endfunction
+
+  function automatic int path_for(int c, int s);
+    if (path_alternate[c] && s[0]) return path_b[c];
+    return path_a[c];
+  endfunction
+
+  function automatic void pick_offer(real t);
+    int c;
+    int s;
+    if (hold_offers) return;
+
+    // Directed sends first
+    if (dq_conn.size() > 0) begin
+      offer_conn = dq_conn.pop_front();
+      offer_seq = dq_seq.pop_front();
+      offer_path = dq_path.pop_front();
+      offer_ticket = dq_ticket.pop_front();
+      offer_src = SRC_DIRECTED;
+      offer_len = 64 + rand_below(9000);
+      offer_valid = 1'b1;
+      return;
+    end
+
+    // Retransmissions whose time has come, if the packet is still outstanding
+    for (int i = 0; i < rq_conn.size(); i++) begin
+      if (rq_time[i] <= t) begin
+        c = rq_conn[i];
+        s = rq_seq[i];
+        rq_conn.delete(i);
+        rq_seq.delete(i);
+        rq_time.delete(i);
+        if (!tainted[c] && seq_diff(s, ack_cum[c]) < seq_diff(sched_next[c], ack_cum[c])) begin
+          offer_conn = c;
+          offer_seq = s;
+          offer_path = path_for(c, s);
+          offer_src = SRC_RETRANSMIT;
+          offer_len = 64 + rand_below(9000);
+          offer_valid = 1'b1;
+          return;
+        end
+        break;
+      end
+    end
+
+    // New packets, round robin
+    if (!traffic_on) return;
+    for (int n = 0; n < NUM_CONN; n++) begin
+      c = (rr_ptr + n) % NUM_CONN;
+      if (sched_active[c] && !tainted[c] && window_room(c, t) && pace_next[c] <= t) begin
+        offer_conn = c;
+        offer_seq = sched_next[c];
+        offer_path = path_for(c, sched_next[c]);
+        offer_src = SRC_AUTO;
+        offer_len = 64 + rand_below(9000);
+        offer_valid = 1'b1;
+        sched_next[c] = seq_add(sched_next[c], 1);
+        pace_next[c] = t + pace_ns[c];
+        rr_ptr = (c + 1) % NUM_CONN;
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void schedule_delivery(int c, int s, int p, real t);
+    real when;
+    int key;
+    if (rand_below(1000) < drop_per_mille) return;
+    when = t + ((rtt_alt_ns[c][p] > 0.0 && rand_below(2) == 1) ? rtt_alt_ns[c][p] : rtt_ns[c][p]);
+    if (jitter_ns > 0.0) begin
+      when += jitter_ns * (real'(rand_below(2001)) / 1000.0 - 1.0);
+    end
+    key = int'($floor(when / 10.0));
+    dl_item[key].push_back((c << 24) | (p << 16) | s);
+  endfunction
+
+  function automatic void send_accepted(real t);
+    send_kind_e kind;
+    kind = model.send(offer_conn, offer_seq, offer_path, t);
+    sends_accepted++;
+    if (trace) $display("[%0t] trace send conn %0d seq %0d path %0d: %s rto %0d..%0d", $time, offer_conn, offer_seq, offer_path, kind.name(), model.rto_lo[offer_conn], model.rto_hi[offer_conn]);
+    if (offer_src == SRC_DIRECTED) begin
+      ticket_kind[offer_ticket] = kind;
+      ticket_time[offer_ticket] = t;
+      done_ticket = offer_ticket;
+    end
+    if (offer_src == SRC_DIRECTED && offer_conn == ack_on_accept_conn) begin
+      ack_now_request = 1'b1;
+      ack_now_conn = offer_conn;
+      ack_now_cum = seq_add(offer_seq, 1);
+      ack_on_accept_conn = -1;
+    end
+    if (kind == SEND_LEARN) begin
+      ack_cum[offer_conn] = offer_seq;
+      ack_cum_prev[offer_conn] = offer_seq;
+      ack_cum_t[offer_conn] = t;
+    end
+    if (rx_enabled[offer_conn] && (kind == SEND_LEARN || kind == SEND_NEW || kind == SEND_RETRANSMIT)) begin
+      schedule_delivery(offer_conn, offer_seq, offer_path, t);
+    end
+  endfunction
+
+  function automatic void loss_taken(logic [31:0] data, real t);
+    int c;
+    int s;
+    int p;
+    int r;
+    c = int'(data[LOSS_CONN_LSB +: CONN_W]);
+    s = int'(data[LOSS_SEQ_LSB +: SEQ_W]);
+    p = int'(data[LOSS_PATH_LSB +: PATH_W]);
+    r = int'(data[LOSS_RETRY_LSB +: RETRY_W]);
+    if (data[2:0] != 3'b000) begin
+      fail($sformatf("loss request reserved bits %b", data[2:0]));
+    end
+    if (trace) $display("[%0t] trace loss conn %0d seq %0d path %0d retry %0d", $time, c, s, p, r);
+    model.loss(c, s, p, r, t);
+    losses_taken++;
+    loss_log_conn.push_back(c);
+    loss_log_seq.push_back(s);
+    loss_log_path.push_back(p);
+    loss_log_retry.push_back(r);
+    loss_log_time.push_back(t);
+    if (retx_on_loss[c] && !tainted[c] && retx_budget[c] != 0) begin
+      if (retx_budget[c] > 0) retx_budget[c]--;
+      rq_conn.push_back(c);
+      rq_seq.push_back(s);
+      rq_time.push_back(t + retx_delay_ns);
+    end
+  endfunction
+
+  function automatic bit next_loss_ready();
+    case (ready_mode)
+      READY_HIGH: return 1'b1;
+      READY_RANDOM: return rand_below(100) < ready_percent;
+      READY_ALTERNATE: return tx_cycles[0];
+      READY_LOW: return 1'b0;
+      default: begin
+        burst_phase = (burst_phase + 1) % (burst_low + burst_high);
+        return burst_phase >= burst_low;
+      end
+    endcase
+  endfunction
+
+  function automatic void tx_step();
+    real t;
+    bit in_reset;
+    t = $realtime - tx_ns / 2.0;
+    tx_cycles++;
+    if (offer_valid) tx_valid_cycles++;
+
+    // Transfers at the rising edge just passed
+    if (offer_valid && send_ready_seen) begin
+      send_accepted(t);
+      offer_valid = 1'b0;
+    end
+    if (loss_valid_seen && loss_ready_drv) begin
+      loss_taken(loss_data_seen, t);
+    end
+
+    // Reset rules: nothing offered or accepted while either domain behind the port is in reset
+    tx_rst_low = rst_tx_n ? 0 : tx_rst_low + 1;
+    core_rst_low_tx = rst_core_n ? 0 : core_rst_low_tx + 1;
+    tx_since_release = (!rst_tx_n) ? 0 : tx_since_release + 1;
+    in_reset = (tx_rst_low >= 5) || (core_rst_low_tx >= 6);
+    if (in_reset && (tx_send_ready || tx_loss_valid)) begin
+      fail($sformatf("tx port active in reset: ready %b loss valid %b", tx_send_ready, tx_loss_valid));
+    end
+    if (rst_tx_n && tx_since_release <= 2 && (tx_send_ready || tx_loss_valid)) begin
+      fail($sformatf("tx port active %0d cycles after the tx reset ended", tx_since_release));
+    end
+    if (rst_core_n && ($realtime - core_release_t) < 250.0 * core_ns && (tx_send_ready || tx_loss_valid)) begin
+      fail("tx port active during core initialization after a core reset");
+    end
+
+    // Loss request held with its data until taken
+    if (loss_valid_seen && !loss_ready_drv && rst_tx_n && rst_core_n && !rst_exempt) begin
+      if (!tx_loss_valid) begin
+        fail("tx_loss_valid withdrawn before the request was taken");
+      end else if (tx_loss_data !== loss_data_seen) begin
+        fail($sformatf("tx_loss_data changed while waiting: %h -> %h", loss_data_seen, tx_loss_data));
+      end
+    end
+
+    // Sample the outputs for the next rising edge
+    send_ready_seen = (tx_send_ready === 1'b1);
+    loss_valid_seen = (tx_loss_valid === 1'b1);
+    loss_data_seen = tx_loss_data;
+
+    if (!offer_valid) pick_offer(t);
+    tx_send_valid = offer_valid;
+    tx_send_data = {offer_conn[CONN_W-1:0], offer_seq[SEQ_W-1:0], offer_path[PATH_W-1:0], offer_len[LEN_W-1:0]};
+    loss_ready_drv = next_loss_ready();
+    tx_loss_ready = loss_ready_drv;
+    model.tx_cycle(loss_valid_seen, loss_ready_drv, t + tx_ns, tx_ns);
+  endfunction
+
+
+  // ---------------------------------------------------------------------------------------------
+  // Core domain: receiver and acknowledgment port
+
+  function automatic void deliver(int c, int s, int p);
+    int d;
+    if (!rx_enabled[c] || tainted[c]) return;
+    d = seq_diff(s, rx_base[c]);
+    if (d >= 64) return;
+    rx_map[c][d] = 1'b1;
+    while (rx_map[c][0]) begin
+      rx_map[c] = rx_map[c] >> 1;
+      rx_base[c] = seq_add(rx_base[c], 1);
+    end
+    if (!rx_pending[c]) begin
+      rx_pending[c] = 1'b1;
+      rx_newest[c] = s;
+      rx_path[c] = p;
+      rx_fifo.push_back(c);
+    end else if (seq_diff(s, rx_newest[c]) < 16'h8000) begin
+      rx_newest[c] = s;
+      rx_path[c] = p;
+    end
+  endfunction
+
+  function automatic void process_deliveries(real t);
+    int key;
+    int item;
+    while (dl_item.first(key) && real'(key) * 10.0 <= t) begin
+      while (dl_item[key].size() > 0) begin
+        item = dl_item[key].pop_front();
+        deliver(item >> 24, item & 16'hFFFF, (item >> 16) & 7);
+      end
+      dl_item.delete(key);
+    end
+  endfunction
+
+  function automatic void emit_ack(int c, int cum, bit [31:0] bitmap, int p, bit either, real t);
+    ack_kind_e kind;
+    ack_valid = 1'b1;
+    ack_data = {c[CONN_W-1:0], cum[SEQ_W-1:0], bitmap, p[PATH_W-1:0], 6'b000000};
+    since_ack = 0;
+    acks_sent++;
+    if (core_reset_state == 1) begin
+      return;
+    end
+    if (core_reset_state == 2) begin
+      model.cnt_hi[CNT_ACK_DROP]++;
+      return;
+    end
+    kind = model.ack(c, cum, bitmap, p, t, either);
+    if (trace) $display("[%0t] trace ack conn %0d cum %0d bitmap %h path %0d: %s", $time, c, cum, bitmap, p, kind.name());
+    if (kind != ACK_DROPPED && seq_diff(cum, ack_cum[c]) < 16'h8000 && cum != ack_cum[c]) begin
+      ack_cum_prev[c] = ack_cum[c];
+      ack_cum[c] = cum;
+      ack_cum_t[c] = t;
+    end
+  endfunction
+
+  function automatic void emit_receiver_ack(int c, real t);
+    bit [31:0] bitmap;
+    for (int i = 0; i < 32; i++) begin
+      bitmap[i] = rx_map[c][1 + i];
+    end
+    rx_pending[c] = 1'b0;
+    emit_ack(c, rx_base[c], bitmap, rx_path[c], 1'b0, t);
+  endfunction
+
+  function automatic void core_step();
+    real t;
+    int c;
+    t = $realtime + core_lo_ns;
+    core_cycles++;
+    if (core_reset_state == 2) begin
+      core_release_cycles++;
+      if (core_release_cycles > 4) core_reset_state = 0;
+    end
+    if (ack_suspend) return;
+    ack_valid = 1'b0;
+    process_deliveries(t);
+    since_ack++;
+    if (since_ack < 2) return;
+
+    if (ack_now_request) begin
+      ack_now_request = 1'b0;
+      emit_ack(ack_now_conn, ack_now_cum, '0, 0, 1'b1, t);
+      return;
+    end
+    if (da_conn.size() > 0) begin
+      emit_ack(da_conn.pop_front(), da_cum.pop_front(), da_bitmap.pop_front(), da_path.pop_front(), da_either.pop_front(), t);
+      return;
+    end
+    if (ack_budget == 0) return;
+    while (rx_fifo.size() > 0) begin
+      c = rx_fifo.pop_front();
+      if (rx_pending[c] && !tainted[c]) begin
+        emit_receiver_ack(c, t);
+        if (ack_budget > 0) ack_budget--;
+        return;
+      end
+    end
+    if (ack_fill) begin
+      for (int n = 0; n < NUM_CONN; n++) begin
+        c = (fill_ptr + n) % NUM_CONN;
+        if (model.conn_valid[c] && !tainted[c] && rx_enabled[c] && t - model.learn_t[c] > 300.0 * core_ns) begin
+          fill_ptr = (c + 1) % NUM_CONN;
+          emit_receiver_ack(c, t);
+          if (ack_budget > 0) ack_budget--;
+          return;
+        end
+      end
+    end
+  endfunction
+
+
+  // ---------------------------------------------------------------------------------------------
+  // Register ring
+
+  function automatic void ring_step();
+    ring_rst_low = rst_ring_n ? 0 : ring_rst_low + 1;
+    if (ring_rst_low >= 4 && ring_out_valid === 1'b1) begin
+      fail("ring_out_valid while the ring node is in reset");
+    end
+    if (ring_out_valid === 1'b1) begin
+      if (!ring_expect) begin
+        fail($sformatf("unexpected ring byte %h", ring_out_data));
+      end else begin
+        ring_rx.push_back(ring_out_data);
+      end
+    end
+  endfunction
+
+  task automatic ring_byte(input logic [7:0] value);
+    @(negedge clk_ring);
+    ring_in_valid = 1'b1;
+    ring_in_data = value;
+  endtask
+
+  task automatic ring_quiet();
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+  endtask
+
+  task automatic ring_wait_response(input int op, input int regnum, output logic [31:0] value, output bit err,
+                                    output bit ok, input int limit);
+    int waited;
+    waited = 0;
+    ok = 1'b0;
+    value = '0;
+    err = 1'b0;
+    while (ring_rx.size() < 6 && waited < limit) begin
+      @(negedge clk_ring);
+      waited++;
+    end
+    if (ring_rx.size() < 6) begin
+      return;
+    end
+    ok = 1'b1;
+    if (ring_rx[0][7] != 1'b1 || ring_rx[0][1:0] != op[1:0] || ring_rx[1] != regnum[7:0]) begin
+      fail($sformatf("ring response header %h %h for op %0d register %0d", ring_rx[0], ring_rx[1], op, regnum));
+    end
+    err = ring_rx[0][6];
+    value = {ring_rx[5], ring_rx[4], ring_rx[3], ring_rx[2]};
+  endtask
+
+  task automatic ring_access(input bit write, input int regnum, input logic [31:0] wdata, output logic [31:0] value,
+                             output bit err);
+    bit ok;
+    int op;
+    op = write ? 1 : 2;
+    ring_rx.delete();
+    ring_expect = 1'b1;
+    ring_byte(8'(op));
+    ring_byte(8'(regnum));
+    ring_byte(wdata[7:0]);
+    ring_byte(wdata[15:8]);
+    ring_byte(wdata[23:16]);
+    ring_byte(wdata[31:24]);
+    ring_quiet();
+    ring_wait_response(op, regnum, value, err, ok, 400);
+    if (!ok) begin
+      fail($sformatf("ring %s of register %0d: no response", write ? "write" : "read", regnum));
+    end
+    repeat (2) @(negedge clk_ring);
+    ring_expect = 1'b0;
+    if (ring_rx.size() > 6) begin
+      fail($sformatf("ring response of %0d bytes", ring_rx.size()));
+    end
+  endtask
+
+  task automatic reg_read(input int regnum, output logic [31:0] value);
+    bit err;
+    ring_access(1'b0, regnum, 32'h0, value, err);
+    if (err && regnum <= REG_LOSS_COUNT) begin
+      fail($sformatf("ring read of register %0d answered with error", regnum));
+    end
+  endtask
+
+  task automatic reg_write(input int regnum, input logic [31:0] wdata, output logic [31:0] value);
+    bit err;
+    ring_access(1'b1, regnum, wdata, value, err);
+    if (err && (regnum == REG_CYCLES_PER_US || regnum == REG_INITIAL_RTO)) begin
+      fail($sformatf("ring write of register %0d answered with error", regnum));
+    end
+  endtask
+
+  task automatic set_cycles_per_us(input int cycles);
+    logic [31:0] value;
+    int expected;
+    expected = (cycles < 16) ? 16 : cycles;
+    reg_write(REG_CYCLES_PER_US, cycles, value);
+    if (value != expected) fail($sformatf("CYCLES_PER_US write %0d returned %0d", cycles, value));
+    reg_read(REG_CYCLES_PER_US, value);
+    if (value != expected) fail($sformatf("CYCLES_PER_US reads %0d after writing %0d", value, cycles));
+    model.set_cycles_per_us(expected, $realtime);
+  endtask
+
+  task automatic set_initial_rto(input int rto);
+    logic [31:0] value;
+    int expected;
+    expected = (rto == 0) ? 1 : rto;
+    reg_write(REG_INITIAL_RTO, rto, value);
+    if (value != expected) fail($sformatf("INITIAL_RTO write %0d returned %0d", rto, value));
+    model.set_initial_rto(expected);
+  endtask
+
+  task automatic check_counters(input string when);
+    logic [31:0] value;
+    $display("[%0t] counters %s", $time, when);
+    reg_read(REG_ACK_COUNT, value);
+    model.check_counter(CNT_ACK, value, "ACK_COUNT");
+    reg_read(REG_ACK_DROP_COUNT, value);
+    model.check_counter(CNT_ACK_DROP, value, "ACK_DROP_COUNT");
+    reg_read(REG_SEND_COUNT, value);
+    model.check_counter(CNT_SEND, value, "SEND_COUNT");
+    reg_read(REG_SEND_DROP_COUNT, value);
+    model.check_counter(CNT_SEND_DROP, value, "SEND_DROP_COUNT");
+    reg_read(REG_LOSS_COUNT, value);
+    model.check_counter(CNT_LOSS, value, "LOSS_COUNT");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Waits and directed traffic
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(negedge clk_core);
+  endtask
+
+  task automatic wait_until(input real t);
+    while ($realtime < t) @(negedge clk_core);
+  endtask
+
+  function automatic int queue_send(int c, int s, int p);
+    int ticket;
+    ticket = next_ticket++;
+    dq_conn.push_back(c);
+    dq_seq.push_back(s);
+    dq_path.push_back(p);
+    dq_ticket.push_back(ticket);
+    return ticket;
+  endfunction
+
+  task automatic wait_ticket(input int ticket);
+    int waited;
+    waited = 0;
+    while (!ticket_kind.exists(ticket) && waited < 100000) begin
+      @(negedge clk_tx);
+      waited++;
+    end
+    if (!ticket_kind.exists(ticket)) fail($sformatf("directed send %0d never accepted", ticket));
+  endtask
+
+  task automatic send_now(input int c, input int s, input int p, output send_kind_e kind);
+    int ticket;
+    ticket = queue_send(c, s, p);
+    wait_ticket(ticket);
+    kind = ticket_kind.exists(ticket) ? ticket_kind[ticket] : SEND_OUT_OF_RANGE;
+  endtask
+
+  function automatic void queue_ack(int c, int cum, bit [31:0] bitmap, int p, bit either = 1'b0);
+    da_conn.push_back(c);
+    da_cum.push_back(cum);
+    da_bitmap.push_back(bitmap);
+    da_path.push_back(p);
+    da_either.push_back(either);
+  endfunction
+
+  task automatic wait_acks_sent();
+    while (da_conn.size() > 0) @(negedge clk_core);
+    wait_core(2);
+  endtask
+
+  task automatic wait_losses(input longint count, input real limit_ns);
+    real stop;
+    stop = $realtime + limit_ns;
+    while (losses_taken < count && $realtime < stop) @(negedge clk_core);
+  endtask
+
+  function automatic void expect_kind(send_kind_e kind, send_kind_e want, string what);
+    if (kind != want) begin
+      fail($sformatf("%s: model classified the send as %s, the run expects %s", what, kind.name(), want.name()));
+    end
+  endfunction
+
+  function automatic void setup_conn(int c, int start_seq, int pa, real rtt);
+    sched_active[c] = 1'b0;
+    sched_next[c] = start_seq;
+    path_a[c] = pa;
+    path_b[c] = pa;
+    path_alternate[c] = 1'b0;
+    pace_ns[c] = 0.0;
+    pace_next[c] = 0.0;
+    rx_enabled[c] = (rtt > 0.0);
+    for (int p = 0; p < 8; p++) begin
+      rtt_ns[c][p] = rtt;
+      rtt_alt_ns[c][p] = 0.0;
+    end
+    rx_base[c] = start_seq;
+    rx_map[c] = '0;
+    rx_pending[c] = 1'b0;
+    ack_cum[c] = start_seq;
+    ack_cum_prev[c] = start_seq;
+    ack_cum_t[c] = 0.0;
+  endfunction
+
+  // Forget the block's view after a core reset: the receiver restarts at the next packet of each connection
+  function automatic void core_reset_bench_state();
+    int next_seq;
+    rq_conn.delete();
+    rq_seq.delete();
+    rq_time.delete();
+    dl_item.delete();
+    rx_fifo.delete();
+    da_conn.delete();
+    da_cum.delete();
+    da_bitmap.delete();
+    da_path.delete();
+    da_either.delete();
+    for (int c = 0; c < NUM_CONN; c++) begin
+      next_seq = (offer_valid && offer_conn == c) ? offer_seq : sched_next[c];
+      rx_base[c] = next_seq;
+      rx_map[c] = '0;
+      rx_pending[c] = 1'b0;
+      ack_cum[c] = next_seq;
+      ack_cum_prev[c] = next_seq;
+      ack_cum_t[c] = 0.0;
+    end
+  endfunction
+
+  function automatic void mark_tainted();
+    int count;
+    count = 0;
+    for (int c = 0; c < NUM_CONN; c++) begin
+      if (model.conn_tainted[c] && !tainted[c]) begin
+        tainted[c] = 1'b1;
+        sched_active[c] = 1'b0;
+        rx_pending[c] = 1'b0;
+        count++;
+      end
+    end
+    if (count > 0) $display("[%0t] %0d connections had sends in flight at the reset and are no longer predicted", $time, count);
+  endfunction
+
+  // Progress lines
+  initial begin
+    wait (bench_ready);
+    forever begin
+      #(10000.0);
+      if (!run_done) $display("[%0t] progress %s: %0d sends, %0d acks, %0d loss requests, %0d mismatches", $time, test_name,
+               sends_accepted, acks_sent, losses_taken, model.errors + bench_errors);
+    end
+  end
+
+  // Watchdog
+  initial begin
+    wait (bench_ready);
+    #(watchdog_us * 1000.0);
+    run_done = 1'b1;
+    $display("[%0t] watchdog: run %s did not finish within %0.0f us", $time, test_name, watchdog_us);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Start and end of every run
+
+  task automatic start_run();
+    logic [31:0] value;
+    int polls;
+
+    // Reset every domain with its clock running
+    rst_core_n = 1'b0;
+    rst_tx_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #(60.0);
+    @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    @(negedge clk_tx);
+    rst_tx_n = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_release_t = $realtime;
+    bench_ready = 1'b1;
+    repeat (8) @(negedge clk_ring);
+
+    // Wait for the core to finish initializing
+    polls = 0;
+    value = '0;
+    while (polls < 20) begin
+      reg_read(REG_STATUS, value);
+      if (value[0]) break;
+      polls++;
+    end
+    if (!value[0]) fail("STATUS never showed core ready");
+    reg_read(REG_ID, value);
+    if (value != BLOCK_ID) fail($sformatf("ID reads %h", value));
+    $display("[%0t] %s: block ready, ID %h", $time, test_name, value);
+  endtask
+
+  task automatic finish_run(input bit check_missing = 1'b1);
+    real stop;
+    int missing;
+
+    $display("[%0t] %s: stopping traffic", $time, test_name);
+    traffic_on = 1'b0;
+    for (int c = 0; c < NUM_CONN; c++) retx_on_loss[c] = 1'b0;
+    rq_conn.delete();
+    rq_seq.delete();
+    rq_time.delete();
+    ack_fill = 1'b0;
+    ack_budget = -1;
+    ready_mode = READY_HIGH;
+
+    // Let the network and the receiver settle
+    stop = $realtime + 20000.0;
+    while ((offer_valid || dq_conn.size() > 0 || dl_item.num() > 0 || rx_fifo.size() > 0 || da_conn.size() > 0) &&
+           $realtime < stop) begin
+      @(negedge clk_core);
+    end
+    wait_core(200);
+
+    // Acknowledge everything that is still outstanding
+    for (int c = 0; c < NUM_CONN; c++) begin
+      if (model.conn_valid[c] && !tainted[c] && model.conn_una[c] != model.conn_next[c]) begin
+        queue_ack(c, model.conn_next[c], '0, path_a[c]);
+      end
+    end
+    wait_acks_sent();
+    wait_until($realtime + 4.0 * slot_ns() + 1000.0 * core_ns);
+
+    check_counters("at the end of the run");
+    if (check_missing) begin
+      missing = model.final_check($realtime);
+      if (missing > 0) $display("[%0t] %0d required loss requests did not arrive", $time, missing);
+    end
+    $display("[%0t] %s: %0d sends, %0d acks, %0d loss requests (%0d optional), latest report %0.1f ns after its deadline",
+             $time, test_name, sends_accepted, acks_sent, losses_taken, model.stat_optional_reports,
+             model.stat_max_lateness_ns);
+    $display("FIGURE cycles %0d", core_cycles);
+    run_done = 1'b1;
+    if (model.errors + bench_errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d mismatches", test_name, model.errors + bench_errors);
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Runs
+
+  // Workload: round robin over every connection from sequence 0, send valid held high, acknowledgments every second
+  // core cycle. Gives the rate figures and the activity for power.
+  task automatic run_workload();
+    int acks;
+    real rtt;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    longint valid_before;
+    longint sends_before;
+    longint valid_window;
+    longint sends_window;
+    longint tx_before;
+    real start_t;
+    real end_t;
+    int send_milli;
+    int ack_milli;
+
+    acks = 6000;
+    void'($value$plusargs("acks=%d", acks));
+    watchdog_us = 200.0;
+    start_run();
+    rtt = us_ns(2.0);
+    for (int c = 0; c < NUM_CONN; c++) begin
+      setup_conn(c, 0, c % 8, rtt);
+      sched_active[c] = 1'b1;
+    end
+    traffic_on = 1'b1;
+
+    // Learn every connection and let the first acknowledgments arrive
+    wait_until($realtime + 256.0 * tx_ns + rtt + 1000.0);
+
+    // Count acknowledgments over a window in which one is offered every second cycle
+    ack_budget = 0;
+    wait_core(20);
+    reg_read(REG_ACK_COUNT, count_before);
+    ack_fill = 1'b1;
+    ack_budget = acks;
+    start_t = $realtime;
+    valid_before = tx_valid_cycles;
+    sends_before = sends_accepted;
+    tx_before = tx_cycles;
+    while (ack_budget != 0) @(negedge clk_core);
+    end_t = $realtime;
+    valid_window = tx_valid_cycles - valid_before;
+    sends_window = sends_accepted - sends_before;
+    ack_fill = 1'b0;
+    wait_core(20);
+    reg_read(REG_ACK_COUNT, count_after);
+    ack_budget = -1;
+
+    $display("[%0t] workload: %0d acknowledgments offered in %0.0f ns, ACK_COUNT %0d -> %0d", $time, acks,
+             end_t - start_t, count_before, count_after);
+    $display("[%0t] workload: %0d sends accepted in %0d tx cycles with valid high (of %0d)", $time, sends_window,
+             valid_window, tx_cycles - tx_before);
+    if (valid_window * 100 < (tx_cycles - tx_before) * 95) begin
+      fail("tx_send_valid was not held high over the measurement window");
+    end
+    send_milli = (sends_window > 0) ? int'((1000.0 * real'(valid_window)) / real'(sends_window)) : 999999;
+    ack_milli = (count_after != count_before) ? int'((2000.0 * real'(acks)) / real'(count_after - count_before)) : 999999;
+    $display("FIGURE send_interval_milli %0d", send_milli);
+    $display("FIGURE ack_interval_milli %0d", ack_milli);
+    $display("FIGURE measure_start_ns %0d", int'(start_t));
+    $display("FIGURE measure_end_ns %0d", int'(end_t));
+    finish_run();
+  endtask
+
+  // Drain: a backlog of expired entries, drained with tx_loss_ready held high. Each loss doubles the connection's
+  // rto, so the k-th entry of a connection is still due only when it is visited 2^k slots after its send; the loss
+  // port is held off until that holds for every entry, which stays well under one lap of the wheel.
+  task automatic run_drain();
+    int cycles_per_us;
+    int packets;
+    int ticket;
+    real first_t;
+    real last_t;
+    int total;
+    int from;
+    int to;
+    int milli;
+
+    cycles_per_us = 128;
+    packets = 8;
+    void'($value$plusargs("drain_cycles_per_us=%d", cycles_per_us));
+    void'($value$plusargs("packets=%d", packets));
+    watchdog_us = 150.0;
+    start_run();
+    set_cycles_per_us(cycles_per_us);
+    set_initial_rto(1);
+    model.backlog_ns = 2.0 * real'(packets * NUM_CONN) * core_ns;
+    for (int c = 0; c < NUM_CONN; c++) begin
+      setup_conn(c, 0, c % 8, 0.0);
+      sched_next[c] = packets;
+    end
+
+    // Every connection sends its packets, none is acknowledged, and the loss port is held off
+    ready_mode = READY_LOW;
+    for (int s = 0; s < packets; s++) begin
+      for (int c = 0; c < NUM_CONN; c++) begin
+        ticket = queue_send(c, s, c % 8);
+      end
+    end
+    first_t = $realtime;
+    wait_ticket(ticket);
+    last_t = ticket_time[ticket];
+    $display("[%0t] drain: %0d packets sent in %0.0f ns (%0.1f slots)", $time, packets * NUM_CONN, last_t - first_t,
+             (last_t - first_t) / slot_ns());
+    wait_until(last_t + real'((1 << (packets - 1)) + 4) * slot_ns());
+    total = packets * NUM_CONN;
+    $display("[%0t] drain: releasing the loss port after %0.1f slots", $time, ($realtime - first_t) / slot_ns());
+    ready_mode = READY_HIGH;
+    wait_losses(total, 4.0 * real'(total) * core_ns + 4.0 * slot_ns());
+    if (losses_taken != total) fail($sformatf("%0d of %0d loss requests", losses_taken, total));
+
+    // Skip the requests that waited in the loss FIFO and the drain's restart, and the last few
+    from = 64;
+    to = int'(losses_taken) - 8;
+    if (to - from < 100) begin
+      fail("backlog too small to measure");
+      milli = 999999;
+    end else begin
+      milli = int'(1000.0 * (loss_log_time[to] - loss_log_time[from]) / (core_ns * real'(to - from)));
+      $display("[%0t] drain_interval_milli measured between loss requests %0d and %0d of %0d at CYCLES_PER_US %0d, all with tx_loss_ready high",
+               $time, from + 1, to + 1, losses_taken, cycles_per_us);
+    end
+    $display("FIGURE drain_interval_milli %0d", milli);
+    finish_run();
+  endtask
+
+  function automatic void start_mixed_traffic(int first, int last, real rtt_us, real alt_us, int drops);
+    for (int c = first; c <= last; c++) begin
+      setup_conn(c, sched_next[c], c % 8, us_ns(rtt_us));
+      for (int p = 0; p < 8; p++) rtt_alt_ns[c][p] = us_ns(alt_us);
+      sched_active[c] = 1'b1;
+      retx_on_loss[c] = 1'b1;
+    end
+    retx_delay_ns = us_ns(0.5);
+    drop_per_mille = drops;
+    traffic_on = 1'b1;
+  endfunction
+
+  // Core reset alone in mid-traffic
+  task automatic run_reset_core();
+    int phase;
+    logic [31:0] value;
+    int held_conn;
+    int ticket;
+    real release_t;
+
+    phase = 6000;
+    void'($value$plusargs("cycles=%d", phase));
+    watchdog_us = 150.0;
+    start_run();
+    set_cycles_per_us(64);
+    set_initial_rto(8);
+    model.backlog_ns = 200.0 * core_ns;
+    start_mixed_traffic(0, 31, 3.0, 4.5, 30);
+    wait_core(phase);
+
+    // Keep one send offered across the reset
+    traffic_on = 1'b0;
+    if (!offer_valid) begin
+      ticket = queue_send(40, 0, 0);
+      sched_next[40] = 1;
+      wait_core(2);
+    end
+    held_conn = offer_conn;
+    $display("[%0t] reset_core: asserting rst_core_n with conn %0d seq %0d offered", $time, offer_conn, offer_seq);
+
+    ack_suspend = 1'b1;
+    @(negedge clk_core);
+    ack_valid = 1'b0;
+    rst_core_n = 1'b0;
+    core_reset_state = 1;
+    model.core_reset($realtime, 10.0 * tx_ns);
+    core_reset_bench_state();
+
+    // Acknowledgments while the core is in reset are ignored
+    wait_core(3);
+    ack_valid = 1'b1;
+    ack_data = {7'd1, 16'(ack_cum[1] - 1), 32'h0, 3'd1, 6'd0};
+    acks_sent++;
+    @(negedge clk_core);
+    ack_valid = 1'b0;
+    wait_core(4);
+
+    // Release with an acknowledgment in the first cycle after
+    rst_core_n = 1'b1;
+    release_t = $realtime;
+    core_release_t = release_t;
+    core_reset_state = 2;
+    core_release_cycles = 0;
+    ack_valid = 1'b1;
+    ack_data = {7'd2, 16'(ack_cum[2] - 1), 32'h0, 3'd2, 6'd0};
+    acks_sent++;
+    model.cnt_hi[CNT_ACK_DROP]++;
+    since_ack = 0;
+    ack_suspend = 1'b0;
+
+    fork
+      begin
+        // A register request from the first ring cycle after the reset ends
+        reg_read(REG_STATUS, value);
+        if (value[0]) fail("STATUS shows core ready during initialization");
+        reg_read(REG_CYCLES_PER_US, value);
+        if (value != 900) fail($sformatf("CYCLES_PER_US %0d after core reset, expected 900", value));
+        reg_read(REG_INITIAL_RTO, value);
+        if (value != 100) fail($sformatf("INITIAL_RTO %0d after core reset, expected 100", value));
+      end
+      begin
+        // Acknowledgments during initialization are dropped and counted
+        wait_core(20);
+        queue_ack(3, ack_cum[3], '0, 3);
+        wait_core(80);
+        queue_ack(4, ack_cum[4], '0, 4);
+        wait_core(100);
+        queue_ack(5, ack_cum[5], '0, 5);
+      end
+    join
+
+    // The held send is taken once the core is ready, and learns its connection
+    while (offer_valid) @(negedge clk_tx);
+    $display("[%0t] reset_core: held send accepted %0.0f ns after the reset ended", $time, $realtime - release_t);
+    reg_read(REG_STATUS, value);
+    if (!value[0]) fail("STATUS does not show core ready after initialization");
+    wait_core(100);
+
+    // Acknowledgments of packets sent before the reset are dropped until the connection's next send
+    queue_ack(6, seq_add(ack_cum[6], 16'hFFFF), '0, 6);
+    queue_ack(held_conn, seq_add(ack_cum[held_conn], 16'hFFFE), '0, held_conn % 8);
+    wait_acks_sent();
+    wait_core(100);
+    check_counters("after the core reset");
+
+    // Registers are back at their reset values; set the test rates again and resume
+    set_cycles_per_us(64);
+    set_initial_rto(8);
+    start_mixed_traffic(0, 31, 3.0, 4.5, 30);
+    wait_core(phase);
+    finish_run();
+  endtask
+
+  // Transmit reset alone in mid-traffic, with loss requests taken before it and queued at it
+  task automatic run_reset_tx();
+    int phase;
+    int ticket;
+    real batch_t;
+    int tainted_count;
+    int taint_cycles;
+    int seen[NUM_CONN];
+    real release_t;
+    real stop;
+    bit done;
+
+    phase = 5000;
+    void'($value$plusargs("cycles=%d", phase));
+    watchdog_us = 200.0;
+    start_run();
+    set_cycles_per_us(64);
+    set_initial_rto(8);
+    model.backlog_ns = 300.0 * core_ns;
+    start_mixed_traffic(0, 31, 3.0, 4.5, 30);
+    wait_core(phase);
+
+    // Batch A: reported and taken before the reset, never retransmitted
+    for (int c = 64; c < 76; c++) begin
+      ticket = queue_send(c, 0, 2);
+      sched_next[c] = 1;
+    end
+    wait_ticket(ticket);
+    wait_until($realtime + us_ns(8.0) + 4.0 * slot_ns());
+
+    // Batch B: expires while tx_loss_ready is low, so its requests wait in the loss FIFO
+    for (int c = 80; c < 104; c++) begin
+      ticket = queue_send(c, 0, 3);
+      sched_next[c] = 1;
+    end
+    wait_ticket(ticket);
+    batch_t = ticket_time[ticket];
+    wait_until(batch_t + us_ns(6.0));
+    ready_mode = READY_LOW;
+    wait_until(batch_t + us_ns(12.0));
+
+    $display("[%0t] reset_tx: asserting rst_tx_n, send offered %0b, loss request waiting %0b", $time, offer_valid,
+             tx_loss_valid);
+    @(negedge clk_tx);
+    rst_tx_n = 1'b0;
+    rst_exempt = 1'b1;
+    repeat (5) @(negedge clk_tx);
+    taint_cycles = 60;
+    void'($value$plusargs("taint_cycles=%d", taint_cycles));
+    tainted_count = model.tx_reset_begin($realtime - 5.0 * tx_ns, real'(taint_cycles) * core_ns + 5.0 * tx_ns);
+    mark_tainted();
+    repeat (4) @(negedge clk_tx);
+    ready_mode = READY_HIGH;
+    rst_tx_n = 1'b1;
+    release_t = $realtime;
+    model.tx_reset_end(release_t);
+    repeat (3) @(negedge clk_tx);
+    rst_exempt = 1'b0;
+
+    // Traffic goes on, and more connections join
+    start_mixed_traffic(32, 47, 3.0, 4.5, 30);
+    wait_core(phase);
+
+    // Wait for the recovery sweep, which the interface does not bound; the bench allows 40,000 core cycles
+    stop = release_t + 40000.0 * core_ns;
+    do begin
+      wait_core(500);
+      for (int c = 0; c < NUM_CONN; c++) seen[c] = 0;
+      foreach (loss_log_conn[i]) seen[loss_log_conn[i]]++;
+      done = 1'b1;
+      for (int c = 64; c < 76; c++) if (seen[c] < 2) done = 1'b0;
+      for (int c = 80; c < 104; c++) if (seen[c] < 1) done = 1'b0;
+    end while (!done && $realtime < stop);
+    $display("[%0t] reset_tx: %0s %0.0f ns after the reset ended", $time,
+             done ? "every batch A and B packet reported" : "gave up waiting for the repeats", $realtime - release_t);
+
+    // Every batch A packet is reported again, every batch B packet at least once
+    for (int c = 64; c < 76; c++) begin
+      if (seen[c] != 2) fail($sformatf("batch A conn %0d reported %0d times, expected 2 (once before the reset, once after)", c, seen[c]));
+    end
+    for (int c = 80; c < 104; c++) begin
+      if (seen[c] < 1 || seen[c] > 2) fail($sformatf("batch B conn %0d reported %0d times, expected 1 or 2", c, seen[c]));
+    end
+    finish_run();
+  endtask
+
+  // Register ring reset alone, with core and tx traffic running
+  task automatic run_reset_ring();
+    logic [31:0] value;
+    bit err;
+    bit ok;
+    int extra;
+
+    watchdog_us = 100.0;
+    start_run();
+    set_cycles_per_us(64);
+    set_initial_rto(8);
+    start_mixed_traffic(0, 15, 3.0, 4.5, 30);
+    wait_core(2000);
+
+    // Reset in the middle of a request: no response may follow
+    ring_expect = 1'b0;
+    ring_byte(8'h02);
+    ring_byte(8'(REG_ID));
+    ring_byte(8'h00);
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    rst_ring_n = 1'b0;
+    repeat (5) @(negedge clk_ring);
+
+    // Release with a request in the first ring cycle after. Its bytes are all 0x02 (read CYCLES_PER_US), so
+    // however many the node drops while it leaves reset, the rest still frames as that read.
+    rst_ring_n = 1'b1;
+    ring_rx.delete();
+    ring_expect = 1'b1;
+    ring_in_valid = 1'b1;
+    ring_in_data = 8'h02;
+    repeat (5) ring_byte(8'h02);
+    ring_quiet();
+    ring_wait_response(2, REG_CYCLES_PER_US, value, err, ok, 60);
+    extra = 0;
+    while (!ok && extra < 5) begin
+      ring_byte(8'h02);
+      ring_quiet();
+      extra++;
+      ring_wait_response(2, REG_CYCLES_PER_US, value, err, ok, 60);
+    end
+    if (!ok) begin
+      repeat (6) ring_byte(8'h02);
+      ring_quiet();
+      ring_wait_response(2, REG_CYCLES_PER_US, value, err, ok, 60);
+      extra = 6;
+    end
+    repeat (2) @(negedge clk_ring);
+    ring_expect = 1'b0;
+    if (!ok) begin
+      fail("no response to the request sent in the first ring cycle after the ring reset");
+    end else begin
+      $display("[%0t] reset_ring: request from the first cycle answered after %0d extra bytes, CYCLES_PER_US %0d",
+               $time, extra, value);
+      if (value != 64) fail($sformatf("CYCLES_PER_US %0d after ring reset, expected 64 (kept)", value));
+    end
+
+    // Reset while the node waits for the core's answer: the access is abandoned and nothing is sent
+    ring_expect = 1'b0;
+    ring_byte(8'h02);
+    ring_byte(8'(REG_INITIAL_RTO));
+    repeat (4) ring_byte(8'h00);
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    rst_ring_n = 1'b0;
+    repeat (5) @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    repeat (60) @(negedge clk_ring);
+
+    reg_read(REG_INITIAL_RTO, value);
+    if (value != 8) fail($sformatf("INITIAL_RTO %0d after ring reset, expected 8 (kept)", value));
+    reg_read(REG_CYCLES_PER_US, value);
+    if (value != 64) fail($sformatf("CYCLES_PER_US %0d after ring reset, expected 64 (kept)", value));
+    wait_core(2000);
+    finish_run();
+  endtask
+
+  // Ring reuse: RTO above the 8.2 us reuse interval at full send rate, so entries are reused in the wheel
+  task automatic run_reuse();
+    int cycles;
+    cycles = 40000;
+    void'($value$plusargs("cycles=%d", cycles));
+    watchdog_us = 200.0;
+    start_run();
+    set_initial_rto(8);
+    model.backlog_ns = 300.0 * core_ns;
+    start_mixed_traffic(0, NUM_CONN - 1, 3.0, 6.0, 10);
+    wait_core(cycles);
+    finish_run();
+  endtask
+
+  // Long timeouts: beyond 256 us, backing off to retry 7 at the clamp, deadlines inside a slot, and a drain
+  // that falls behind over slots holding long-timeout entries
+  task automatic run_long_timeout();
+    int ticket;
+    real group_t;
+    int reports;
+    int retries[$];
+    real stop;
+
+    watchdog_us = 300.0;
+    start_run();
+    set_cycles_per_us(16);
+    set_initial_rto(1);
+    model.backlog_ns = 400.0 * core_ns;
+
+    // Conn 0 backs off: every loss request is answered with a retransmission, eight times
+    setup_conn(0, 1, 0, 0.0);
+    retx_on_loss[0] = 1'b1;
+    retx_budget[0] = 8;
+    retx_delay_ns = 0.0;
+    ticket = queue_send(0, 0, 0);
+    wait_ticket(ticket);
+
+    // Deadlines at every tick phase of a slot
+    set_initial_rto(20);
+    for (int c = 16; c < 32; c++) begin
+      ticket = queue_send(c, 0, 1);
+      sched_next[c] = 1;
+    end
+    wait_ticket(ticket);
+
+    // Timeouts beyond 256 us, and rto doubling to the clamp on conn 2
+    set_initial_rto(400);
+    ticket = queue_send(1, 0, 2);
+    for (int s = 0; s < 4; s++) ticket = queue_send(2, s, 2);
+    for (int c = 64; c < 72; c++) ticket = queue_send(c, 0, 3);
+    wait_ticket(ticket);
+    group_t = ticket_time[ticket];
+
+    // Entries that expire just before the long group's first visit, while the loss port stalls
+    set_initial_rto(240);
+    for (int c = 80; c < 100; c++) ticket = queue_send(c, 0, 4);
+    wait_ticket(ticket);
+    wait_until(group_t + us_ns(244.0));
+    ready_mode = READY_LOW;
+    wait_until(group_t + us_ns(266.0));
+    ready_mode = READY_HIGH;
+
+    // Wait for conn 0's ninth report
+    stop = $realtime + us_ns(8000.0);
+    reports = 0;
+    while (reports < 9 && $realtime < stop) begin
+      wait_core(200);
+      reports = 0;
+      foreach (loss_log_conn[i]) if (loss_log_conn[i] == 0) reports++;
+    end
+    foreach (loss_log_conn[i]) begin
+      if (loss_log_conn[i] == 0) begin
+        retries.push_back(loss_log_retry[i]);
+        $display("[%0t] long_timeout: conn 0 retry %0d reported at %0.1f ns", $time, loss_log_retry[i], loss_log_time[i]);
+      end
+    end
+    if (retries.size() != 9) begin
+      fail($sformatf("conn 0 gave %0d loss requests, expected 9", retries.size()));
+    end else begin
+      for (int i = 0; i < 9; i++) begin
+        if (retries[i] != ((i > 7) ? 7 : i)) fail($sformatf("conn 0 report %0d has retry %0d", i, retries[i]));
+      end
+    end
+    finish_run();
+  endtask
+
+  // Two paths on one connection, and the retransmission-sample rule
+  task automatic run_two_path();
+    real start_t;
+    real slow_t;
+    int spurious;
+    int conn6_losses[8];
+    int bucket;
+
+    watchdog_us = 150.0;
+    start_run();
+    set_cycles_per_us(64);
+    set_initial_rto(60);
+    model.backlog_ns = 200.0 * core_ns;
+    jitter_ns = us_ns(1.0);
+    retx_delay_ns = us_ns(0.5);
+
+    // Conn 5 starts on the slow path, so its first sample comes from path 1
+    setup_conn(5, 0, 1, us_ns(4.0));
+    rtt_ns[5][1] = us_ns(40.0);
+    pace_ns[5] = us_ns(2.0);
+    sched_active[5] = 1'b1;
+    retx_on_loss[5] = 1'b1;
+    traffic_on = 1'b1;
+    while (!model.conn_valid[5]) @(negedge clk_core);
+    start_t = $realtime;
+    wait_core(100);
+
+    // Conn 6 keeps path 0, learned with a small initial rto
+    set_initial_rto(2);
+    setup_conn(6, 0, 0, us_ns(4.0));
+    pace_ns[6] = us_ns(2.0);
+    sched_active[6] = 1'b1;
+    retx_on_loss[6] = 1'b1;
+
+    wait_until(start_t + us_ns(50.0));
+    path_b[5] = 0;
+    path_alternate[5] = 1'b1;
+    pace_ns[5] = us_ns(1.0);
+    $display("[%0t] two_path: conn 5 now alternates paths 1 (40 us) and 0 (4 us)", $time);
+
+    wait_until(start_t + us_ns(100.0));
+    rtt_ns[6][0] = us_ns(30.0);
+    $display("[%0t] two_path: conn 6 round trip raised from 4 us to 30 us", $time);
+
+    wait_until(start_t + us_ns(400.0));
+
+    // After conn 5's first slow-path sample, none of its slow-path packets may be reported
+    slow_t = -1.0;
+    spurious = 0;
+    foreach (loss_log_conn[i]) begin
+      if (loss_log_conn[i] == 6) begin
+        bucket = int'((loss_log_time[i] - start_t) / us_ns(50.0));
+        if (bucket >= 0 && bucket < 8) conn6_losses[bucket]++;
+      end
+    end
+    $display("[%0t] two_path: conn 5 samples on path 1: %0d, on path 0: %0d, rto %0d..%0d", $time,
+             model.samples[5][1], model.samples[5][0], model.rto_lo[5], model.rto_hi[5]);
+    for (int i = 0; i < 8; i++) begin
+      $display("[%0t] two_path: conn 6 loss requests in %0d..%0d us: %0d", $time, 50 * i, 50 * (i + 1), conn6_losses[i]);
+    end
+    if (model.samples[5][1] == 0) fail("conn 5 never took a sample on its slow path");
+    if (conn6_losses[7] != 0) fail("conn 6 still loses packets at the end: its timeout did not rise above the round trip");
+    $display("[%0t] two_path: conn 6 rto %0d..%0d slots after the raise to 30 us", $time, model.rto_lo[6], model.rto_hi[6]);
+    finish_run();
+  endtask
+
+  // Range: register limits, window full, stale sends, acknowledgments out of range, sequence wrap
+  task automatic run_range();
+    logic [31:0] value;
+    bit err;
+    bit ok;
+    send_kind_e kind;
+    int ticket;
+
+    watchdog_us = 100.0;
+    start_run();
+
+    // Register limits
+    reg_write(REG_CYCLES_PER_US, 5, value);
+    if (value != 16) fail($sformatf("CYCLES_PER_US write 5 returned %0d, expected 16", value));
+    reg_read(REG_CYCLES_PER_US, value);
+    if (value != 16) fail($sformatf("CYCLES_PER_US reads %0d after writing 5", value));
+    set_cycles_per_us(64);
+    reg_write(REG_INITIAL_RTO, 0, value);
+    if (value != 1) fail($sformatf("INITIAL_RTO write 0 returned %0d, expected 1", value));
+    set_initial_rto(100);
+    reg_write(REG_ACK_COUNT, 32'h1234, value);
+    if (value != 0) fail($sformatf("write to ACK_COUNT returned %0d, expected the unchanged 0", value));
+    reg_read(REG_ACK_COUNT, value);
+    if (value != 0) fail($sformatf("ACK_COUNT reads %0d after a write", value));
+    ring_access(1'b0, 9, 32'h0, value, err);
+    $display("[%0t] range: read of register 9 answered, error bit %0b", $time, err);
+
+    // Conn 10: a full window, then stale sends and a retransmission
+    for (int s = 100; s < 132; s++) ticket = queue_send(10, s, 2);
+    wait_ticket(ticket);
+    send_now(10, 132, 2, kind);
+    expect_kind(kind, SEND_FULL, "seq 132 past a full window");
+    wait_core(100);
+    queue_ack(10, 101, '0, 2);
+    wait_acks_sent();
+    wait_core(60);
+    send_now(10, 132, 2, kind);
+    expect_kind(kind, SEND_NEW, "seq 132 after una moved");
+    send_now(10, 90, 2, kind);
+    expect_kind(kind, SEND_STALE, "seq 90 below una");
+    send_now(10, 140, 2, kind);
+    expect_kind(kind, SEND_STALE, "seq 140 beyond next_seq");
+    send_now(10, 105, 2, kind);
+    expect_kind(kind, SEND_RETRANSMIT, "seq 105 again");
+    wait_core(100);
+
+    // Acknowledgments out of range and to a connection never learned
+    queue_ack(10, 99, '0, 2);
+    queue_ack(10, 150, '0, 2);
+    queue_ack(50, 3, '0, 2);
+
+    // Selective bits 0..30 acknowledge 102..132; bit 31 names 133, beyond next_seq, and must not touch
+    // ring slot 5, which holds the unacknowledged seq 101
+    queue_ack(10, 101, 32'hFFFF_FFFF, 2);
+    wait_acks_sent();
+    wait_core(60);
+    send_now(10, 133, 2, kind);
+    expect_kind(kind, SEND_FULL, "seq 133 with seq 101 still outstanding");
+
+    // Conn 11 across the sequence wrap
+    for (int i = 0; i < 10; i++) ticket = queue_send(11, seq_add(65530, i), 4);
+    wait_ticket(ticket);
+    wait_core(100);
+    queue_ack(11, 2, '0, 4);
+    queue_ack(11, 2, 32'h1, 4);
+
+    // The highest connection number
+    send_now(127, 7, 7, kind);
+    expect_kind(kind, SEND_LEARN, "conn 127");
+    wait_core(100);
+    queue_ack(127, 8, '0, 7);
+    wait_acks_sent();
+    wait_core(100);
+    check_counters("after the range checks");
+
+    // Seq 101 of conn 10 and seq 2 of conn 11 must now time out
+    wait_losses(2, us_ns(120.0));
+    if (model.reports_of(10, 101) != 1) fail("conn 10 seq 101 was not reported");
+    if (model.reports_of(11, 2) != 1) fail("conn 11 seq 2 was not reported");
+    finish_run();
+  endtask
+
+  // Loss port with tx_loss_ready toggling
+  task automatic run_loss_ready();
+    int phase;
+    phase = 4000;
+    void'($value$plusargs("cycles=%d", phase));
+    watchdog_us = 150.0;
+    start_run();
+    set_cycles_per_us(32);
+    set_initial_rto(4);
+    model.backlog_ns = 400.0 * core_ns;
+    start_mixed_traffic(0, 63, 2.0, 3.0, 200);
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    $display("[%0t] loss_ready: tx_loss_ready random, 50 percent", $time);
+    wait_core(phase);
+    ready_mode = READY_ALTERNATE;
+    $display("[%0t] loss_ready: tx_loss_ready alternating", $time);
+    wait_core(phase);
+    burst_low = 150;
+    burst_high = 30;
+    ready_mode = READY_BURSTY;
+    $display("[%0t] loss_ready: tx_loss_ready low 150 cycles, high 30", $time);
+    wait_core(phase);
+    ready_mode = READY_RANDOM;
+    ready_percent = 25;
+    $display("[%0t] loss_ready: tx_loss_ready random, 25 percent", $time);
+    wait_core(phase);
+    finish_run();
+  endtask
+
+  // Collisions of the interface's table that the ports can reach
+
+  task automatic run_collisions();
+    int ticket;
+    int trial_conn[12];
+    real trial_t[12];
+    real base_t;
+    real lo;
+    real hi;
+    real stop;
+    int reported;
+    send_kind_e kind;
+
+    watchdog_us = 100.0;
+    start_run();
+    set_cycles_per_us(16);
+    model.backlog_ns = 200.0 * core_ns;
+
+    // Twelve trials on RTT macro 0 (conn[1:0] = 0): two packets each, first visited 255 slots later
+    set_initial_rto(400);
+    for (int k = 0; k < 12; k++) begin
+      trial_conn[k] = 4 * (k + 1);
+      ticket = queue_send(trial_conn[k], 0, 1);
+      ticket = queue_send(trial_conn[k], 1, 1);
+      wait_ticket(ticket);
+      trial_t[k] = ticket_time[ticket];
+    end
+
+    // Drain against a send to the same entry: retransmit around each entry's visit
+    set_initial_rto(6);
+    for (int i = 0; i < 24; i++) begin
+      setup_conn(64 + i, 1, 5, 0.0);
+      ticket = queue_send(64 + i, 0, 5);
+      wait_ticket(ticket);
+      rq_conn.push_back(64 + i);
+      rq_seq.push_back(0);
+      rq_time.push_back(ticket_time[ticket] + us_ns(6.0) + real'(2 * (i - 12)) * core_ns);
+    end
+
+    // Send and acknowledgment to one connection in one cycle; the order is free
+    for (int c = 100; c < 104; c++) begin
+      send_now(c, 0, 6, kind);
+      wait_core(200);
+      ack_on_accept_conn = c;
+      send_now(c, 1, 6, kind);
+      wait_core(200);
+      queue_ack(c, 2, '0, 6);
+      wait_acks_sent();
+    end
+
+    // Back-to-back acknowledgments for each trial, at offsets that sweep the visit window
+    for (int k = 0; k < 12; k++) begin
+      wait_until(trial_t[k] + 4069.0 * core_ns + real'(4 * k) * core_ns);
+      queue_ack(trial_conn[k], 1, '0, 1);
+      queue_ack(trial_conn[k], 2, '0, 1);
+    end
+    wait_acks_sent();
+    wait_core(200);
+
+    // A probe on each trial connection shows the rto left by the two samples (2.5 round trips, not 3)
+    for (int k = 0; k < 12; k++) begin
+      ticket = queue_send(trial_conn[k], 2, 1);
+      wait_ticket(ticket);
+      model.window(trial_conn[k], 2, lo, hi, $realtime);
+      $display("[%0t] collisions: trial conn %0d rto %0d..%0d slots, probe window %0.0f..%0.0f ns", $time,
+               trial_conn[k], model.rto_lo[trial_conn[k]], model.rto_hi[trial_conn[k]], lo, hi);
+    end
+    stop = $realtime + us_ns(700.0);
+    reported = 0;
+    while (reported < 12 && $realtime < stop) begin
+      wait_core(500);
+      reported = 0;
+      for (int k = 0; k < 12; k++) reported += model.reports_of(trial_conn[k], 2);
+    end
+    if (reported != 12) fail($sformatf("%0d of 12 probes reported", reported));
+    finish_run();
+  endtask
+
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("period_ns=%f", core_ns));
+    rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    if (rng_state == 0) rng_state = 32'h1;
+    model = new(core_ns, NUM_CONN);
+    model.name = test_name;
+    for (int c = 0; c < NUM_CONN; c++) begin
+      setup_conn(c, 0, c % 8, 0.0);
+      retx_on_loss[c] = 1'b0;
+      retx_budget[c] = -1;
+      tainted[c] = 1'b0;
+      rx_newest[c] = 0;
+      rx_path[c] = 0;
+    end
+    $display("[%0t] run %s, seed %0d, clk_core %0.3f ns, clk_tx %0.3f ns, clk_ring %0.3f ns, scan_clk held low",
+             $time, test_name, seed, core_ns, tx_ns, ring_ns);
+    case (test_name)
+      "workload": run_workload();
+      "drain": run_drain();
+      "reset_core": run_reset_core();
+      "reset_tx": run_reset_tx();
+      "reset_ring": run_reset_ring();
+      "reuse": run_reuse();
+      "long_timeout": run_long_timeout();
+      "two_path": run_two_path();
+      "range": run_range();
+      "loss_ready": run_loss_ready();
+      "collisions": run_collisions();
+      default: begin
+        $display("unknown test %s", test_name);
+        $display("BENCH FAIL unknown test");
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
