@@ -86,10 +86,14 @@ the connection's timeout in 1 us slots at the time of the check. A connection st
 then follows the RTT samples and loss doubling described in the Acknowledgments and Timer wheel sections of the
 specification.
 
-A loss request for a packet is never offered before its timeout passes. It is offered no later than the end of the wheel
-slot in which the timeout passes, plus the drain's backlog and about 10 cycles of crossing, provided the connection's rto
-has not fallen since the packet was sent. If rto has fallen, the packet is reported at the end of the slot of its
-deadline under the rto of its send. A packet is never reported twice for one send, except as given for a tx reset below.
+A packet is timed from the wheel slot where its ring entry is linked. A packet whose entry is not in the wheel when it
+is sent is linked at the slot in which its timeout under the rto of that moment passes. An entry stays linked until the
+drain visits it, even after its packet has been acknowledged, so a packet sent into a ring slot that is still linked keeps
+the earlier packet's position. When the drain visits an entry whose timeout has not passed, it links it again at the slot
+of its timeout. A loss request is therefore never offered before the packet's timeout passes, and it is offered no later
+than the end of the later of two slots, the slot of its own timeout and the slot at which its entry was linked when it
+was sent, plus the drain's backlog and about 10 cycles of crossing. A packet is never reported twice for one send, except
+as given for a tx reset below.
 
 The core timestamps a send event between 4 and 30 core cycles after it is accepted at tx_send_ready, when the send FIFO is
 not backed up. Between the send of a packet and its loss request, an acknowledgment that retires it (cumulatively or
@@ -117,7 +121,11 @@ rst_tx_n       Clears the tx port stages and both halves of both FIFOs, so send 
                requests not yet taken are lost. Connection state is kept. When the tx domain leaves reset, every
                outstanding packet that is not acknowledged and not in the wheel, including each packet whose loss request
                was lost, is timed again from the slot after the wheel pointer and reported again as a loss request. A
-               packet whose loss request was taken before the reset and not yet retransmitted is reported again too.
+               packet whose loss request was taken before the reset and not yet retransmitted is reported again too, and
+               so is a packet whose loss request is issued after the reset ends but before the recovery sweep has
+               visited its connection. The sweep reads one connection in each cycle in which the acknowledgment port
+               is idle and inserts one packet in each cycle in which the wheel takes no other insert, so on an idle
+               block it ends within 2 x NUM_CONN cycles plus one cycle per packet inserted.
 rst_ring_n     Clears the ring node only. A response frame being sent is cut off, and an access already passed to the
                core domain may still be carried out there without a response. The registers keep their values.
 =============  ==========================================================================================================

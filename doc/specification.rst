@@ -85,8 +85,10 @@ backoff        1     rto was doubled by a loss and no sample has arrived since
 =============  ====  ===================================================================================
 
 A packet of sequence *s* is outstanding when ``(s - una) mod 2^16 < (next_seq - una) mod 2^16``, which is at most 32. An
-outstanding packet is live when its acked bit is clear. A core reset clears valid and every in_wheel bit. The other fields
-are loaded when the connection is learned.
+outstanding packet is live when its acked bit is clear. A core reset clears valid, acked, in_wheel, rto_path and backoff.
+The other fields are loaded when the connection is learned. Only the acknowledgment pipeline writes acked, as a whole
+word: it sets the bits of newly acknowledged packets and clears the bits of packets retired below the new una, so the
+acked bit of a ring slot outside the window is always clear.
 
 Send events
 -----------
@@ -97,9 +99,9 @@ and counted (SEND_DROP_COUNT). Otherwise it is classified against the connection
 =================================================  =========================================================================
 Case                                               Action
 =================================================  =========================================================================
-connection not valid                               learn: valid set, una = s, next_seq = s + 1, acked cleared, rto =
-                                                   INITIAL_RTO, backoff cleared; a new packet
-s = next_seq and next_seq - una < 32               new packet: next_seq = s + 1, acked[s] cleared
+connection not valid                               learn: valid set, una = s, next_seq = s + 1, rto = INITIAL_RTO,
+                                                   backoff set; a new packet
+s = next_seq and next_seq - una < 32               new packet: next_seq = s + 1
 s = next_seq and next_seq - una = 32               window full: dropped and counted
 s outstanding                                      retransmission
 anything else                                      stale: dropped and counted
@@ -120,8 +122,8 @@ An acknowledgment is taken from its port register at most every second core cycl
 (ACK_DROP_COUNT) when the core is not ready, when its connection is at or above NUM_CONN or not valid, or when its
 cumulative sequence C is not in the range ``una`` to ``next_seq``. Otherwise every outstanding packet below C is
 acknowledged cumulatively (una becomes C), and bit *i* of the selective bitmap acknowledges sequence ``C + 1 + i`` if that
-packet is outstanding. The acked bits of newly acknowledged packets are set. ACK_COUNT counts every acknowledgment that is
-not dropped.
+packet is outstanding. The acked bits of newly acknowledged packets are set and those of retired packets cleared.
+ACK_COUNT counts every acknowledgment that is not dropped.
 
 The newest newly acknowledged packet (the highest sequence among them) gives the RTT sample. Its ring entry is read, and
 the sample is ``now - send time`` in ticks, limited to 1 to 16,383, provided that the entry holds that sequence and its
@@ -134,7 +136,8 @@ acknowledgment may belong to an earlier one. The sample updates the pair (connec
 with srtt kept x 8 (17 bits) and rttvar x 4 (15 bits, saturating). The new timeout is ``srtt + 4 x rttvar`` ticks,
 rounded up to whole slots and limited to 1 to 2,047 slots. It replaces the connection's rto when it is at least the
 stored rto, when it comes from rto_path, or when backoff is set; rto_path takes the sample's path and backoff is
-cleared. The connection's rto is therefore the largest recent timeout of its paths.
+cleared. A learned connection starts with backoff set, so its first sample replaces INITIAL_RTO whatever its path. The
+connection's rto is therefore the largest recent timeout of its paths.
 
 From the acknowledgment port register to the RTT macro write takes 7 core cycles. The RTT macro of a pair is read in one
 cycle and written in the next, so with acknowledgments at least two cycles apart its single port is always free.
@@ -211,7 +214,8 @@ independent of how the pipelines interleave, and the pipeline model checks them.
   and including the drain's commit. A touched entry is re-inserted and its in_wheel bit kept, whatever the word said.
 * A drain read never returns a word with a merge still pending for it, so a drain never follows a stale link.
 * If a send sets and the drain clears the same in_wheel bit in one cycle, the bit is set.
-* An acknowledgment only sets acked bits. A new packet clears its own acked bit.
+* Only an acknowledgment writes acked, and acknowledgments are two cycles apart, so its read and commit never meet
+  another acked write.
 * If the RTT unit and the drain write one connection's rto in the same cycle, the RTT unit's value is kept.
 * An acknowledgment is judged against the connection state of the cycle in which it is classified. A packet sent a few
   cycles earlier may not be outstanding yet, so such an acknowledgment is dropped as out of range. The order of a send and
@@ -226,7 +230,8 @@ A tx reset clears both halves of the loss FIFO, so loss requests queued there ar
 wheel, so nothing would visit them again. When the core sees the tx domain leave reset, the recovery sweep visits every
 valid connection and inserts each live packet whose in_wheel bit is clear at the slot after the wheel pointer, setting
 in_wheel. The drain then reports each of them again as a loss request. A packet whose loss request had already reached the
-scheduler before the reset is reported a second time.
+scheduler before the reset is reported a second time. The sweep reads connections through the acknowledgment read port in
+cycles without an acknowledgment, and its inserts take the wheel's insert port in cycles without a send or drain insert.
 
 Core pipeline units
 -------------------
@@ -261,7 +266,7 @@ send_wr_learn, send_wr_new, send_wr_set_in_wheel      in   learn, new packet, en
 ack_rd_conn                                           in   acknowledgment port read address
 ack_rd_valid, ack_rd_una, ack_rd_next_seq,            out
 ack_rd_acked[31:0]
-ack_wr_en, ack_wr_conn, ack_wr_una, ack_wr_set[31:0]  in   una update and acked bits to set
+ack_wr_en, ack_wr_conn, ack_wr_una, ack_wr_set[31:0]  in   una update and the new acked word
 rto_rd_conn                                           in   RTT port read address
 rto_rd_rto, rto_rd_path, rto_rd_backoff               out
 rto_wr_en, rto_wr_conn, rto_wr_rto, rto_wr_path       in   new rto and path, clears backoff
