@@ -1,7 +1,7 @@
 // Pompano-RTX top level
 
 module pompano_rtx #(
-  parameter int NUM_CONN = 128
+  parameter int NUM_CONN = 96
 ) (
   input  logic        clk_core,
   input  logic        clk_tx,

@@ -1,0 +1,382 @@
+// Connection state table
+
+module conn_table
+  import pompano_pkg::*;
+#(
+  parameter int NUM_CONN = 128
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic [6:0]  send_rd_conn,
+  input  logic [4:0]  send_rd_slot,
+  output logic        send_rd_valid,
+  output logic [15:0] send_rd_next_seq,
+  output logic [15:0] send_rd_una,
+  output logic        send_rd_in_wheel,
+  output logic [10:0] send_rd_rto,
+  input  logic        send_wr_en,
+  input  logic [6:0]  send_wr_conn,
+  input  logic [4:0]  send_wr_slot,
+  input  logic [15:0] send_wr_seq,
+  input  logic        send_wr_learn,
+  input  logic        send_wr_new,
+  input  logic        send_wr_set_in_wheel,
+
+  input  logic [6:0]  ack_rd_conn,
+  output logic        ack_rd_valid,
+  output logic [15:0] ack_rd_una,
+  output logic [15:0] ack_rd_next_seq,
+  output logic [31:0] ack_rd_acked,
+  input  logic        ack_wr_en,
+  input  logic [6:0]  ack_wr_conn,
+  input  logic [15:0] ack_wr_una,
+  input  logic [31:0] ack_wr_set,
+
+  input  logic [6:0]  rto_rd_conn,
+  output logic [10:0] rto_rd_rto,
+  output logic [2:0]  rto_rd_path,
+  output logic        rto_rd_backoff,
+  input  logic        rto_wr_en,
+  input  logic [6:0]  rto_wr_conn,
+  input  logic [10:0] rto_wr_rto,
+  input  logic [2:0]  rto_wr_path,
+
+  input  logic [6:0]  drain_rd_conn,
+  input  logic [4:0]  drain_rd_slot,
+  output logic        drain_rd_valid,
+  output logic [15:0] drain_rd_una,
+  output logic [15:0] drain_rd_next_seq,
+  output logic        drain_rd_acked,
+  output logic [10:0] drain_rd_rto,
+  input  logic        drain_wr_en,
+  input  logic [6:0]  drain_wr_conn,
+  input  logic [4:0]  drain_wr_slot,
+  input  logic        drain_wr_clear,
+  input  logic        drain_wr_backoff,
+
+  input  logic        tx_ready,
+  output logic        recover_valid,
+  output logic [11:0] recover_location,
+  input  logic        recover_ready,
+
+  input  logic [10:0] cfg_initial_rto
+);
+
+  function automatic logic [4:0] lowest_set(input logic [31:0] bits);
+    lowest_set = '0;
+    for (int i = 31; i >= 0; i--) begin
+      if (bits[i]) begin
+        lowest_set = 5'(i);
+      end
+    end
+  endfunction
+
+  // Row state
+  logic        valid    [NUM_CONN];
+  logic [15:0] next_seq [NUM_CONN];
+  logic [15:0] una      [NUM_CONN];
+  logic [31:0] acked    [NUM_CONN];
+  logic [31:0] in_wheel [NUM_CONN];
+  logic [10:0] rto      [NUM_CONN];
+  logic [2:0]  rto_path [NUM_CONN];
+  logic        backoff  [NUM_CONN];
+
+  // Recovery sweep state
+  logic        tx_ready_prev;
+  logic        sweep_active;
+  logic        sweep_issue;
+  logic [6:0]  sweep_conn;
+  logic [31:0] sweep_mask;
+  logic [4:0]  sweep_slot;
+
+  // One in_wheel set a cycle, from a send insert or an accepted recovery insert,
+  // because the wheel takes one insert a cycle
+  logic send_set;
+  logic recover_fire;
+  logic clear_active;
+
+  assign send_set = send_wr_en && send_wr_set_in_wheel;
+  assign recover_fire = recover_valid && recover_ready;
+  assign clear_active = drain_wr_en && drain_wr_clear;
+
+  // Column selects, reset folded into the clear
+  logic [31:0] set_column;
+  logic [31:0] clear_column;
+
+  for (genvar b = 0; b < 32; b++) begin : g_column
+    assign set_column[b] = (send_set && send_wr_slot == 5'(b)) || (recover_fire && sweep_slot == 5'(b));
+    assign clear_column[b] = rst || drain_wr_slot == 5'(b);
+  end
+
+  // Reset clears acked, rto_path and backoff rather than the learn, because
+  // nothing writes them before a connection is learned. An acknowledgment
+  // writes the whole acked word with the bits of retired packets cleared, so a
+  // new packet finds its bit clear.
+  logic [15:0] next_seq_data;
+  logic [31:0] acked_data;
+  logic [2:0]  rto_path_data;
+
+  assign next_seq_data = send_wr_seq + 16'd1;
+  assign acked_data = rst ? '0 : ack_wr_set;
+  assign rto_path_data = rst ? '0 : rto_wr_path;
+
+  // Rows, each field group written under one enable
+  for (genvar r = 0; r < NUM_CONN; r++) begin : g_row
+    logic        send_hit;
+    logic        learn_hit;
+    logic        ack_hit;
+    logic        rto_hit;
+    logic        double_hit;
+    logic        set_row;
+    logic        clear_row;
+    logic [31:0] in_wheel_next;
+    logic [10:0] rto_doubled;
+    logic [10:0] rto_next;
+
+    assign send_hit = send_wr_en && send_wr_conn == 7'(r);
+    assign learn_hit = send_hit && send_wr_learn;
+    assign ack_hit = ack_wr_en && ack_wr_conn == 7'(r);
+    assign rto_hit = rto_wr_en && rto_wr_conn == 7'(r);
+    assign double_hit = drain_wr_en && drain_wr_backoff && drain_wr_conn == 7'(r);
+    assign set_row = !rst && ((send_hit && send_wr_set_in_wheel) || (recover_fire && sweep_conn == 7'(r)));
+    assign clear_row = rst || (clear_active && drain_wr_conn == 7'(r));
+
+    // Set wins over a clear of the same bit
+    for (genvar b = 0; b < 32; b++) begin : g_bit
+      assign in_wheel_next[b] = (in_wheel[r][b] && !(clear_row && clear_column[b])) || (set_row && set_column[b]);
+    end
+
+    // Double rto, clamped at 2047
+    assign rto_doubled = {rto[r][9:0], 1'b0} | {11{rto[r][10]}};
+
+    // The RTT value wins over a drain back-off
+    always_comb begin
+      if (learn_hit) begin
+        rto_next = cfg_initial_rto;
+      end else if (rto_hit) begin
+        rto_next = rto_wr_rto;
+      end else begin
+        rto_next = rto_doubled;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || learn_hit) begin
+        valid[r] <= !rst;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (send_hit && (send_wr_learn || send_wr_new)) begin
+        next_seq[r] <= next_seq_data;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (learn_hit || ack_hit) begin
+        una[r] <= learn_hit ? send_wr_seq : ack_wr_una;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || ack_hit) begin
+        acked[r] <= acked_data;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (set_row || clear_row) begin
+        in_wheel[r] <= in_wheel_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (learn_hit || rto_hit || double_hit) begin
+        rto[r] <= rto_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || rto_hit) begin
+        rto_path[r] <= rto_path_data;
+      end
+    end
+
+    // A learned connection takes its first sample whatever its path, so it
+    // starts with backoff set
+    always_ff @(posedge clk) begin
+      if (rst || learn_hit || rto_hit || double_hit) begin
+        backoff[r] <= !rst && !rto_hit;
+      end
+    end
+  end
+
+  // One-hot row selects of the read ports
+  logic [NUM_CONN-1:0] send_select;
+  logic [NUM_CONN-1:0] ack_select;
+  logic [NUM_CONN-1:0] rto_select;
+  logic [NUM_CONN-1:0] drain_select;
+
+  for (genvar r = 0; r < NUM_CONN; r++) begin : g_select
+    assign send_select[r] = send_rd_conn == 7'(r);
+    assign ack_select[r] = ack_rd_conn == 7'(r);
+    assign rto_select[r] = rto_rd_conn == 7'(r);
+    assign drain_select[r] = drain_rd_conn == 7'(r);
+  end
+
+  // Read multiplexers as AND-OR trees over the selects
+  logic [10:0] send_rto_row;
+  logic [31:0] send_in_wheel_row;
+  logic [31:0] ack_in_wheel_row;
+  logic [31:0] drain_acked_row;
+
+  always_comb begin
+    send_rd_valid = 1'b0;
+    send_rd_next_seq = '0;
+    send_rd_una = '0;
+    send_in_wheel_row = '0;
+    send_rto_row = '0;
+    for (int r = 0; r < NUM_CONN; r++) begin
+      send_rd_valid |= valid[r] & send_select[r];
+      send_rd_next_seq |= next_seq[r] & {16{send_select[r]}};
+      send_rd_una |= una[r] & {16{send_select[r]}};
+      send_in_wheel_row |= in_wheel[r] & {32{send_select[r]}};
+      send_rto_row |= rto[r] & {11{send_select[r]}};
+    end
+  end
+
+  // A connection not yet learned reads the initial rto for its first insert
+  assign send_rd_rto = send_rd_valid ? send_rto_row : cfg_initial_rto;
+
+  always_comb begin
+    ack_rd_valid = 1'b0;
+    ack_rd_una = '0;
+    ack_rd_next_seq = '0;
+    ack_rd_acked = '0;
+    ack_in_wheel_row = '0;
+    for (int r = 0; r < NUM_CONN; r++) begin
+      ack_rd_valid |= valid[r] & ack_select[r];
+      ack_rd_una |= una[r] & {16{ack_select[r]}};
+      ack_rd_next_seq |= next_seq[r] & {16{ack_select[r]}};
+      ack_rd_acked |= acked[r] & {32{ack_select[r]}};
+      ack_in_wheel_row |= in_wheel[r] & {32{ack_select[r]}};
+    end
+  end
+
+  always_comb begin
+    rto_rd_rto = '0;
+    rto_rd_path = '0;
+    rto_rd_backoff = 1'b0;
+    for (int r = 0; r < NUM_CONN; r++) begin
+      rto_rd_rto |= rto[r] & {11{rto_select[r]}};
+      rto_rd_path |= rto_path[r] & {3{rto_select[r]}};
+      rto_rd_backoff |= backoff[r] & rto_select[r];
+    end
+  end
+
+  always_comb begin
+    drain_rd_valid = 1'b0;
+    drain_rd_una = '0;
+    drain_rd_next_seq = '0;
+    drain_acked_row = '0;
+    drain_rd_rto = '0;
+    for (int r = 0; r < NUM_CONN; r++) begin
+      drain_rd_valid |= valid[r] & drain_select[r];
+      drain_rd_una |= una[r] & {16{drain_select[r]}};
+      drain_rd_next_seq |= next_seq[r] & {16{drain_select[r]}};
+      drain_acked_row |= acked[r] & {32{drain_select[r]}};
+      drain_rd_rto |= rto[r] & {11{drain_select[r]}};
+    end
+  end
+
+  assign drain_rd_acked = drain_acked_row[drain_rd_slot];
+
+  // Send port in_wheel, with this cycle's drain clear and recovery candidate folded in
+  logic send_rd_cleared;
+  logic send_rd_recovering;
+
+  assign send_rd_cleared = clear_active && drain_wr_conn == send_rd_conn && drain_wr_slot == send_rd_slot;
+  assign send_rd_recovering = recover_valid && sweep_conn == send_rd_conn && sweep_slot == send_rd_slot;
+  assign send_rd_in_wheel = (send_in_wheel_row[send_rd_slot] && !send_rd_cleared) || send_rd_recovering;
+
+  // The sweep takes its rows from the acknowledgment port, whose address
+  // walks over every connection while no acknowledgment is being read.
+  logic        sweep_row_here;
+  logic [5:0]  sweep_count;
+  logic [31:0] sweep_outstanding;
+  logic [31:0] sweep_kill;
+  logic [31:0] sweep_found;
+
+  assign sweep_row_here = !sweep_issue && ack_rd_conn == sweep_conn;
+  assign sweep_count = ack_rd_next_seq[5:0] - ack_rd_una[5:0];
+
+  for (genvar b = 0; b < 32; b++) begin : g_sweep_bit
+    logic [4:0] offset;
+
+    assign offset = 5'(b) - ack_rd_una[4:0];
+    assign sweep_outstanding[b] = {1'b0, offset} < sweep_count;
+    assign sweep_kill[b] = send_set && send_wr_conn == sweep_conn && send_wr_slot == 5'(b);
+  end
+
+  assign sweep_found = {32{ack_rd_valid}} & sweep_outstanding & ~ack_rd_acked & ~ack_in_wheel_row & ~sweep_kill;
+
+  // Sweep control
+  logic [31:0] sweep_taken;
+  logic [31:0] sweep_mask_next;
+  logic        sweep_last;
+
+  always_comb begin
+    sweep_taken = '0;
+    sweep_taken[sweep_slot] = recover_fire;
+  end
+
+  assign sweep_mask_next = sweep_issue ? sweep_mask & ~sweep_taken & ~sweep_kill : sweep_found;
+  assign sweep_last = sweep_conn == 7'(NUM_CONN - 1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tx_ready_prev <= 1'b0;
+    end else begin
+      tx_ready_prev <= tx_ready;
+    end
+  end
+
+  // A new tx reset during a sweep starts it again from connection 0
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_active <= 1'b0;
+      sweep_issue <= 1'b0;
+      sweep_conn <= '0;
+    end else if (tx_ready && !tx_ready_prev) begin
+      sweep_active <= 1'b1;
+      sweep_issue <= 1'b0;
+      sweep_conn <= '0;
+    end else if (sweep_active && (sweep_issue || sweep_row_here)) begin
+      if (sweep_mask_next == '0) begin
+        sweep_active <= !sweep_last;
+        sweep_issue <= 1'b0;
+        sweep_conn <= sweep_conn + 7'd1;
+      end else begin
+        sweep_issue <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sweep_mask <= sweep_mask_next;
+  end
+
+  assign sweep_slot = lowest_set(sweep_mask);
+
+  assign recover_valid = sweep_active && sweep_issue;
+  assign recover_location = entry_location(sweep_conn, sweep_slot);
+
+  // The wheel takes one insert a cycle, so a recovery insert never meets a send insert
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(send_set && recover_fire));
+    end
+  end
+
+endmodule
