@@ -200,7 +200,7 @@ the request. A drain read is held back while a merge for the same entry is queue
 or held in the send path or the wheel's link-merge register. A read issued while the merge engine holds the merged word of
 the same row, not yet written, returns that merged word.
 
-Each bank queues up to four merges and accepts one a cycle, link merges ahead of send merges for the same bank. At full rates
+Each bank queues up to two merges and accepts one a cycle, link merges ahead of send merges for the same bank. At full rates
 a bank is busy about one cycle in four.
 
 Ordering rules

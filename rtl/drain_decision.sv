@@ -1,0 +1,255 @@
+// Timer wheel drain decision pipeline
+
+module drain_decision
+  import pompano_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [20:0] now_ticks,
+  input  logic [7:0]  now_slot,
+
+  input  logic        return_valid,
+  input  logic [11:0] return_location,
+  input  logic        return_touched,
+  input  logic [63:0] return_word,
+  output logic [2:0]  buffer_space,
+
+  input  logic        send_commit_valid,
+  input  logic [11:0] send_commit_location,
+
+  output logic [6:0]  drain_rd_conn,
+  output logic [4:0]  drain_rd_slot,
+  input  logic        drain_rd_valid,
+  input  logic [15:0] drain_rd_una,
+  input  logic [15:0] drain_rd_next_seq,
+  input  logic        drain_rd_acked,
+  input  logic [10:0] drain_rd_rto,
+  output logic        drain_wr_en,
+  output logic [6:0]  drain_wr_conn,
+  output logic [4:0]  drain_wr_slot,
+  output logic        drain_wr_clear,
+  output logic        drain_wr_backoff,
+
+  output logic        reinsert_valid,
+  output logic [11:0] reinsert_location,
+  output logic [7:0]  reinsert_slot,
+  input  logic        reinsert_accept,
+
+  output logic        loss_valid,
+  output logic [31:0] loss_data,
+  input  logic        loss_ready,
+  output logic        loss_issued
+);
+
+  localparam int DEPTH = 4;
+
+  entry_t word;
+
+  logic [DEPTH-1:0][11:0] buffer_location;
+  logic [DEPTH-1:0][20:0] buffer_time;
+  logic [DEPTH-1:0][2:0]  buffer_path;
+  logic [DEPTH-1:0][10:0] buffer_seq_hi;
+  logic [DEPTH-1:0][2:0]  buffer_retry;
+  logic [DEPTH-1:0]       buffer_touched;
+  logic [1:0]             read_pointer;
+  logic [1:0]             write_pointer;
+  logic [2:0]             buffer_count;
+  logic [11:0]            head_location;
+  logic                   head_touched;
+
+  logic        state_valid;
+  logic [11:0] state_location;
+  logic [20:0] state_time;
+  logic [2:0]  state_path;
+  logic [10:0] state_seq_hi;
+  logic [2:0]  state_retry;
+  logic        state_touched;
+  logic        state_conn_valid;
+  logic [15:0] state_una;
+  logic [15:0] state_next_seq;
+  logic        state_acked;
+  logic [10:0] state_rto;
+
+  logic        judge_valid;
+  logic [11:0] judge_location;
+  logic [2:0]  judge_path;
+  logic [10:0] judge_seq_hi;
+  logic [2:0]  judge_retry;
+  logic        judge_touched;
+  logic        judge_live;
+  logic [20:0] judge_deadline;
+
+  logic        decide_valid;
+  logic [11:0] decide_location;
+  logic [2:0]  decide_path;
+  logic [10:0] decide_seq_hi;
+  logic [2:0]  decide_retry;
+  logic        decide_touched;
+  logic        decide_live;
+  logic        decide_passed;
+  logic [7:0]  decide_target;
+
+  logic        advance;
+  logic        pop;
+  logic [15:0] state_sequence;
+  logic        state_outstanding;
+  logic [17:0] state_shifted;
+  logic [10:0] state_timeout;
+  logic [20:0] judge_elapsed;
+  logic [20:0] judge_offset;
+  logic        judge_beyond;
+  logic [7:0]  judge_target;
+  logic        decide_touched_now;
+  logic        decide_expire;
+  logic        decide_drop;
+  logic        decide_done;
+
+  function automatic logic commit_hit(input logic valid, input logic [11:0] commit, input logic [11:0] location);
+    commit_hit = valid && commit == location;
+  endfunction
+
+  assign word = return_word;
+
+  // Buffer returned entries; the chaser never overfills it
+  assign buffer_space = 3'(DEPTH) - buffer_count;
+  assign pop = advance && buffer_count != 3'd0;
+  assign head_location = buffer_location[read_pointer];
+  assign head_touched = buffer_touched[read_pointer]
+                     || commit_hit(send_commit_valid, send_commit_location, head_location);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      buffer_count <= '0;
+    end else begin
+      if (return_valid) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      buffer_count <= buffer_count + {2'b00, return_valid} - {2'b00, pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < DEPTH; k++) begin
+      if (return_valid && write_pointer == k[1:0]) begin
+        buffer_location[k] <= return_location;
+        buffer_time[k] <= word.send_time;
+        buffer_path[k] <= word.path;
+        buffer_seq_hi[k] <= word.seq_hi;
+        buffer_retry[k] <= word.retry;
+        buffer_touched[k] <= return_touched;
+      end else begin
+        buffer_touched[k] <= buffer_touched[k]
+                          || commit_hit(send_commit_valid, send_commit_location, buffer_location[k]);
+      end
+    end
+  end
+
+  // Read the connection state of the buffer head
+  assign drain_rd_conn = location_conn(head_location);
+  assign drain_rd_slot = location_seq_low(head_location);
+
+  // Move every stage together; a held commit stage holds them all
+  assign advance = !decide_valid || decide_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_valid <= 1'b0;
+      judge_valid <= 1'b0;
+      decide_valid <= 1'b0;
+    end else if (advance) begin
+      state_valid <= buffer_count != 3'd0;
+      judge_valid <= state_valid;
+      decide_valid <= judge_valid;
+    end
+  end
+
+  // Register the connection state
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      state_location <= head_location;
+      state_time <= buffer_time[read_pointer];
+      state_path <= buffer_path[read_pointer];
+      state_seq_hi <= buffer_seq_hi[read_pointer];
+      state_retry <= buffer_retry[read_pointer];
+      state_touched <= head_touched;
+      state_conn_valid <= drain_rd_valid;
+      state_una <= drain_rd_una;
+      state_next_seq <= drain_rd_next_seq;
+      state_acked <= drain_rd_acked;
+      state_rto <= drain_rd_rto;
+    end else begin
+      state_touched <= state_touched || commit_hit(send_commit_valid, send_commit_location, state_location);
+    end
+  end
+
+  // Judge liveness and form the deadline from the backed-off timeout
+  assign state_sequence = {state_seq_hi, location_seq_low(state_location)};
+  assign state_outstanding = (state_sequence - state_una) < (state_next_seq - state_una);
+  assign state_shifted = {7'd0, state_rto} << state_retry;
+  assign state_timeout = (|state_shifted[17:11]) ? 11'(RTO_MAX) : state_shifted[10:0];
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      judge_location <= state_location;
+      judge_path <= state_path;
+      judge_seq_hi <= state_seq_hi;
+      judge_retry <= state_retry;
+      judge_touched <= state_touched || commit_hit(send_commit_valid, send_commit_location, state_location);
+      judge_live <= state_conn_valid && state_outstanding && !state_acked;
+      judge_deadline <= state_time + {6'd0, state_timeout, 4'd0};
+    end else begin
+      judge_touched <= judge_touched || commit_hit(send_commit_valid, send_commit_location, judge_location);
+    end
+  end
+
+  // Compare the deadline with the time of entry to the commit stage, and find its slot
+  assign judge_elapsed = now_ticks - judge_deadline;
+  assign judge_offset = judge_deadline - {now_ticks[20:4], 4'd0};
+  assign judge_beyond = (|judge_offset[20:12]) || ((&judge_offset[11:4]) && (|judge_offset[3:0]));
+  assign judge_target = judge_beyond ? now_slot + 8'd255 : now_slot + judge_offset[11:4] + {7'd0, |judge_offset[3:0]};
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      decide_location <= judge_location;
+      decide_path <= judge_path;
+      decide_seq_hi <= judge_seq_hi;
+      decide_retry <= judge_retry;
+      decide_touched <= judge_touched || commit_hit(send_commit_valid, send_commit_location, judge_location);
+      decide_live <= judge_live;
+      decide_passed <= !judge_elapsed[20];
+      decide_target <= judge_target;
+    end else begin
+      decide_touched <= decide_touched_now;
+      // Move a held re-insert off a slot that the wheel pointer has reached, because the drain may take it
+      if (decide_target == now_slot) begin
+        decide_target <= now_slot + 8'd1;
+      end
+    end
+  end
+
+  // Decide at commit; a send committing in this very cycle still counts as a touch
+  assign decide_touched_now = decide_touched || commit_hit(send_commit_valid, send_commit_location, decide_location);
+  assign reinsert_valid = decide_valid && (decide_touched_now || (decide_live && !decide_passed));
+  assign decide_expire = decide_valid && !decide_touched_now && decide_live && decide_passed;
+  assign decide_drop = decide_valid && !decide_touched_now && !decide_live;
+  assign decide_done = decide_drop || (decide_expire && loss_ready) || (reinsert_valid && reinsert_accept);
+
+  assign reinsert_location = decide_location;
+  assign reinsert_slot = decide_touched_now ? now_slot + 8'd1 : decide_target;
+
+  assign loss_valid = decide_expire;
+  assign loss_data = {location_conn(decide_location), decide_seq_hi, location_seq_low(decide_location), decide_path, decide_retry, 3'b000};
+  assign loss_issued = decide_expire && loss_ready;
+
+  assign drain_wr_en = decide_drop || (decide_expire && loss_ready);
+  assign drain_wr_conn = location_conn(decide_location);
+  assign drain_wr_slot = location_seq_low(decide_location);
+  assign drain_wr_clear = 1'b1;
+  assign drain_wr_backoff = decide_expire;
+
+endmodule

@@ -1,0 +1,21 @@
+// Ring bank wrapper
+
+module ring_bank (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write_en,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram_256x64 u_ram (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write_en),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (enable)
+  );
+
+endmodule
