@@ -10,7 +10,7 @@ all: place
 
 # Murphi models of the retransmit rules (outside CI)
 model:
-	$(MAKE) -C model/murphi
+	bash model/run_models.sh
 
 # RTL checks and bench through the sign-off command
 bench:

@@ -220,8 +220,14 @@ independent of how the pipelines interleave, and the pipeline model checks them.
 * An acknowledgment is judged against the connection state of the cycle in which it is classified. A packet sent a few
   cycles earlier may not be outstanding yet, so such an acknowledgment is dropped as out of range. The order of a send and
   an acknowledgment of it within 16 core cycles of the send leaving the send FIFO is free.
-* An acknowledgment read is not held back by a queued merge. If the merge of that packet's send is still queued, the word
-  holds another sequence or a non-zero retry count and no sample is taken.
+* An acknowledgment read is not held back by a queued merge. If the merge of a new packet's send is still queued, the
+  word holds another sequence and no sample is taken. If the merge of a retransmission is still queued, the word still
+  holds the first send with retry count 0, and a sample is taken from the first send's time. That sample is ambiguous
+  in the way Karn's rule avoids, but only for an acknowledgment within a few cycles of the retransmission, and it is
+  accepted as a known weakness.
+* A loss request issued after the tx domain leaves reset, before the recovery sweep reaches its connection, can be
+  followed by a second one for the same send, because the sweep finds the entry out of the wheel. The interface states
+  this case.
 
 Recovery after a transmit reset
 -------------------------------
