@@ -298,6 +298,12 @@ The pipeline model finds the same fault cycle by cycle (``pipeline_sweep_as_writ
 reset by at most the length of the sweep. The Loss requests section of the interface specification should then add the
 sweep's length to the latest time of a loss request after a tx reset.
 
+The specification takes the other way out: the second loss request is allowed and stated (Resets table of the
+interface specification, rst_tx_n, and the Ordering rules of the specification), and the RTL does not hold loss
+requests during the sweep. ``pipeline_sweep_as_written`` therefore shows the stated case, and the runs with
+``HOLD_LOSS_IN_SWEEP`` check every other property with that case taken out. No run checks the stated rule with the
+duplicate allowed as a property of its own.
+
 Directed test at the ports, with CYCLES_PER_US of 900 and INITIAL_RTO of 1:
 
 #. After core ready, send {connection c, sequence 0} for every connection c from 0 to 126, and acknowledge each with
@@ -347,6 +353,10 @@ the Ordering rules section:
 
 With this rule (``SAMPLE_SKIPS_PENDING``), the ``pipeline_reuse`` and ``pipeline_lists`` runs find no error. It costs a
 second compare of the acknowledgment's location against the pending merges.
+
+The specification keeps the sample and lists the case as a known weakness (Ordering rules), because its value is
+right in practice and the compare would sit on the acknowledgment's fixed-latency path. The runs that pass use
+``SAMPLE_SKIPS_PENDING``, so the other properties are checked with that case taken out.
 
 Directed test at the ports, with the default INITIAL_RTO of 100:
 

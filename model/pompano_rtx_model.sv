@@ -32,6 +32,11 @@ package pompano_rtx_model_pkg;
   localparam int ACKED_LATE = 2;
   localparam int ACKED_AFTER_DUE = 3;
 
+  // Wheel position of a ring entry
+  localparam int LINK_NONE = 0;
+  localparam int LINK_SET = 1;
+  localparam int LINK_MAYBE = 2;
+
   localparam int NUM_PATHS = 8;
   localparam int SAMPLE_MAX = 16383;
 
@@ -45,8 +50,9 @@ package pompano_rtx_model_pkg;
     real tick_ns;
     real crossing_ns;
     real backlog_ns;
-    real recovery_ns;
     real ack_guard_ns;
+    real sweep_from;
+    real sweep_until;
     int errors;
     int max_messages;
     string name;
@@ -101,6 +107,18 @@ package pompano_rtx_model_pkg;
     int e_prev_path[MAX_CONN][WINDOW];
     int e_prev_retry[MAX_CONN][WINDOW];
     real e_prev_earliest[MAX_CONN][WINDOW];
+    real e_prev_latest[MAX_CONN][WINDOW];
+    real e_ack_t[MAX_CONN][WINDOW];
+    bit e_ack_sure[MAX_CONN][WINDOW];
+    bit e_sweep_once[MAX_CONN][WINDOW];
+
+    // Wheel slot where each ring entry is linked, as the range of times at which the wheel pointer reaches it.
+    // e_keep_hi is the latest such time for the slot that the current packet found its entry linked at when it
+    // was sent, or negative if the entry was not linked.
+    int lk_state[MAX_CONN][WINDOW];
+    real lk_lo[MAX_CONN][WINDOW];
+    real lk_hi[MAX_CONN][WINDOW];
+    real e_keep_hi[MAX_CONN][WINDOW];
 
     // Counters as ranges
     longint cnt_lo[5];
@@ -124,6 +142,8 @@ package pompano_rtx_model_pkg;
       crossing_ns = 40.0 * core_period_ns;
       backlog_ns = 100.0 * core_period_ns;
       ack_guard_ns = 76.0 * core_period_ns;
+      sweep_from = -1.0;
+      sweep_until = -1.0;
       errors = 0;
       max_messages = 30;
       name = "model";
@@ -199,6 +219,14 @@ package pompano_rtx_model_pkg;
           e_prev_path[c][k] = 0;
           e_prev_retry[c][k] = 0;
           e_prev_earliest[c][k] = 0.0;
+          e_prev_latest[c][k] = 0.0;
+          e_ack_t[c][k] = 0.0;
+          e_ack_sure[c][k] = 0;
+          e_sweep_once[c][k] = 0;
+          lk_state[c][k] = LINK_NONE;
+          lk_lo[c][k] = 0.0;
+          lk_hi[c][k] = 0.0;
+          e_keep_hi[c][k] = -1.0;
         end
       end
       for (int i = 0; i < 5; i++) begin
@@ -210,8 +238,10 @@ package pompano_rtx_model_pkg;
 
     function void update_tick();
       tick_ns = real'(cycles_per_us) * core_ns / 16.0;
-      // The interface bounds no recovery sweep; the bench allows 40,000 core cycles and two slots
-      recovery_ns = 40000.0 * core_ns + 32.0 * tick_ns;
+    endfunction
+
+    function real slot_ns();
+      return 16.0 * tick_ns;
     endfunction
 
     // Registers
@@ -221,13 +251,19 @@ package pompano_rtx_model_pkg;
       untimed = 0;
       cycles_per_us = (value < 16) ? 16 : value;
       update_tick();
-      // Entries timed across a rate change keep their fields but lose their timing checks.
+
+      // Untime entries across a rate change; they keep their fields but lose their timing checks
       for (int c = 0; c < MAX_CONN; c++) begin
         if (conn_valid[c]) begin
           for (int k = 0; k < WINDOW; k++) begin
             if (e_used[c][k] && is_outstanding(c, e_seq[c][k]) && !e_untimed[c][k]) begin
               e_untimed[c][k] = 1;
               untimed++;
+            end
+            if (lk_state[c][k] != LINK_NONE) begin
+              lk_state[c][k] = LINK_MAYBE;
+              lk_lo[c][k] = t;
+              lk_hi[c][k] = t + 256.0 * slot_ns();
             end
           end
         end
@@ -288,20 +324,139 @@ package pompano_rtx_model_pkg;
       return e_ts_lo[c][k] + real'(deadline_ticks(e_rto_min[c][k], e_retry[c][k]) - 1) * tick_ns - core_ns;
     endfunction
 
+    // Latest time at which the timeout of an entry can pass
+    function real due_latest(int c, int k);
+      return e_ts_hi[c][k] + real'(deadline_ticks(e_rto_max[c][k], e_retry[c][k]) + 1) * tick_ns;
+    endfunction
+
+    // Latest report: the end of the slot of its own timeout or of the slot that its entry kept, whichever is later,
+    // plus the drain's backlog, the crossing and twice the time the loss port stalled
     function real latest(int c, int k, real t);
       real bound;
-      real stall;
+      real kept;
       real recover;
-      stall = 2.0 * (stall_at(t) - stall_at(earliest(c, k)));
       bound = e_ts_hi[c][k] + real'(deadline_ticks(e_rto_max[c][k], e_retry[c][k]) + 17) * tick_ns +
-              crossing_ns + backlog_ns + stall;
+              crossing_ns + backlog_ns + 2.0 * (stall_at(t) - stall_at(earliest(c, k)));
+      if (e_keep_hi[c][k] >= 0.0) begin
+        kept = e_keep_hi[c][k] + slot_ns() + tick_ns + crossing_ns + backlog_ns +
+               2.0 * (stall_at(t) - stall_at(e_keep_hi[c][k]));
+        if (kept > bound) bound = kept;
+      end
       if (e_recover_until[c][k] > 0.0) begin
         recover = e_recover_until[c][k] + 2.0 * (stall_at(t) - stall_at(e_recover_start[c][k]));
-        if (e_repeat[c][k] || recover > bound) begin
-          bound = recover;
-        end
+        if (recover > bound) bound = recover;
       end
       return bound;
+    endfunction
+
+    // Wheel position
+
+    // Time after a slot start by which the drain has certainly taken the slot's entries
+    function real visit_lag(real from, real t);
+      return backlog_ns + crossing_ns + 2.0 * (stall_at(t) - stall_at(from));
+    endfunction
+
+    // Range of slot starts at which the current packet of an entry is linked when its send inserts it
+    function void insert_range(int c, int k, output real lo, output real hi);
+      real horizon_lo;
+      real horizon_hi;
+      lo = e_ts_lo[c][k] + real'(16 * e_rto_min[c][k] - 1) * tick_ns;
+      hi = due_latest(c, k) + slot_ns();
+      horizon_lo = e_ts_lo[c][k] + 254.0 * slot_ns();
+      horizon_hi = e_ts_hi[c][k] + 256.0 * slot_ns();
+      if (lo > horizon_lo) lo = horizon_lo;
+      if (hi > horizon_hi) hi = horizon_hi;
+      if (hi < lo) hi = lo;
+    endfunction
+
+    // What the drain can do with the entry's current word when it visits the entry in the window v0..v1: unlink it
+    // (drop or expire), or link it again at the slot of its timeout, in the range r_lo..r_hi
+    function void visit_outcome(int c, int k, real v0, real v1, output bit unlink, output bit relink,
+                                output real r_lo, output real r_hi);
+      bit dead_possible;
+      bit live_possible;
+      real due_lo;
+      real due_hi;
+      r_lo = v0 + slot_ns();
+      r_hi = v1 + 256.0 * slot_ns();
+      if (!e_used[c][k]) begin
+        unlink = 1;
+        relink = 0;
+        return;
+      end
+      if (e_untimed[c][k]) begin
+        unlink = 1;
+        relink = 1;
+        return;
+      end
+      dead_possible = (e_ack[c][k] != ACKED_NO) && e_ack_t[c][k] < v1;
+      live_possible = !((e_ack[c][k] != ACKED_NO) && e_ack_sure[c][k] && e_ack_t[c][k] + 12.0 * core_ns < v0);
+      due_lo = earliest(c, k);
+      due_hi = due_latest(c, k);
+      unlink = dead_possible || (live_possible && due_lo <= v1);
+      relink = live_possible && due_hi > v0;
+      if (due_lo < v0 + 254.0 * slot_ns()) begin
+        if (due_lo > r_lo) r_lo = due_lo;
+      end else begin
+        r_lo = v0 + 254.0 * slot_ns();
+      end
+      if (due_hi + slot_ns() < r_hi) r_hi = due_hi + slot_ns();
+      if (r_hi < r_lo) r_hi = r_lo;
+    endfunction
+
+    // Apply every visit that has certainly happened by t
+    function void settle(int c, int k, real t);
+      bit unlink;
+      bit relink;
+      real r_lo;
+      real r_hi;
+      for (int guard = 0; guard < 4096 && lk_state[c][k] != LINK_NONE; guard++) begin
+        if (t <= lk_hi[c][k] + visit_lag(lk_lo[c][k], t)) break;
+        visit_outcome(c, k, lk_lo[c][k], lk_hi[c][k] + visit_lag(lk_lo[c][k], t), unlink, relink, r_lo, r_hi);
+        if (!relink) begin
+          lk_state[c][k] = LINK_NONE;
+        end else begin
+          if (unlink) lk_state[c][k] = LINK_MAYBE;
+          lk_lo[c][k] = r_lo;
+          lk_hi[c][k] = r_hi;
+        end
+      end
+    endfunction
+
+    // Link state after a send, from the state before it (old word still in place) and the new packet's insert slot
+    function void link_on_send(int c, int k, real t, real commit_hi, int state, real old_lo, real old_hi, bit unlink,
+                               bit relink, real r_lo, real r_hi);
+      real ins_lo;
+      real ins_hi;
+      insert_range(c, k, ins_lo, ins_hi);
+      if (state == LINK_NONE) begin
+        e_keep_hi[c][k] = -1.0;
+        lk_state[c][k] = LINK_SET;
+        lk_lo[c][k] = ins_lo;
+        lk_hi[c][k] = ins_hi;
+        return;
+      end
+
+      // Visit still ahead: the packet keeps the slot
+      if (commit_hi < old_lo) begin
+        e_keep_hi[c][k] = old_hi;
+        lk_state[c][k] = LINK_SET;
+        lk_lo[c][k] = old_lo;
+        lk_hi[c][k] = old_hi;
+        if (state == LINK_MAYBE) begin
+          if (ins_lo < lk_lo[c][k]) lk_lo[c][k] = ins_lo;
+          if (ins_hi > lk_hi[c][k]) lk_hi[c][k] = ins_hi;
+        end
+        return;
+      end
+
+      // Visit around the commit: kept, touched (next slot), linked again, or inserted afresh
+      e_keep_hi[c][k] = old_hi + slot_ns();
+      if (relink && r_hi > e_keep_hi[c][k]) e_keep_hi[c][k] = r_hi;
+      lk_state[c][k] = LINK_SET;
+      lk_lo[c][k] = old_lo;
+      lk_hi[c][k] = e_keep_hi[c][k];
+      if (ins_hi > lk_hi[c][k]) lk_hi[c][k] = ins_hi;
     endfunction
 
     // Port stall accounting, called every tx cycle
@@ -364,6 +519,13 @@ package pompano_rtx_model_pkg;
       int offset;
       send_kind_e kind;
       real extra;
+      int old_state;
+      real old_lo;
+      real old_hi;
+      bit unlink;
+      bit relink;
+      real r_lo;
+      real r_hi;
 
       while (recent_accepts.size() > 0 && recent_accepts[0] < t - 40.0 * core_ns) begin
         void'(recent_accepts.pop_front());
@@ -397,8 +559,8 @@ package pompano_rtx_model_pkg;
         rto_prev_lo[c] = initial_rto;
         rto_prev_hi[c] = initial_rto;
         rto_change_t[c] = -1.0e9;
-        rto_path_mask[c] = 8'hFF;
-        backoff_mask[c] = 2'b01;
+        rto_path_mask[c] = 8'h01;
+        backoff_mask[c] = 2'b10;
         learn_t[c] = t;
         for (int p = 0; p < NUM_PATHS; p++) begin
           pair_state[c][p] = 2'b01;
@@ -406,6 +568,7 @@ package pompano_rtx_model_pkg;
         end
         for (int j = 0; j < WINDOW; j++) begin
           e_used[c][j] = 0;
+          lk_state[c][j] = LINK_NONE;
         end
         kind = SEND_LEARN;
       end else begin
@@ -429,15 +592,29 @@ package pompano_rtx_model_pkg;
       cnt_lo[CNT_SEND]++;
       cnt_hi[CNT_SEND]++;
 
+      // Visits of the entry with the old word in place
+      settle(c, k, t);
+      old_state = lk_state[c][k];
+      old_lo = lk_lo[c][k];
+      old_hi = lk_hi[c][k];
+      unlink = 1;
+      relink = 0;
+      r_lo = 0.0;
+      r_hi = 0.0;
+      if (old_state != LINK_NONE) begin
+        visit_outcome(c, k, old_lo, old_hi + visit_lag(old_lo, t), unlink, relink, r_lo, r_hi);
+      end
+
       if (kind == SEND_RETRANSMIT) begin
-        // A report of the previous copy may still be on its way if that copy was already due.
+        // A report of the previous copy is still possible if the drain expires that copy before this send commits
         e_prev_open[c][k] = 0;
-        if (!e_untimed[c][k] && e_reports[c][k] == 0 && e_ack[c][k] != ACKED_IN_TIME &&
-            earliest(c, k) <= t + 100.0 * core_ns) begin
+        if (!e_untimed[c][k] && e_ack[c][k] != ACKED_IN_TIME && e_reports[c][k] < e_max_reports[c][k] &&
+            (e_reports[c][k] > 0 || earliest(c, k) <= t + 100.0 * core_ns)) begin
           e_prev_open[c][k] = 1;
           e_prev_path[c][k] = e_path[c][k];
           e_prev_retry[c][k] = e_retry[c][k];
-          e_prev_earliest[c][k] = earliest(c, k);
+          e_prev_earliest[c][k] = (e_reports[c][k] > 0) ? t : earliest(c, k);
+          e_prev_latest[c][k] = t + 30.0 * core_ns + extra + crossing_ns;
         end
         e_retry[c][k] = (e_retry[c][k] >= 7) ? 7 : e_retry[c][k] + 1;
       end else begin
@@ -447,6 +624,7 @@ package pompano_rtx_model_pkg;
         e_seq[c][k] = s;
         e_retry[c][k] = 0;
         e_ack[c][k] = ACKED_NO;
+        e_ack_sure[c][k] = 0;
         e_prev_open[c][k] = 0;
         e_untimed[c][k] = 0;
       end
@@ -460,6 +638,7 @@ package pompano_rtx_model_pkg;
       e_reports[c][k] = 0;
       e_recover_until[c][k] = 0.0;
       e_repeat[c][k] = 0;
+      e_sweep_once[c][k] = 0;
       if (conn_acked[c][k]) begin
         e_min_reports[c][k] = 0;
         e_max_reports[c][k] = (e_ack[c][k] == ACKED_IN_TIME) ? 0 : 1;
@@ -467,6 +646,7 @@ package pompano_rtx_model_pkg;
         e_min_reports[c][k] = 1;
         e_max_reports[c][k] = 1;
       end
+      link_on_send(c, k, t, e_ts_hi[c][k], old_state, old_lo, old_hi, unlink, relink, r_lo, r_hi);
       return kind;
     endfunction
 
@@ -562,6 +742,12 @@ package pompano_rtx_model_pkg;
       end
       if (!e_used[c][k] || e_seq[c][k] != s) begin
         return;
+      end
+      if (e_ack[c][k] == ACKED_NO || (!either && !e_ack_sure[c][k])) begin
+        e_ack_t[c][k] = t;
+      end
+      if (!either) begin
+        e_ack_sure[c][k] = 1;
       end
       if (e_untimed[c][k]) begin
         e_ack[c][k] = ACKED_LATE;
@@ -792,14 +978,36 @@ package pompano_rtx_model_pkg;
         e_last_report_t[c][k] = t;
         e_prev_open[c][k] = 0;
         stat_reports++;
+        lk_state[c][k] = LINK_NONE;
+
+        // Issued before the recovery sweep reached the connection: the sweep links it again and may report it once more
+        if (in_sweep(t) && !e_repeat[c][k] && !e_sweep_once[c][k] && is_live(c, s)) begin
+          if (e_max_reports[c][k] < e_reports[c][k] + 1) e_max_reports[c][k] = e_reports[c][k] + 1;
+          e_recover_until[c][k] = sweep_until + slot_ns() + tick_ns + crossing_ns + backlog_ns;
+          e_recover_start[c][k] = t;
+          lk_state[c][k] = LINK_MAYBE;
+          lk_lo[c][k] = sweep_from;
+          lk_hi[c][k] = sweep_until + slot_ns();
+        end
       end else if (e_prev_open[c][k] && path == e_prev_path[c][k] && retry == e_prev_retry[c][k]) begin
         if (t < e_prev_earliest[c][k]) begin
           fail($sformatf("%s: report of the previous copy before its timeout (earliest %0.1f ns)", id,
                          e_prev_earliest[c][k]));
         end
+        if (t > e_prev_latest[c][k] + 2.0 * (stall_at(t) - stall_at(e_send_t[c][k]))) begin
+          fail($sformatf("%s at %0.1f ns: report of the previous copy after the retransmission sent at %0.1f ns committed (latest %0.1f ns)",
+                         id, t, e_send_t[c][k], e_prev_latest[c][k]));
+        end
         e_prev_open[c][k] = 0;
         stat_optional_reports++;
         stat_reports++;
+
+        // The drain unlinked the entry before the retransmission committed, so the retransmission was inserted afresh
+        e_keep_hi[c][k] = -1.0;
+        lk_state[c][k] = LINK_SET;
+        insert_range(c, k, lo, hi);
+        lk_lo[c][k] = lo;
+        lk_hi[c][k] = hi;
       end else begin
         fail($sformatf("%s: expected path %0d retry %0d", id, e_path[c][k], e_retry[c][k]));
       end
@@ -809,6 +1017,8 @@ package pompano_rtx_model_pkg;
     // Core reset: the block forgets everything, and the registers return to their reset values
     function void core_reset(real t, real grace_ns);
       reset_state();
+      sweep_from = -1.0;
+      sweep_until = -1.0;
       loss_grace_until = t + grace_ns;
     endfunction
 
@@ -842,27 +1052,69 @@ package pompano_rtx_model_pkg;
       return tainted;
     endfunction
 
+    // Time window of the recovery sweep, for reports taken at t
+    function bit in_sweep(real t);
+      return sweep_from >= 0.0 && t >= sweep_from &&
+             t <= sweep_until + crossing_ns + 2.0 * (stall_at(t) - stall_at(sweep_from));
+    endfunction
+
+    // The tx domain left reset at t. The sweep pace is given for an idle block (2 x NUM_CONN cycles plus one a
+    // packet); acknowledgments and sends take cycles from it in the runs, so four times that is allowed.
     function void tx_reset_end(real t);
+      int inserts;
       int unseen;
-      for (int c = 0; c < MAX_CONN; c++) begin
+      real recover;
+
+      // Count the packets the sweep may insert
+      inserts = 0;
+      for (int c = 0; c < num_conn; c++) begin
+        if (conn_valid[c]) begin
+          for (int k = 0; k < WINDOW; k++) begin
+            settle(c, k, t);
+            if (e_used[c][k] && is_live(c, e_seq[c][k]) &&
+                (conn_tainted[c] || lk_state[c][k] != LINK_SET || earliest(c, k) <= t + 8.0 * real'(num_conn) * core_ns)) begin
+              inserts++;
+            end
+          end
+        end
+      end
+      sweep_from = t;
+      sweep_until = t + 40.0 * core_ns + 4.0 * real'(2 * num_conn + inserts) * core_ns;
+      recover = sweep_until + slot_ns() + tick_ns + crossing_ns + backlog_ns;
+      $display("[%0t] model: recovery sweep allowed until %0.1f ns (%0d packets may be inserted)", $time, sweep_until,
+               inserts);
+
+      for (int c = 0; c < num_conn; c++) begin
         if (conn_valid[c] && !conn_tainted[c]) begin
           unseen = 0;
           for (int k = 0; k < WINDOW; k++) begin
             if (e_used[c][k] && is_live(c, e_seq[c][k]) && e_ack[c][k] == ACKED_NO && !e_untimed[c][k]) begin
               if (e_reports[c][k] > 0) begin
-                e_recover_until[c][k] = t + recovery_ns + backlog_ns;
+                // Taken before the reset and not retransmitted: reported exactly once more
+                e_recover_until[c][k] = recover;
                 e_recover_start[c][k] = t;
                 e_repeat[c][k] = 1;
                 e_max_reports[c][k] = e_reports[c][k] + 1;
                 e_min_reports[c][k] = e_reports[c][k] + 1;
-              end else if (earliest(c, k) <= t + recovery_ns) begin
-                e_recover_until[c][k] = t + recovery_ns + backlog_ns;
+                sweep_link(c, k);
+              end else if (lk_state[c][k] == LINK_NONE) begin
+                // Expired before the reset with its request lost: the sweep inserts it and it is reported once
+                e_recover_until[c][k] = recover;
+                e_recover_start[c][k] = t;
+                e_sweep_once[c][k] = 1;
+                sweep_link(c, k);
+                unseen++;
+              end else if (earliest(c, k) <= sweep_until) begin
+                // Its request may have been lost in the FIFO, or be issued before the sweep reaches it
+                e_recover_until[c][k] = recover;
                 e_recover_start[c][k] = t;
                 e_max_reports[c][k] = 2;
+                if (lk_state[c][k] == LINK_MAYBE) sweep_link(c, k);
                 if (earliest(c, k) <= t) unseen++;
               end
             end
           end
+
           // Each request lost in the FIFO doubled the rto when the drain issued it
           if (unseen > 0) begin
             begin_rto_change(c, t);
@@ -874,6 +1126,18 @@ package pompano_rtx_model_pkg;
           end
         end
       end
+    endfunction
+
+    // The sweep links an entry at the slot after the wheel pointer while it runs
+    function void sweep_link(int c, int k);
+      if (lk_state[c][k] == LINK_NONE) begin
+        lk_lo[c][k] = sweep_from;
+        lk_hi[c][k] = sweep_until + slot_ns();
+      end else begin
+        if (sweep_from < lk_lo[c][k]) lk_lo[c][k] = sweep_from;
+        if (sweep_until + slot_ns() > lk_hi[c][k]) lk_hi[c][k] = sweep_until + slot_ns();
+      end
+      lk_state[c][k] = LINK_SET;
     endfunction
 
     // End of run: every required loss request must have arrived
