@@ -21,4 +21,16 @@ multiplexers over 264 bits, about 34,000 multiplexer inputs. The other 8,300 flo
 (16 x 4 entries), the two FIFOs and the pipelines. The count is over the estimate at every allowed size, so NUM_CONN
 is set to 96, the size nearest 50,000 cells, which the requirements allow after trial synthesis. The connection
 table, its multiplexers and the recovery sweep scale with NUM_CONN; the macros, the banks and the per-cycle rates do
-not change.
+not change. The bank merge queues were cut from four entries to two in the same step, because the core's flops
+would not otherwise fit 46 scan chains of 400.
+
+======================================  ===========  ===========  =========================================
+Figure                                  NUM_CONN 128 NUM_CONN 96  Change
+======================================  ===========  ===========  =========================================
+Cells                                   120,685      88,038       queues at two entries in the second run
+Flip-flops                              22,605       16,652
+Clock gates                             794          601
+Cell area (um2)                         16,405       11,982
+Synthesis time (4 threads)              22 min       15 min
+======================================  ===========  ===========  =========================================
+

@@ -1,0 +1,32 @@
+# Implementation constraints
+
+source flow/constraints/clocks.sdc
+
+# scan_mode and scan_en stay free, so that the flow sees the PLL clocks and scan_clk on every register and repairs
+# the shift paths for hold together with the functional paths. A register's two clocks only meet behind the OCC
+# and ring test muxes, so each PLL clock is logically exclusive with scan_clk.
+set_clock_groups -logically_exclusive -group [get_clocks clk_core] -group [get_clocks scan_clk]
+
+# Separate clk_tx and scan_clk behind OCC B in the same way
+set_clock_groups -logically_exclusive -group [get_clocks clk_tx] -group [get_clocks scan_clk]
+
+# Separate clk_ring and scan_clk behind the ring test mux in the same way
+set_clock_groups -logically_exclusive -group [get_clocks clk_ring] -group [get_clocks scan_clk]
+
+# Port budgets of the functional mode, and scan_en as in shift
+source /opt/signoff/sdc.tcl
+set ring_clock clk_ring
+source flow/constraints/tx_interface.sdc
+source flow/constraints/ack_interface.sdc
+source flow/constraints/ring_scan_interface.sdc
+
+set scan_enable_reference [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_enable_reference -max 4000 [get_ports scan_en]
+set_input_delay {*}$scan_enable_reference -min 100 [get_ports scan_en]
+
+# scan_mode is static. Reference it to both PLL clocks too, so that the OCC select synchronizers, whose other input
+# comes from scan_clk in the exclusive group, keep a constraint.
+set_input_delay 0 -clock clk_core [get_ports scan_mode]
+set_input_delay 0 -clock clk_tx -add_delay [get_ports scan_mode]
+
+source flow/constraints/crossings.sdc

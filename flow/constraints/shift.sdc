@@ -1,0 +1,23 @@
+# Scan shift mode
+
+source flow/constraints/clocks.sdc
+
+# Hold the test mode, with scan_en free so that the scan-enable tree and the test enables are timed
+set_case_analysis 1 [get_ports scan_mode]
+
+# Close the OCC burst gates, so that every register sees scan_clk alone. Their enables come from PLL-domain flops,
+# which case analysis on the ports cannot reach.
+set_case_analysis 0 [get_pins {u_occ_core.u_pll_gate.u_icg/ENA u_occ_tx.u_pll_gate.u_icg/ENA}]
+
+# Cut the PLL clocks at the burst gates. The constants above already close them for timing, but check_setup traces
+# clocks through constant pins and would count two clocks on every register.
+set_disable_timing -from CLK -to GCLK [get_cells {u_occ_core.u_pll_gate.u_icg u_occ_tx.u_pll_gate.u_icg}]
+
+# Cut clk_ring at the ring test mux for the same reason
+set_disable_timing -from A1 -to Y [get_cells u_ring_clock_mux.u_mux]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+source flow/constraints/shift_ports.sdc
+
+source flow/constraints/crossings.sdc

@@ -1,0 +1,84 @@
+# Physical flow targets
+
+FLOW_WORK_HOME = build/flow
+FLOW_VARIANT ?= base
+NUM_CORES ?= 8
+FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+FLOW_RESULTS = $(FLOW_WORK_HOME)/results/asap7/pompano_rtx/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK_HOME)/reports/asap7/pompano_rtx/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK_HOME)/logs/asap7/pompano_rtx/$(FLOW_VARIANT)
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+# DFFHQx4 has no scan twin, and the RVT cells are loaded only for the ports' driving cell.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# Run an openroad script in the flow's environment; it passes by writing PASS as the last line of its report.
+define flow_check
+	@rm -f $(FLOW_REPORTS)/$(1).txt
+	-@$(ORFS) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(1) > /dev/null
+	@test -f $(FLOW_REPORTS)/$(1).txt || { echo "$(1): no report, see $(FLOW_LOGS)/$(1).log"; exit 1; }
+	@cat $(FLOW_REPORTS)/$(1).txt
+	@test "$$(tail -n 1 $(FLOW_REPORTS)/$(1).txt)" = PASS || { echo "$(1): FAILED"; exit 1; }
+endef
+
+.PHONY: synth floorplan place cts route gds flow-ci flow-checks ci-constraints ci-macros ci-supply
+.PHONY: check-floorplan check-floorplan-bad clean-flow
+
+synth:
+	$(ORFS) synth
+	$(FLOW_PYTHON) flow/scripts/synth_report.py $(FLOW_REPORTS)/synth_stat.txt
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+gds:
+	$(ORFS) finish
+
+# Flow through global placement, then the placed design is held to its constraints, macros and supplies
+flow-ci:
+	$(ORFS) synth
+	$(FLOW_PYTHON) flow/scripts/synth_report.py $(FLOW_REPORTS)/synth_stat.txt
+	$(ORFS) 3_3_place_gp
+	$(MAKE) --no-print-directory flow-checks check-floorplan check-floorplan-bad
+
+flow-checks: ci-constraints ci-macros ci-supply
+
+ci-constraints:
+	$(call flow_check,ci_constraints,flow/scripts/check_constraints.tcl)
+
+ci-macros:
+	$(call flow_check,ci_macros,flow/scripts/check_macros.tcl)
+
+ci-supply:
+	$(call flow_check,ci_supply,flow/scripts/check_supply.tcl)
+
+FLOORPLAN_CHECK_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+
+check-floorplan:
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
+	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOORPLAN_CHECK_ODB) --config flow/config.mk
+
+# The checker must reject a layout with a rotated macro and a pin on the wrong edge
+check-floorplan-bad:
+	openroad -no_init -no_splash -exit -python tests/cases/floorplan/break_floorplan.py \
+	  $(FLOORPLAN_CHECK_ODB) $(FLOW_RESULTS)/bad_floorplan.odb
+	! openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
+	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/bad_floorplan.odb --config flow/config.mk
+	@echo "check_floorplan.py rejected the broken layout as expected"
+
+clean-flow:
+	rm -rf $(FLOW_WORK_HOME)/*/asap7/pompano_rtx/$(FLOW_VARIANT)
