@@ -123,9 +123,10 @@ rst_tx_n       Clears the tx port stages and both halves of both FIFOs, so send 
                was lost, is timed again from the slot after the wheel pointer and reported again as a loss request. A
                packet whose loss request was taken before the reset and not yet retransmitted is reported again too, and
                so is a packet whose loss request is issued after the reset ends but before the recovery sweep has
-               visited its connection. The sweep reads one connection in each cycle in which the acknowledgment port
-               is idle and inserts one packet in each cycle in which the wheel takes no other insert, so on an idle
-               block it ends within 2 x NUM_CONN cycles plus one cycle per packet inserted.
+               visited its connection. The sweep takes each connection when the acknowledgment port's idle address,
+               which walks over every connection, reaches it, and inserts one packet in each cycle in which the
+               wheel takes no other insert. On an idle block it therefore ends within one walk of NUM_CONN cycles
+               for each connection that has packets to insert, plus one more walk.
 rst_ring_n     Clears the ring node only. A response frame being sent is cut off, and an access already passed to the
                core domain may still be carried out there without a response. The registers keep their values.
 =============  ==========================================================================================================

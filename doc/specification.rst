@@ -237,7 +237,8 @@ wheel, so nothing would visit them again. When the core sees the tx domain leave
 valid connection and inserts each live packet whose in_wheel bit is clear at the slot after the wheel pointer, setting
 in_wheel. The drain then reports each of them again as a loss request. A packet whose loss request had already reached the
 scheduler before the reset is reported a second time. The sweep reads connections through the acknowledgment read port in
-cycles without an acknowledgment, and its inserts take the wheel's insert port in cycles without a send or drain insert.
+cycles without an acknowledgment, taking each connection still pending when the port's walking address reaches it, and
+its inserts take the wheel's insert port in cycles without a send or drain insert.
 
 Core pipeline units
 -------------------

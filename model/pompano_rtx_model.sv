@@ -92,6 +92,8 @@ package pompano_rtx_model_pkg;
     real e_send_t[MAX_CONN][WINDOW];
     real e_ts_lo[MAX_CONN][WINDOW];
     real e_ts_hi[MAX_CONN][WINDOW];
+    real e_first_ts_lo[MAX_CONN][WINDOW];
+    real e_first_ts_hi[MAX_CONN][WINDOW];
     int e_rto_min[MAX_CONN][WINDOW];
     int e_rto_max[MAX_CONN][WINDOW];
     int e_ack[MAX_CONN][WINDOW];
@@ -204,6 +206,8 @@ package pompano_rtx_model_pkg;
           e_send_t[c][k] = 0.0;
           e_ts_lo[c][k] = 0.0;
           e_ts_hi[c][k] = 0.0;
+          e_first_ts_lo[c][k] = 0.0;
+          e_first_ts_hi[c][k] = 0.0;
           e_rto_min[c][k] = 0;
           e_rto_max[c][k] = 0;
           e_ack[c][k] = ACKED_NO;
@@ -252,7 +256,7 @@ package pompano_rtx_model_pkg;
       cycles_per_us = (value < 16) ? 16 : value;
       update_tick();
 
-      // Untime entries across a rate change; they keep their fields but lose their timing checks
+      // Untime entries across a rate change. They keep their fields but lose their timing checks.
       for (int c = 0; c < MAX_CONN; c++) begin
         if (conn_valid[c]) begin
           for (int k = 0; k < WINDOW; k++) begin
@@ -329,8 +333,8 @@ package pompano_rtx_model_pkg;
       return e_ts_hi[c][k] + real'(deadline_ticks(e_rto_max[c][k], e_retry[c][k]) + 1) * tick_ns;
     endfunction
 
-    // Latest report: the end of the slot of its own timeout or of the slot that its entry kept, whichever is later,
-    // plus the drain's backlog, the crossing and twice the time the loss port stalled
+    // Latest report, at the end of the slot of its own timeout or of the slot that its entry kept, whichever is
+    // later, plus the drain's backlog, the crossing and twice the time the loss port stalled
     function real latest(int c, int k, real t);
       real bound;
       real kept;
@@ -369,8 +373,8 @@ package pompano_rtx_model_pkg;
       if (hi < lo) hi = lo;
     endfunction
 
-    // What the drain can do with the entry's current word when it visits the entry in the window v0..v1: unlink it
-    // (drop or expire), or link it again at the slot of its timeout, in the range r_lo..r_hi
+    // Outcomes of a drain visit in the window v0..v1 with the entry's current word. The drain can unlink the entry
+    // (drop or expiry) or link it again at the slot of its timeout, in the range r_lo..r_hi.
     function void visit_outcome(int c, int k, real v0, real v1, output bit unlink, output bit relink,
                                 output real r_lo, output real r_hi);
       bit dead_possible;
@@ -424,8 +428,8 @@ package pompano_rtx_model_pkg;
     endfunction
 
     // Link state after a send, from the state before it (old word still in place) and the new packet's insert slot
-    function void link_on_send(int c, int k, real t, real commit_hi, int state, real old_lo, real old_hi, bit unlink,
-                               bit relink, real r_lo, real r_hi);
+    function void link_on_send(int c, int k, real commit_hi, int state, real old_lo, real old_hi, bit relink,
+                               real r_hi);
       real ins_lo;
       real ins_hi;
       insert_range(c, k, ins_lo, ins_hi);
@@ -437,7 +441,7 @@ package pompano_rtx_model_pkg;
         return;
       end
 
-      // Visit still ahead: the packet keeps the slot
+      // Keep the slot while its visit is still ahead
       if (commit_hi < old_lo) begin
         e_keep_hi[c][k] = old_hi;
         lk_state[c][k] = LINK_SET;
@@ -450,7 +454,8 @@ package pompano_rtx_model_pkg;
         return;
       end
 
-      // Visit around the commit: kept, touched (next slot), linked again, or inserted afresh
+      // Take the latest of the kept slot, the next slot (touched), the re-insert and a fresh insert when the visit
+      // meets the commit
       e_keep_hi[c][k] = old_hi + slot_ns();
       if (relink && r_hi > e_keep_hi[c][k]) e_keep_hi[c][k] = r_hi;
       lk_state[c][k] = LINK_SET;
@@ -592,7 +597,7 @@ package pompano_rtx_model_pkg;
       cnt_lo[CNT_SEND]++;
       cnt_hi[CNT_SEND]++;
 
-      // Visits of the entry with the old word in place
+      // Apply the visits of the entry with the old word in place
       settle(c, k, t);
       old_state = lk_state[c][k];
       old_lo = lk_lo[c][k];
@@ -615,6 +620,10 @@ package pompano_rtx_model_pkg;
           e_prev_retry[c][k] = e_retry[c][k];
           e_prev_earliest[c][k] = (e_reports[c][k] > 0) ? t : earliest(c, k);
           e_prev_latest[c][k] = t + 30.0 * core_ns + extra + crossing_ns;
+        end
+        if (e_retry[c][k] == 0) begin
+          e_first_ts_lo[c][k] = e_ts_lo[c][k];
+          e_first_ts_hi[c][k] = e_ts_hi[c][k];
         end
         e_retry[c][k] = (e_retry[c][k] >= 7) ? 7 : e_retry[c][k] + 1;
       end else begin
@@ -646,7 +655,7 @@ package pompano_rtx_model_pkg;
         e_min_reports[c][k] = 1;
         e_max_reports[c][k] = 1;
       end
-      link_on_send(c, k, t, e_ts_hi[c][k], old_state, old_lo, old_hi, unlink, relink, r_lo, r_hi);
+      link_on_send(c, k, e_ts_hi[c][k], old_state, old_lo, old_hi, relink, r_hi);
       return kind;
     endfunction
 
@@ -723,12 +732,16 @@ package pompano_rtx_model_pkg;
         end
       end
 
-      // RTT sample from the newest newly acknowledged packet, if it was sent once
+      // RTT sample from the newest newly acknowledged packet, if it was sent once. Just after its first
+      // retransmission the word may still hold the first send, which then gives a sample from that send's time.
       if (any) begin
         k = newest & 31;
         if (e_used[c][k] && e_seq[c][k] == newest && e_retry[c][k] == 0 && !e_untimed[c][k]) begin
           ambiguous_sample = either || (t < e_ts_hi[c][k] + 64.0 * core_ns);
-          take_sample(c, path & 7, k, t, ambiguous_sample);
+          take_sample(c, path & 7, t, e_ts_lo[c][k], e_ts_hi[c][k], ambiguous_sample);
+        end else if (e_used[c][k] && e_seq[c][k] == newest && e_retry[c][k] == 1 && !e_untimed[c][k] &&
+                     t < e_ts_hi[c][k] + 64.0 * core_ns) begin
+          take_sample(c, path & 7, t, e_first_ts_lo[c][k], e_first_ts_hi[c][k], 1);
         end
       end
       return either ? ACK_EITHER : ACK_TAKEN;
@@ -745,6 +758,12 @@ package pompano_rtx_model_pkg;
       end
       if (e_ack[c][k] == ACKED_NO || (!either && !e_ack_sure[c][k])) begin
         e_ack_t[c][k] = t;
+      end
+
+      // A retransmission judged after this acknowledgment is stale, and the order is free this close to its send
+      if (!either && e_ack[c][k] == ACKED_NO && e_retry[c][k] > 0 && t <= e_ts_hi[c][k] + 16.0 * core_ns) begin
+        cnt_lo[CNT_SEND]--;
+        cnt_hi[CNT_SEND_DROP]++;
       end
       if (!either) begin
         e_ack_sure[c][k] = 1;
@@ -770,7 +789,7 @@ package pompano_rtx_model_pkg;
 
     // RTT estimator of one pair and the connection's rto, as intervals in ticks
 
-    function void take_sample(int c, int p, int k, real t, bit ambiguous);
+    function void take_sample(int c, int p, real t, real ts_lo, real ts_hi, bit ambiguous);
       real r_lo;
       real r_hi;
       real new_s_lo;
@@ -789,8 +808,8 @@ package pompano_rtx_model_pkg;
       int a;
       int b;
 
-      r_lo = $floor(((t + core_ns) - e_ts_hi[c][k]) / tick_ns) - 1.0;
-      r_hi = $ceil(((t + 12.0 * core_ns) - e_ts_lo[c][k]) / tick_ns) + 1.0;
+      r_lo = $floor(((t + core_ns) - ts_hi) / tick_ns) - 1.0;
+      r_hi = $ceil(((t + 12.0 * core_ns) - ts_lo) / tick_ns) + 1.0;
       if (r_lo < 1.0) r_lo = 1.0;
       if (r_hi < 1.0) r_hi = 1.0;
       if (r_lo > SAMPLE_MAX) r_lo = SAMPLE_MAX;
@@ -926,12 +945,13 @@ package pompano_rtx_model_pkg;
       real hi;
       string id;
 
-      cnt_lo[CNT_LOSS]++;
-      cnt_hi[CNT_LOSS]++;
-      id = $sformatf("loss conn %0d seq %0d path %0d retry %0d", c, s, path, retry);
+      // Requests still taken just after a core reset was asserted were counted before the counters cleared
       if (t <= loss_grace_until) begin
         return;
       end
+      cnt_lo[CNT_LOSS]++;
+      cnt_hi[CNT_LOSS]++;
+      id = $sformatf("loss conn %0d seq %0d path %0d retry %0d", c, s, path, retry);
       if (c >= num_conn || !conn_valid[c]) begin
         fail($sformatf("%s: connection not learned", id));
         return;
@@ -980,7 +1000,7 @@ package pompano_rtx_model_pkg;
         stat_reports++;
         lk_state[c][k] = LINK_NONE;
 
-        // Issued before the recovery sweep reached the connection: the sweep links it again and may report it once more
+        // Allow one more report while the sweep may not have reached the connection, because it links the entry again
         if (in_sweep(t) && !e_repeat[c][k] && !e_sweep_once[c][k] && is_live(c, s)) begin
           if (e_max_reports[c][k] < e_reports[c][k] + 1) e_max_reports[c][k] = e_reports[c][k] + 1;
           e_recover_until[c][k] = sweep_until + slot_ns() + tick_ns + crossing_ns + backlog_ns;
@@ -1059,8 +1079,8 @@ package pompano_rtx_model_pkg;
     endfunction
 
     // The tx domain left reset at t. The sweep pace is given for an idle block (2 x NUM_CONN cycles plus one a
-    // packet); acknowledgments and sends take cycles from it in the runs, so four times that is allowed.
-    function void tx_reset_end(real t);
+    // packet). Acknowledgments and sends take cycles from it under traffic, where four times that is allowed.
+    function void tx_reset_end(real t, bit idle = 0);
       int inserts;
       int unseen;
       real recover;
@@ -1068,7 +1088,7 @@ package pompano_rtx_model_pkg;
       // Count the packets the sweep may insert
       inserts = 0;
       for (int c = 0; c < num_conn; c++) begin
-        if (conn_valid[c]) begin
+        if (conn_valid[c] && !(idle && conn_tainted[c])) begin
           for (int k = 0; k < WINDOW; k++) begin
             settle(c, k, t);
             if (e_used[c][k] && is_live(c, e_seq[c][k]) &&
@@ -1079,7 +1099,7 @@ package pompano_rtx_model_pkg;
         end
       end
       sweep_from = t;
-      sweep_until = t + 40.0 * core_ns + 4.0 * real'(2 * num_conn + inserts) * core_ns;
+      sweep_until = t + 40.0 * core_ns + (idle ? 1.0 : 4.0) * real'(2 * num_conn + inserts) * core_ns;
       recover = sweep_until + slot_ns() + tick_ns + crossing_ns + backlog_ns;
       $display("[%0t] model: recovery sweep allowed until %0.1f ns (%0d packets may be inserted)", $time, sweep_until,
                inserts);
@@ -1090,7 +1110,7 @@ package pompano_rtx_model_pkg;
           for (int k = 0; k < WINDOW; k++) begin
             if (e_used[c][k] && is_live(c, e_seq[c][k]) && e_ack[c][k] == ACKED_NO && !e_untimed[c][k]) begin
               if (e_reports[c][k] > 0) begin
-                // Taken before the reset and not retransmitted: reported exactly once more
+                // Report once more a packet taken before the reset and not retransmitted
                 e_recover_until[c][k] = recover;
                 e_recover_start[c][k] = t;
                 e_repeat[c][k] = 1;
@@ -1098,14 +1118,14 @@ package pompano_rtx_model_pkg;
                 e_min_reports[c][k] = e_reports[c][k] + 1;
                 sweep_link(c, k);
               end else if (lk_state[c][k] == LINK_NONE) begin
-                // Expired before the reset with its request lost: the sweep inserts it and it is reported once
+                // Report once a packet that expired before the reset with its request lost
                 e_recover_until[c][k] = recover;
                 e_recover_start[c][k] = t;
                 e_sweep_once[c][k] = 1;
                 sweep_link(c, k);
                 unseen++;
               end else if (earliest(c, k) <= sweep_until) begin
-                // Its request may have been lost in the FIFO, or be issued before the sweep reaches it
+                // Allow two reports where the request may be lost in the FIFO or issued before the sweep
                 e_recover_until[c][k] = recover;
                 e_recover_start[c][k] = t;
                 e_max_reports[c][k] = 2;

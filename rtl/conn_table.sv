@@ -87,6 +87,7 @@ module conn_table
   logic        sweep_active;
   logic        sweep_issue;
   logic [6:0]  sweep_conn;
+  logic [NUM_CONN-1:0] sweep_pending;
   logic [31:0] sweep_mask;
   logic [4:0]  sweep_slot;
 
@@ -303,12 +304,18 @@ module conn_table
   // The sweep takes its rows from the acknowledgment port, whose address
   // walks over every connection while no acknowledgment is being read.
   logic        sweep_row_here;
+  logic        sweep_row_pending;
+  logic [6:0]  sweep_kill_conn;
   logic [5:0]  sweep_count;
   logic [31:0] sweep_outstanding;
   logic [31:0] sweep_kill;
   logic [31:0] sweep_found;
 
-  assign sweep_row_here = !sweep_issue && ack_rd_conn == sweep_conn;
+  // Take whichever pending row the port presents, so the sweep needs no lap of
+  // the walking address per connection
+  assign sweep_row_pending = {1'b0, ack_rd_conn} < 8'(NUM_CONN) && sweep_pending[ack_rd_conn];
+  assign sweep_row_here = sweep_active && !sweep_issue && sweep_row_pending;
+  assign sweep_kill_conn = sweep_issue ? sweep_conn : ack_rd_conn;
   assign sweep_count = ack_rd_next_seq[5:0] - ack_rd_una[5:0];
 
   for (genvar b = 0; b < 32; b++) begin : g_sweep_bit
@@ -316,7 +323,7 @@ module conn_table
 
     assign offset = 5'(b) - ack_rd_una[4:0];
     assign sweep_outstanding[b] = {1'b0, offset} < sweep_count;
-    assign sweep_kill[b] = send_set && send_wr_conn == sweep_conn && send_wr_slot == 5'(b);
+    assign sweep_kill[b] = send_set && send_wr_conn == sweep_kill_conn && send_wr_slot == 5'(b);
   end
 
   assign sweep_found = {32{ack_rd_valid}} & sweep_outstanding & ~ack_rd_acked & ~ack_in_wheel_row & ~sweep_kill;
@@ -324,7 +331,8 @@ module conn_table
   // Sweep control
   logic [31:0] sweep_taken;
   logic [31:0] sweep_mask_next;
-  logic        sweep_last;
+  logic [6:0]  sweep_done_conn;
+  logic [NUM_CONN-1:0] sweep_pending_next;
 
   always_comb begin
     sweep_taken = '0;
@@ -332,7 +340,16 @@ module conn_table
   end
 
   assign sweep_mask_next = sweep_issue ? sweep_mask & ~sweep_taken & ~sweep_kill : sweep_found;
-  assign sweep_last = sweep_conn == 7'(NUM_CONN - 1);
+
+  // Clear a row's pending bit once it has nothing left to insert
+  assign sweep_done_conn = sweep_issue ? sweep_conn : ack_rd_conn;
+
+  always_comb begin
+    sweep_pending_next = sweep_pending;
+    if ((sweep_issue || sweep_row_here) && sweep_mask_next == '0) begin
+      sweep_pending_next[sweep_done_conn] = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -342,21 +359,25 @@ module conn_table
     end
   end
 
-  // A new tx reset during a sweep starts it again from connection 0
+  // A new tx reset during a sweep starts it again over every row
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_active <= 1'b0;
       sweep_issue <= 1'b0;
       sweep_conn <= '0;
+      sweep_pending <= '0;
     end else if (tx_ready && !tx_ready_prev) begin
       sweep_active <= 1'b1;
       sweep_issue <= 1'b0;
-      sweep_conn <= '0;
+      sweep_pending <= '1;
     end else if (sweep_active && (sweep_issue || sweep_row_here)) begin
+      sweep_pending <= sweep_pending_next;
+      sweep_active <= |sweep_pending_next;
+      if (sweep_row_here) begin
+        sweep_conn <= ack_rd_conn;
+      end
       if (sweep_mask_next == '0) begin
-        sweep_active <= !sweep_last;
         sweep_issue <= 1'b0;
-        sweep_conn <= sweep_conn + 7'd1;
       end else begin
         sweep_issue <= 1'b1;
       end

@@ -7,7 +7,9 @@ module pompano_rtx_tb;
   import pompano_pkg::*;
   import pompano_rtx_model_pkg::*;
 
-  localparam int NUM_CONN = 128;
+  // Resident connections, the specification's NUM_CONN. Connections from NUM_CONN to MAX_CONN - 1 can still be
+  // sent and acknowledged at the ports, so every per-connection table below has MAX_CONN rows.
+  localparam int NUM_CONN = 96;
   localparam int REG_ID = 0;
   localparam int REG_STATUS = 1;
   localparam int REG_CYCLES_PER_US = 2;
@@ -112,6 +114,7 @@ module pompano_rtx_tb;
   longint tx_cycles = 0;
   longint tx_valid_cycles = 0;
   longint sends_accepted = 0;
+  real last_accept_t = 0.0;
 
   // Directed sends
   int dq_conn[$];
@@ -131,30 +134,30 @@ module pompano_rtx_tb;
   // Scheduler, per connection
   bit traffic_on = 1'b0;
   int rr_ptr = 0;
-  bit sched_active[NUM_CONN];
-  int sched_next[NUM_CONN];
-  int path_a[NUM_CONN];
-  int path_b[NUM_CONN];
-  bit path_alternate[NUM_CONN];
-  real pace_ns[NUM_CONN];
-  real pace_next[NUM_CONN];
+  bit sched_active[MAX_CONN];
+  int sched_next[MAX_CONN];
+  int path_a[MAX_CONN];
+  int path_b[MAX_CONN];
+  bit path_alternate[MAX_CONN];
+  real pace_ns[MAX_CONN];
+  real pace_next[MAX_CONN];
   int window_limit = 30;
-  bit retx_on_loss[NUM_CONN];
-  int retx_budget[NUM_CONN];
+  bit retx_on_loss[MAX_CONN];
+  int retx_budget[MAX_CONN];
   real retx_delay_ns = 0.0;
-  bit tainted[NUM_CONN];
+  bit tainted[MAX_CONN];
 
   // Receiver: network delay, drops, cumulative and selective state
-  bit rx_enabled[NUM_CONN];
-  real rtt_ns[NUM_CONN][8];
-  real rtt_alt_ns[NUM_CONN][8];
+  bit rx_enabled[MAX_CONN];
+  real rtt_ns[MAX_CONN][8];
+  real rtt_alt_ns[MAX_CONN][8];
   real jitter_ns = 0.0;
   int drop_per_mille = 0;
-  int rx_base[NUM_CONN];
-  bit [63:0] rx_map[NUM_CONN];
-  bit rx_pending[NUM_CONN];
-  int rx_path[NUM_CONN];
-  int rx_newest[NUM_CONN];
+  int rx_base[MAX_CONN];
+  bit [63:0] rx_map[MAX_CONN];
+  bit rx_pending[MAX_CONN];
+  int rx_path[MAX_CONN];
+  int rx_newest[MAX_CONN];
   int rx_fifo[$];
   int dl_item[int][$];
 
@@ -169,9 +172,9 @@ module pompano_rtx_tb;
   bit [31:0] da_bitmap[$];
   int da_path[$];
   bit da_either[$];
-  int ack_cum[NUM_CONN];
-  int ack_cum_prev[NUM_CONN];
-  real ack_cum_t[NUM_CONN];
+  int ack_cum[MAX_CONN];
+  int ack_cum_prev[MAX_CONN];
+  real ack_cum_t[MAX_CONN];
   longint core_cycles = 0;
   longint acks_sent = 0;
   bit ack_now_request = 1'b0;
@@ -384,8 +387,15 @@ module pompano_rtx_tb;
 
   function automatic void send_accepted(real t);
     send_kind_e kind;
+
+    // Lost with the send FIFO while the core is in reset
+    if (core_reset_state == 1) begin
+      $display("[%0t] send conn %0d seq %0d taken while the core is in reset, lost", $time, offer_conn, offer_seq);
+      return;
+    end
     kind = model.send(offer_conn, offer_seq, offer_path, t);
     sends_accepted++;
+    last_accept_t = t;
     if (trace) $display("[%0t] trace send conn %0d seq %0d path %0d: %s rto %0d..%0d", $time, offer_conn, offer_seq, offer_path, kind.name(), model.rto_lo[offer_conn], model.rto_hi[offer_conn]);
     if (offer_src == SRC_DIRECTED) begin
       ticket_kind[offer_ticket] = kind;
@@ -555,7 +565,8 @@ module pompano_rtx_tb;
     kind = model.ack(c, cum, bitmap, p, t, either);
     if (trace) $display("[%0t] trace ack conn %0d cum %0d bitmap %h path %0d: %s", $time, c, cum, bitmap, p, kind.name());
     if (kind != ACK_DROPPED && seq_diff(cum, ack_cum[c]) < 16'h8000 && cum != ack_cum[c]) begin
-      ack_cum_prev[c] = ack_cum[c];
+      // Keep the last settled value while acknowledgments come closer than 40 cycles
+      if (t - ack_cum_t[c] > 40.0 * core_ns) ack_cum_prev[c] = ack_cum[c];
       ack_cum[c] = cum;
       ack_cum_t[c] = t;
     end
@@ -1119,6 +1130,8 @@ module pompano_rtx_tb;
     int phase;
     logic [31:0] value;
     int held_conn;
+    int held_seq;
+    int held_path;
     int ticket;
     real release_t;
 
@@ -1132,14 +1145,17 @@ module pompano_rtx_tb;
     start_mixed_traffic(0, 31, 3.0, 4.5, 30);
     wait_core(phase);
 
-    // Keep one send offered across the reset
+    // Keep one send offered across the reset, and nothing else
     traffic_on = 1'b0;
     if (!offer_valid) begin
       ticket = queue_send(40, 0, 0);
       sched_next[40] = 1;
-      wait_core(2);
+      while (!offer_valid) @(negedge clk_tx);
     end
+    hold_offers = 1'b1;
     held_conn = offer_conn;
+    held_seq = offer_seq;
+    held_path = offer_path;
     $display("[%0t] reset_core: asserting rst_core_n with conn %0d seq %0d offered", $time, offer_conn, offer_seq);
 
     ack_suspend = 1'b1;
@@ -1149,6 +1165,9 @@ module pompano_rtx_tb;
     core_reset_state = 1;
     model.core_reset($realtime, 10.0 * tx_ns);
     core_reset_bench_state();
+    rx_base[held_conn] = held_seq;
+    ack_cum[held_conn] = held_seq;
+    ack_cum_prev[held_conn] = held_seq;
 
     // Acknowledgments while the core is in reset are ignored
     wait_core(3);
@@ -1171,6 +1190,10 @@ module pompano_rtx_tb;
     model.cnt_hi[CNT_ACK_DROP]++;
     since_ack = 0;
     ack_suspend = 1'b0;
+
+    // Offer the held send again if the port took it in the cycles before its ready fell, where it was lost
+    if (!offer_valid) void'(queue_send(held_conn, held_seq, held_path));
+    hold_offers = 1'b0;
 
     fork
       begin
@@ -1195,7 +1218,7 @@ module pompano_rtx_tb;
 
     // The held send is taken once the core is ready, and learns its connection
     while (offer_valid) @(negedge clk_tx);
-    $display("[%0t] reset_core: held send accepted %0.0f ns after the reset ended", $time, $realtime - release_t);
+    $display("[%0t] reset_core: held send accepted %0.0f ns after the reset ended", $time, last_accept_t - release_t);
     reg_read(REG_STATUS, value);
     if (!value[0]) fail("STATUS does not show core ready after initialization");
     wait_core(100);
@@ -1222,7 +1245,7 @@ module pompano_rtx_tb;
     real batch_t;
     int tainted_count;
     int taint_cycles;
-    int seen[NUM_CONN];
+    int seen[MAX_CONN];
     real release_t;
     real stop;
     bit done;
@@ -1238,7 +1261,7 @@ module pompano_rtx_tb;
     wait_core(phase);
 
     // Batch A: reported and taken before the reset, never retransmitted
-    for (int c = 64; c < 76; c++) begin
+    for (int c = 48; c < 60; c++) begin
       ticket = queue_send(c, 0, 2);
       sched_next[c] = 1;
     end
@@ -1246,7 +1269,7 @@ module pompano_rtx_tb;
     wait_until($realtime + us_ns(8.0) + 4.0 * slot_ns());
 
     // Batch B: expires while tx_loss_ready is low, so its requests wait in the loss FIFO
-    for (int c = 80; c < 104; c++) begin
+    for (int c = 64; c < 88; c++) begin
       ticket = queue_send(c, 0, 3);
       sched_next[c] = 1;
     end
@@ -1278,27 +1301,126 @@ module pompano_rtx_tb;
     start_mixed_traffic(32, 47, 3.0, 4.5, 30);
     wait_core(phase);
 
-    // Wait for the recovery sweep, which the interface does not bound; the bench allows 40,000 core cycles
-    stop = release_t + 40000.0 * core_ns;
+    // Wait for the repeats, allowing for the sweep and one timeout under the doubled rto
+    stop = release_t + us_ns(40.0);
     do begin
       wait_core(500);
       for (int c = 0; c < NUM_CONN; c++) seen[c] = 0;
       foreach (loss_log_conn[i]) seen[loss_log_conn[i]]++;
       done = 1'b1;
-      for (int c = 64; c < 76; c++) if (seen[c] < 2) done = 1'b0;
-      for (int c = 80; c < 104; c++) if (seen[c] < 1) done = 1'b0;
+      for (int c = 48; c < 60; c++) if (seen[c] < 2) done = 1'b0;
+      for (int c = 64; c < 88; c++) if (seen[c] < 1) done = 1'b0;
     end while (!done && $realtime < stop);
     $display("[%0t] reset_tx: %0s %0.0f ns after the reset ended", $time,
              done ? "every batch A and B packet reported" : "gave up waiting for the repeats", $realtime - release_t);
 
     // Every batch A packet is reported again, every batch B packet at least once
-    for (int c = 64; c < 76; c++) begin
+    for (int c = 48; c < 60; c++) begin
       if (seen[c] != 2) fail($sformatf("batch A conn %0d reported %0d times, expected 2 (once before the reset, once after)", c, seen[c]));
     end
-    for (int c = 80; c < 104; c++) begin
+    for (int c = 64; c < 88; c++) begin
       if (seen[c] < 1 || seen[c] > 2) fail($sformatf("batch B conn %0d reported %0d times, expected 1 or 2", c, seen[c]));
     end
+
+    run_idle_tx_reset();
     finish_run();
+  endtask
+
+  // Second tx reset, on an idle block, where the interface bounds the recovery sweep by 2 x NUM_CONN cycles plus one
+  // cycle per packet inserted. Batch C has one reported packet on each of 12 connections.
+  task automatic run_idle_tx_reset();
+    int batch[$];
+    int ticket;
+    int inserts;
+    int reports;
+    real batch_t;
+    real release_t;
+    real limit;
+    real last_t;
+    real stop;
+
+    // Stop new sends and acknowledge every outstanding packet
+    traffic_on = 1'b0;
+    for (int c = 0; c < NUM_CONN; c++) retx_on_loss[c] = 1'b0;
+    rq_conn.delete();
+    rq_seq.delete();
+    rq_time.delete();
+    stop = $realtime + 20000.0;
+    while ((offer_valid || dl_item.num() > 0 || rx_fifo.size() > 0) && $realtime < stop) @(negedge clk_core);
+    wait_core(200);
+    for (int c = 0; c < NUM_CONN; c++) begin
+      if (model.conn_valid[c] && !tainted[c] && model.conn_una[c] != model.conn_next[c]) begin
+        queue_ack(c, model.conn_next[c], '0, path_a[c]);
+      end
+    end
+
+    // A tainted connection lost its last few sends, so its next_seq is a little below the bench's. Acknowledgments
+    // counting down from the bench's value retire everything, since those beyond next_seq and those below the new
+    // una are dropped.
+    for (int c = 0; c < NUM_CONN; c++) begin
+      if (tainted[c]) begin
+        for (int j = 0; j < 8; j++) queue_ack(c, seq_add(sched_next[c], 65536 - j), '0, path_a[c]);
+      end
+    end
+    wait_acks_sent();
+    wait_until($realtime + 4.0 * slot_ns());
+
+    // Batch C: reported once and never retransmitted
+    set_initial_rto(4);
+    for (int c = 60; c < 64; c++) batch.push_back(c);
+    for (int c = 88; c < 96; c++) batch.push_back(c);
+    foreach (batch[i]) begin
+      ticket = queue_send(batch[i], 0, 5);
+      sched_next[batch[i]] = 1;
+    end
+    wait_ticket(ticket);
+    batch_t = ticket_time[ticket];
+    wait_until(batch_t + 20.0 * slot_ns());
+    foreach (batch[i]) begin
+      if (model.reports_of(batch[i], 0) != 1) fail($sformatf("batch C conn %0d reported %0d times before the reset", batch[i], model.reports_of(batch[i], 0)));
+    end
+
+    inserts = batch.size();
+
+    $display("[%0t] reset_tx: asserting rst_tx_n on an idle block", $time);
+    @(negedge clk_tx);
+    rst_tx_n = 1'b0;
+    rst_exempt = 1'b1;
+    repeat (5) @(negedge clk_tx);
+    void'(model.tx_reset_begin($realtime - 5.0 * tx_ns, 5.0 * tx_ns));
+    repeat (4) @(negedge clk_tx);
+    rst_tx_n = 1'b1;
+    release_t = $realtime;
+    model.tx_reset_end(release_t, 1'b1);
+    repeat (3) @(negedge clk_tx);
+    rst_exempt = 1'b0;
+
+    // Allow for the synchronizers, the sweep, the slot after the wheel pointer, the drain and the crossing
+    limit = release_t + 12.0 * tx_ns + real'(20 + 2 * NUM_CONN + inserts + batch.size() + 40) * core_ns + slot_ns();
+    stop = limit + 40.0 * slot_ns();
+    do begin
+      wait_core(200);
+      reports = 0;
+      foreach (batch[i]) reports += (model.reports_of(batch[i], 0) >= 2) ? 1 : 0;
+    end while (reports < batch.size() && $realtime < stop);
+    wait_core(200);
+    last_t = release_t;
+    foreach (batch[i]) begin
+      reports = 0;
+      foreach (loss_log_conn[j]) begin
+        if (loss_log_conn[j] == batch[i] && loss_log_time[j] > release_t) begin
+          reports++;
+          if (loss_log_time[j] > last_t) last_t = loss_log_time[j];
+        end
+      end
+      if (reports != 1) fail($sformatf("batch C conn %0d reported %0d times after the idle tx reset, expected once", batch[i], reports));
+    end
+    $display("[%0t] reset_tx: idle sweep with up to %0d inserts, last repeat %0.0f ns after the reset ended (limit %0.0f ns)",
+             $time, inserts, last_t - release_t, limit - release_t);
+    if (last_t > limit) begin
+      fail($sformatf("recovery sweep on an idle block: last repeat %0.0f ns after the reset, limit %0.0f ns", last_t - release_t,
+                     limit - release_t));
+    end
   endtask
 
   // Register ring reset alone, with core and tx traffic running
@@ -1400,6 +1522,11 @@ module pompano_rtx_tb;
     int reports;
     int retries[$];
     real stop;
+    real phase_sent[32];
+    real phase_hi;
+    real lateness;
+    real worst;
+    int found;
 
     watchdog_us = 300.0;
     start_run();
@@ -1415,13 +1542,18 @@ module pompano_rtx_tb;
     ticket = queue_send(0, 0, 0);
     wait_ticket(ticket);
 
-    // Deadlines at every tick phase of a slot
+    // Deadlines at every tick phase of a slot. A tick is one core cycle here, and sends 17 cycles apart move the
+    // deadline by about one tick within its slot each time.
     set_initial_rto(20);
-    for (int c = 16; c < 32; c++) begin
-      ticket = queue_send(c, 0, 1);
-      sched_next[c] = 1;
+    for (int i = 0; i < 32; i++) begin
+      ticket = queue_send(16 + i, 0, 1);
+      sched_next[16 + i] = 1;
+      wait_ticket(ticket);
+      phase_sent[i] = ticket_time[ticket];
+      wait_core(16);
     end
-    wait_ticket(ticket);
+    $display("[%0t] long_timeout: 32 packets with rto 20 sent over %0.0f ticks", $time,
+             (phase_sent[31] - phase_sent[0]) / (slot_ns() / 16.0));
 
     // Timeouts beyond 256 us, and rto doubling to the clamp on conn 2
     set_initial_rto(400);
@@ -1433,7 +1565,7 @@ module pompano_rtx_tb;
 
     // Entries that expire just before the long group's first visit, while the loss port stalls
     set_initial_rto(240);
-    for (int c = 80; c < 100; c++) ticket = queue_send(c, 0, 4);
+    for (int c = 72; c < 92; c++) ticket = queue_send(c, 0, 4);
     wait_ticket(ticket);
     wait_until(group_t + us_ns(244.0));
     ready_mode = READY_LOW;
@@ -1454,6 +1586,27 @@ module pompano_rtx_tb;
         $display("[%0t] long_timeout: conn 0 retry %0d reported at %0.1f ns", $time, loss_log_retry[i], loss_log_time[i]);
       end
     end
+
+    // Each deadline inside a slot is reported in the slot after it, never a lap of the wheel later
+    worst = -1.0e9;
+    for (int i = 0; i < 32; i++) begin
+      found = 0;
+      phase_hi = phase_sent[i] + 30.0 * core_ns + 21.0 * slot_ns() + 60.0 * core_ns;
+      foreach (loss_log_conn[j]) begin
+        if (loss_log_conn[j] == 16 + i && loss_log_seq[j] == 0) begin
+          found++;
+          lateness = loss_log_time[j] - (phase_sent[i] + 20.0 * slot_ns());
+          if (lateness > worst) worst = lateness;
+          if (loss_log_time[j] > phase_hi) begin
+            fail($sformatf("conn %0d with rto 20 sent at %0.1f ns reported at %0.1f ns, after the slot of its deadline (%0.1f ns)",
+                           16 + i, phase_sent[i], loss_log_time[j], phase_hi));
+          end
+        end
+      end
+      if (found != 1) fail($sformatf("conn %0d with rto 20 reported %0d times, expected once", 16 + i, found));
+    end
+    $display("[%0t] long_timeout: rto 20 reports at most %0.1f ticks after send + 20 slots", $time, worst / (slot_ns() / 16.0));
+
     if (retries.size() != 9) begin
       fail($sformatf("conn 0 gave %0d loss requests, expected 9", retries.size()));
     end else begin
@@ -1467,8 +1620,6 @@ module pompano_rtx_tb;
   // Two paths on one connection, and the retransmission-sample rule
   task automatic run_two_path();
     real start_t;
-    real slow_t;
-    int spurious;
     int conn6_losses[8];
     int bucket;
 
@@ -1510,9 +1661,7 @@ module pompano_rtx_tb;
 
     wait_until(start_t + us_ns(400.0));
 
-    // After conn 5's first slow-path sample, none of its slow-path packets may be reported
-    slow_t = -1.0;
-    spurious = 0;
+    // Count conn 6's loss requests in 50 us steps. The model has checked every report of conn 5 against its window.
     foreach (loss_log_conn[i]) begin
       if (loss_log_conn[i] == 6) begin
         bucket = int'((loss_log_time[i] - start_t) / us_ns(50.0));
@@ -1534,9 +1683,9 @@ module pompano_rtx_tb;
   task automatic run_range();
     logic [31:0] value;
     bit err;
-    bit ok;
     send_kind_e kind;
     int ticket;
+    real stop;
 
     watchdog_us = 100.0;
     start_run();
@@ -1596,20 +1745,110 @@ module pompano_rtx_tb;
     queue_ack(11, 2, '0, 4);
     queue_ack(11, 2, 32'h1, 4);
 
-    // The highest connection number
-    send_now(127, 7, 7, kind);
-    expect_kind(kind, SEND_LEARN, "conn 127");
+    // The highest resident connection
+    send_now(NUM_CONN - 1, 7, 7, kind);
+    expect_kind(kind, SEND_LEARN, "the highest resident connection");
     wait_core(100);
-    queue_ack(127, 8, '0, 7);
+    queue_ack(NUM_CONN - 1, 8, '0, 7);
     wait_acks_sent();
     wait_core(100);
     check_counters("after the range checks");
 
-    // Seq 101 of conn 10 and seq 2 of conn 11 must now time out
-    wait_losses(2, us_ns(120.0));
+    // Check the out-of-range connections against witnesses. Every other resident connection holds packets 700 and
+    // 701 in the wheel, so a send or acknowledgment that reached a resident row or list (under any truncation of
+    // the connection number) shows up as a wrong retry count, a missing or extra loss request, or a counter.
+    run_out_of_range();
+
+    // Seq 101 of conn 10 and seq 2 of conn 11 time out too
+    stop = $realtime + us_ns(120.0);
+    while ((model.reports_of(10, 101) == 0 || model.reports_of(11, 2) == 0) && $realtime < stop) wait_core(200);
     if (model.reports_of(10, 101) != 1) fail("conn 10 seq 101 was not reported");
     if (model.reports_of(11, 2) != 1) fail("conn 11 seq 2 was not reported");
     finish_run();
+  endtask
+
+  // Sends and acknowledgments to connections NUM_CONN and up are taken, dropped and counted, and disturb no
+  // resident connection
+  task automatic run_out_of_range();
+    int ticket;
+    int witnesses;
+    int reported;
+    real stop;
+    logic [31:0] send_drops;
+    logic [31:0] ack_drops;
+    logic [31:0] value;
+
+    // Timeouts of 60 slots keep the witness packets linked until after the out-of-range traffic
+    set_initial_rto(60);
+    model.backlog_ns = 400.0 * core_ns;
+    witnesses = 0;
+    for (int c = 0; c < NUM_CONN - 1; c++) begin
+      if (c != 10 && c != 11 && c != 50) begin
+        ticket = queue_send(c, 700, 3);
+        ticket = queue_send(c, 701, 3);
+        sched_next[c] = 702;
+        witnesses++;
+      end
+    end
+    wait_ticket(ticket);
+    wait_core(100);
+    reg_read(REG_SEND_DROP_COUNT, send_drops);
+    reg_read(REG_ACK_DROP_COUNT, ack_drops);
+    $display("[%0t] range: %0d witness connections hold seq 700 and 701, SEND_DROP_COUNT %0d, ACK_DROP_COUNT %0d",
+             $time, witnesses, send_drops, ack_drops);
+
+    // A retransmission, a new packet and a learning send of a witness, and a cumulative and a selective
+    // acknowledgment of both witness packets, on every connection out of range
+    for (int c = NUM_CONN; c < MAX_CONN; c++) begin
+      ticket = queue_send(c, 700, 3);
+      ticket = queue_send(c, 702, 3);
+      ticket = queue_send(c, 5, 3);
+      queue_ack(c, 702, '0, 3);
+      queue_ack(c, 700, 32'h1, 3);
+    end
+    wait_ticket(ticket);
+    for (int i = 0; i < 3 * (MAX_CONN - NUM_CONN); i++) begin
+      if (ticket_kind[ticket - i] != SEND_OUT_OF_RANGE) fail("an out-of-range send was classified in range by the model");
+    end
+    wait_acks_sent();
+    wait_core(100);
+    reg_read(REG_SEND_DROP_COUNT, value);
+    if (value - send_drops != 3 * (MAX_CONN - NUM_CONN)) begin
+      fail($sformatf("SEND_DROP_COUNT rose by %0d for %0d out-of-range sends", value - send_drops, 3 * (MAX_CONN - NUM_CONN)));
+    end
+    reg_read(REG_ACK_DROP_COUNT, value);
+    if (value - ack_drops != 2 * (MAX_CONN - NUM_CONN)) begin
+      fail($sformatf("ACK_DROP_COUNT rose by %0d for %0d out-of-range acknowledgments", value - ack_drops, 2 * (MAX_CONN - NUM_CONN)));
+    end
+    $display("[%0t] range: %0d sends and %0d acknowledgments out of range taken and dropped", $time,
+             3 * (MAX_CONN - NUM_CONN), 2 * (MAX_CONN - NUM_CONN));
+
+    // Go on with the witnesses as if nothing happened. Seq 702 is new and conn 50 is still unlearned.
+    for (int c = 0; c < NUM_CONN - 1; c++) begin
+      if (c != 10 && c != 11 && c != 50) begin
+        ticket = queue_send(c, 702, 3);
+        sched_next[c] = 703;
+      end
+    end
+    wait_ticket(ticket);
+    queue_ack(50, 6, '0, 3);
+    wait_acks_sent();
+    wait_core(100);
+    check_counters("after the out-of-range connections");
+
+    // Every witness packet is reported once, with retry 0. Seq 702 waits for rto doubled by both earlier reports.
+    stop = $realtime + us_ns(300.0);
+    do begin
+      wait_core(500);
+      reported = 0;
+      for (int c = 0; c < NUM_CONN - 1; c++) begin
+        if (c != 10 && c != 11 && c != 50) begin
+          for (int s = 700; s < 703; s++) reported += (model.reports_of(c, s) > 0) ? 1 : 0;
+        end
+      end
+    end while (reported < 3 * witnesses && $realtime < stop);
+    $display("[%0t] range: %0d of %0d witness packets reported", $time, reported, 3 * witnesses);
+    if (reported != 3 * witnesses) fail($sformatf("%0d of %0d witness packets reported", reported, 3 * witnesses));
   endtask
 
   // Loss port with tx_loss_ready toggling
@@ -1648,7 +1887,6 @@ module pompano_rtx_tb;
     int ticket;
     int trial_conn[12];
     real trial_t[12];
-    real base_t;
     real lo;
     real hi;
     real stop;
@@ -1682,7 +1920,7 @@ module pompano_rtx_tb;
     end
 
     // Send and acknowledgment to one connection in one cycle; the order is free
-    for (int c = 100; c < 104; c++) begin
+    for (int c = 88; c < 92; c++) begin
       send_now(c, 0, 6, kind);
       wait_core(200);
       ack_on_accept_conn = c;
@@ -1717,7 +1955,87 @@ module pompano_rtx_tb;
       for (int k = 0; k < 12; k++) reported += model.reports_of(trial_conn[k], 2);
     end
     if (reported != 12) fail($sformatf("%0d of 12 probes reported", reported));
+
+    run_ack_in_send_burst();
+    run_ack_after_retransmission();
     finish_run();
+  endtask
+
+  // An acknowledgment D core cycles after a retransmission, for D from 4 to 40. While the retransmission's merge is
+  // queued the word still holds the first send, which may give a sample (and rto near three round trips) or not
+  // (rto stays at INITIAL_RTO). The timeout of the probe seq 1 shows which happened.
+  task automatic run_ack_after_retransmission();
+    int conns[$];
+    real probe_t[10];
+    int ticket;
+    int reported;
+    real stop;
+
+    set_initial_rto(100);
+    for (int c = 1; conns.size() < 10; c++) begin
+      if (c % 4 != 0) conns.push_back(c);
+    end
+    foreach (conns[i]) begin
+      ticket = queue_send(conns[i], 0, 0);
+      wait_ticket(ticket);
+      wait_core(100);
+      ticket = queue_send(conns[i], 0, 0);
+      wait_ticket(ticket);
+      wait_core(4 * (i + 1) - 1);
+      queue_ack(conns[i], 1, '0, 0);
+      wait_acks_sent();
+      ticket = queue_send(conns[i], 1, 0);
+      wait_ticket(ticket);
+      probe_t[i] = ticket_time[ticket];
+      $display("[%0t] collisions: conn %0d acknowledged %0d cycles after its retransmission, rto %0d..%0d", $time, conns[i],
+               4 * (i + 1), model.rto_lo[conns[i]], model.rto_hi[conns[i]]);
+    end
+
+    stop = $realtime + us_ns(120.0);
+    do begin
+      wait_core(500);
+      reported = 0;
+      foreach (conns[i]) reported += model.reports_of(conns[i], 1);
+    end while (reported < conns.size() && $realtime < stop);
+    foreach (conns[i]) begin
+      foreach (loss_log_conn[j]) begin
+        if (loss_log_conn[j] == conns[i] && loss_log_seq[j] == 1) begin
+          $display("[%0t] collisions: conn %0d probe reported %0.1f slots after its send", $time, conns[i],
+                   (loss_log_time[j] - probe_t[i]) / slot_ns());
+        end
+      end
+    end
+    if (reported != conns.size()) fail($sformatf("%0d of %0d probes after a retransmission reported", reported, conns.size()));
+  endtask
+
+  // An acknowledgment of older packets while a burst of sends to the same connection commits. Seq 0..23 are sent
+  // and settle, then seq 24..31 go out back to back with an acknowledgment of 0..19 offered a given number of
+  // core cycles after the first of them is accepted. Seq 32..51 fit the window only if that acknowledgment moved una.
+  task automatic run_ack_in_send_burst();
+    int ticket;
+    int c;
+
+    set_initial_rto(400);
+    for (int i = 0; i < 14; i++) begin
+      c = 50 + i;
+      for (int s = 0; s < 24; s++) ticket = queue_send(c, s, 2);
+      wait_ticket(ticket);
+      wait_core(100);
+      ticket = queue_send(c, 24, 2);
+      for (int s = 25; s < 32; s++) void'(queue_send(c, s, 2));
+      wait_ticket(ticket);
+      if (2 * i > 1) wait_core(2 * i - 1);
+      queue_ack(c, 20, '0, 2);
+      wait_acks_sent();
+      wait_core(100);
+      for (int s = 32; s < 52; s++) ticket = queue_send(c, s, 2);
+      wait_ticket(ticket);
+      wait_core(100);
+      queue_ack(c, 52, '0, 2);
+      wait_acks_sent();
+    end
+    wait_core(100);
+    check_counters("after acknowledgments inside send bursts");
   endtask
 
   initial begin
@@ -1731,7 +2049,7 @@ module pompano_rtx_tb;
     if (rng_state == 0) rng_state = 32'h1;
     model = new(core_ns, NUM_CONN);
     model.name = test_name;
-    for (int c = 0; c < NUM_CONN; c++) begin
+    for (int c = 0; c < MAX_CONN; c++) begin
       setup_conn(c, 0, c % 8, 0.0);
       retx_on_loss[c] = 1'b0;
       retx_budget[c] = -1;

@@ -200,12 +200,20 @@ module tb_conn_table;
         m_valid[c] = 1'b1;
         m_una[c] = send_wr_seq;
         m_rto[c] = cfg_initial_rto;
+        m_backoff[c] = !(rto_wr_en && rto_wr_conn == send_wr_conn);
       end
       if (send_wr_learn || send_wr_new) begin
         m_next[c] = send_wr_seq + 16'd1;
       end
     end
   endtask
+
+  function automatic bit early_recovered();
+    early_recovered = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      early_recovered |= |got_recover[c];
+    end
+  endfunction
 
   task automatic step();
     #0.2;
@@ -573,7 +581,7 @@ module tb_conn_table;
     end
     run_sweep("sweep with racing sends", 1'b1);
 
-    // A rising edge during a sweep starts it again from connection 0
+    // A rising edge during a sweep starts it again over every connection
     for (int c = 0; c < 4; c++) begin
       for (int k = 0; k < 32; k++) begin
         drain_wr_en = 1'b1;
@@ -585,7 +593,8 @@ module tb_conn_table;
     end
     expected_recovery();
     tx_ready = 1'b1;
-    for (int i = 0; i < 2000 && dut.sweep_conn < 7'd4; i++) begin
+    // Stop the first sweep once it has recovered something of connections 0 to 3
+    for (int i = 0; i < 2000 && !early_recovered(); i++) begin
       sweep_cycle(1'b0);
     end
     tx_ready = 1'b0;
