@@ -269,3 +269,31 @@ traffic, some never came before the end of the run.
 With ``+test=drain +drain_cycles_per_us=16 +packets=6``, where a backlog spans many slots of a few entries each, the
 drain gives 1,073 core cycles a request x 1000 against the specification's one entry per cycle, because the drain
 reads only one record ahead. At the default CYCLES_PER_US of 128 it gives 997. This is a listed weakness, not a run.
+
+Mutant survivors
+----------------
+
+The mutant check (``signoff run signoff/pompano_rtx.toml --only lock,design,bench,mutants``) caught 24 of the 30 mutants
+drawn over all modules, against 26 needed, and passed the control-logic draw. The survivors each need a sharper check,
+and are listed here until the bench has it:
+
+================================================================  =========================================================
+Survivor                                                          Check that would catch it
+================================================================  =========================================================
+conn_table: bit 28 of a row's acked word inverted on the          an acknowledgment whose bitmap or cumulative sequence
+acknowledgment read port                                          covers ring slot 28, followed by a check that its packet
+                                                                  is neither reported nor retired twice
+reg_ring: the forwarding index compare stuck at 1                 response frames of an upstream node sent on ring_in and
+                                                                  checked byte by byte on ring_out
+bank_merge_engine: the drain hold-back of one bank stuck open     a drain read of an entry whose send merge is queued at
+                                                                  that bank, forced by a re-insert into the next slot
+occ: the arming flop's input stuck at 1                           a run that toggles scan_clk, which the functional runs
+                                                                  do not; the OCC pulse simulation covers it
+drain_engine: one list's select stuck                             a slot whose two lists differ in length by one, drained
+                                                                  under a stalled loss port
+conn_table: one row's acknowledgment enable inverted              acknowledgments to that row followed by sends that
+                                                                  depend on its una
+================================================================  =========================================================
+
+The three control-logic survivors (the backoff flag on the RTT read port stuck at 0 or 1) were within the control
+draw's allowance; a run in which a sample from another path must replace a backed-off rto would catch them.

@@ -73,9 +73,9 @@ export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/io_pins.tcl
 
 # Placement
-# Chains are stitched after the first global placement, by domain in port order (clk_core 0 to 45, clk_tx 46, clk_ring 47)
+# Chains are stitched after the first global placement, by domain in port order as SCAN_CHAIN_PLAN lists them
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
-export SCAN_CHAIN_PLAN = clk_core 46 clk_tx 1 clk_ring 1
+export SCAN_CHAIN_PLAN = clk_core 44 clk_tx 3 clk_ring 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60

@@ -1,4 +1,3 @@
-#!/usr/bin/env python3
 """Floorplan and scan rules"""
 
 # Run with openroad -python, which provides the odb module:
@@ -214,7 +213,7 @@ check(not plain_flops, f"{len(plain_flops)} flops outside the OCCs are not scan 
 check(scan_flops > 0, "no scan flops found")
 print(f"{scan_flops} scan flops checked")
 
-# Chains, once stitched: the scan outputs then come from the flops
+# Chains: each scan output driven by a chain of one domain, no longer than the limit
 def clock_domain(net, depth=0):
     source = driver(net) if net is not None and depth < 32 else None
     if source is None:
@@ -233,21 +232,32 @@ chain_domains = [domain for domain, count in zip(plan[0::2], plan[1::2]) for _ i
 check(len(chain_domains) == 48, f"SCAN_CHAIN_PLAN gives {len(chain_domains)} chains, not 48")
 
 
-stitched = 0
+def source_flop(net, depth=0):
+    """The scan flop that drives a net, through buffers and inverters; None at a port or other logic"""
+    source = driver(net) if net is not None and depth < 16 else None
+    if source is None:
+        return None
+    inst = source.getInst()
+    master = inst.getMaster().getName()
+    if master.startswith("SDF"):
+        return inst
+    if re.match(r"(BUF|INV|HB)", master):
+        return source_flop(inst.findITerm("A").getNet(), depth + 1)
+    return None
+
+
 clock_domains = {}
 for index, expected in enumerate(chain_domains):
     bterm = placed.findBTerm(f"scan_out[{index}]")
-    source = driver(bterm.getNet()) if bterm is not None and bterm.getNet() is not None else None
-    if source is None or not source.getInst().getMaster().getName().startswith("SDF"):
+    flop = source_flop(bterm.getNet()) if bterm is not None else None
+    if not check(flop is not None, f"scan_out[{index}] is not driven by a chain"):
         continue
-    stitched += 1
     flops = []
-    flop = source.getInst()
-    while flop is not None and len(flops) <= 2 * CHAIN_LIMIT:
+    names = set()
+    while flop is not None and flop.getName() not in names:
         flops.append(flop)
-        source = driver(flop.findITerm("SI").getNet())
-        flop = source.getInst() if source is not None and \
-            source.getInst().getMaster().getName().startswith("SDF") else None
+        names.add(flop.getName())
+        flop = source_flop(flop.findITerm("SI").getNet())
     check(len(flops) <= CHAIN_LIMIT, f"chain {index} has {len(flops)} flops, over {CHAIN_LIMIT}")
     domains = set()
     for flop in flops:
@@ -257,10 +267,7 @@ for index, expected in enumerate(chain_domains):
         domains.add(clock_domains[clock.getName()])
     check(domains == {expected}, f"chain {index} has flops of {sorted(map(str, domains))}, expected {expected} alone")
     check("stage1" not in flops[0].getName(), f"chain {index} ends on synchronizer stage {flops[0].getName()}")
-if stitched:
-    print(f"{stitched} chains checked")
-else:
-    print("chains: not stitched in this database, so chain length and domains are not judged")
+print(f"{len(chain_domains)} chains checked")
 
 if failures:
     print(f"check_floorplan: {len(failures)} rule(s) missed")

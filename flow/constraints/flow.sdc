@@ -13,20 +13,26 @@ set_clock_groups -logically_exclusive -group [get_clocks clk_tx] -group [get_clo
 # Separate clk_ring and scan_clk behind the ring test mux in the same way
 set_clock_groups -logically_exclusive -group [get_clocks clk_ring] -group [get_clocks scan_clk]
 
-# Port budgets of the functional mode, and scan_en as in shift
+# Port budgets of the functional mode, and the scan ports and scan_en as in shift
 source /opt/signoff/sdc.tcl
 set ring_clock clk_ring
 source flow/constraints/tx_interface.sdc
 source flow/constraints/ack_interface.sdc
-source flow/constraints/ring_scan_interface.sdc
+source flow/constraints/ring_interface.sdc
 
-set scan_enable_reference [at_mean_arrival scan_clk]
-set_input_delay {*}$scan_enable_reference -max 4000 [get_ports scan_en]
-set_input_delay {*}$scan_enable_reference -min 100 [get_ports scan_en]
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set scan_reference [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_reference -max 4000 $scan_inputs
+set_input_delay {*}$scan_reference -min 100 $scan_inputs
+set_output_delay {*}$scan_reference -max 4000 $scan_outputs
+set_output_delay {*}$scan_reference -min 100 $scan_outputs
 
 # scan_mode is static. Reference it to both PLL clocks too, so that the OCC select synchronizers, whose other input
 # comes from scan_clk in the exclusive group, keep a constraint.
 set_input_delay 0 -clock clk_core [get_ports scan_mode]
 set_input_delay 0 -clock clk_tx -add_delay [get_ports scan_mode]
 
+# The scan_clk crossings of the modes are left out here: the exclusive groups already separate the registers, and
+# those bounds would override the groups on the port paths of registers that see both clocks.
 source flow/constraints/crossings.sdc

@@ -20,6 +20,8 @@ source /opt/signoff/sdc.tcl
 set ring_clock clk_ring
 source flow/constraints/tx_interface.sdc
 source flow/constraints/ack_interface.sdc
-source flow/constraints/ring_scan_interface.sdc
+source flow/constraints/ring_interface.sdc
+source flow/constraints/scan_interface.sdc
 
 source flow/constraints/crossings.sdc
+source flow/constraints/test_crossings.sdc

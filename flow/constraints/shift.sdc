@@ -2,6 +2,9 @@
 
 source flow/constraints/clocks.sdc
 
+# Raise clk_tx's setup uncertainty to the common 33 ps, because its own 30 ps holds in func and capture only
+set_clock_uncertainty -setup 33 [get_clocks clk_tx]
+
 # Hold the test mode, with scan_en free so that the scan-enable tree and the test enables are timed
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -21,3 +24,4 @@ source /opt/signoff/sdc.tcl
 source flow/constraints/shift_ports.sdc
 
 source flow/constraints/crossings.sdc
+source flow/constraints/test_crossings.sdc

@@ -1,4 +1,3 @@
-#!/usr/bin/env python3
 """Broken floorplan for check_floorplan.py"""
 
 # Run with openroad -python: break_floorplan.py PLACED.odb BROKEN.odb

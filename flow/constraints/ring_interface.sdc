@@ -1,4 +1,4 @@
-# Register ring and scan ports
+# Register ring interface
 
 # The ring ports follow the clock of the ring registers, which the mode sets in ring_clock
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
@@ -9,9 +9,3 @@ set_input_delay {*}$ring_reference -max 4000 $ring_inputs
 set_input_delay {*}$ring_reference -min 100 $ring_inputs
 set_output_delay {*}$ring_reference -max 4000 $ring_outputs
 set_output_delay {*}$ring_reference -min 100 $ring_outputs
-
-# Scan data
-# With scan_en low the chains carry no data, so the scan ports are referenced to the scan_clk pin and the
-# crossing bounds hold them like any other static input or output of another domain.
-set_input_delay 0 -clock scan_clk [get_ports {scan_in[*]}]
-set_output_delay 0 -clock scan_clk [get_ports {scan_out[*]}]

@@ -1,0 +1,20 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at the slow corner in func mode with the
+flow's constraints; a dash marks a figure the stage does not give.
+
+=====  ========================  ==============  =========  ===========  =========  ========  =====  ============
+Run    Stage reached             Commit          WNS (ps)   TNS (ps)     Hold (ps)  Overflow  DRC    Cell area
+=====  ========================  ==============  =========  ===========  =========  ========  =====  ============
+01     synthesis, NUM_CONN 128   before dd6e225  -          -            -          -         -      16,405 um2
+01     synthesis, NUM_CONN 96    d23599b         -          -            -          -         -      11,982 um2
+02     detailed placement        d23599b         -334       -12,558      -8.5       -         -      13,939 um2
+03     detailed placement        branch 070e3b6  -99.9      -6,440       -          -         -      -
+=====  ========================  ==============  =========  ===========  =========  ========  =====  ============
+
+Records:
+
+* ``01_first_synthesis.rst``: cell count at the planned size and the choice of NUM_CONN
+* ``02_first_placement.rst``: placed timing on the scripted floorplan, the limiting paths and their fix
+* ``03_read_port_pipelining.rst``: the read-port pipelining trial on a branch, not merged, and what remains
