@@ -3,7 +3,7 @@ Pompano-RTX specification
 
 Pompano-RTX tracks every packet that one port of an 800G NIC transmits, from the send event until the packet is
 acknowledged or times out. It timestamps send events from the transmit scheduler, keeps 32 outstanding packets for each of
-128 resident connections in 16 single-port ring banks, retires them from cumulative and selective acknowledgments, keeps a
+each resident connection in 16 single-port ring banks, retires them from cumulative and selective acknowledgments, keeps a
 smoothed round-trip time per connection and path, and times every outstanding packet on a 256-slot timer wheel. A packet
 whose retransmit timeout passes is returned to the scheduler as a loss request.
 
@@ -19,19 +19,38 @@ Sizes
 ===================================  ==============================================  ==========
 Item                                 Derivation                                      Value
 ===================================  ==============================================  ==========
-Resident connections (NUM_CONN)      chosen at first synthesis, 96 to 128            128
-Ring entries                         128 connections x 32 packets                    4,096
+Resident connections (NUM_CONN)      chosen at first synthesis, 96 to 128            96
+Ring entries                         128 connection rows x 32 packets (full banks)   4,096
 Ring banks                           16 x 256 rows x 64 bits (fakeram_256x64)        16
 RTT pairs                            128 connections x 8 paths, 4 x 256 x 32 bits    1,024
 Wheel slots                          256 slots of 1 us, 2 x 128 x 64 (two-port)      256
-Connection-state flops               128 x (1 + 16 + 16 + 32 + 32 + 11 + 3 + 1)      14,336
+Connection-state flops               96 x (1 + 16 + 16 + 32 + 32 + 11 + 3 + 1)       10,752
 Macro area                           16 x 702.2 + 4 x 351.1 + 2 x 280.9 um2          13,202 um2
 Send rate                            1 per 2 tx cycles = 0.556 per core cycle
 Acknowledgment rate                  1 per 2 core cycles
 Drain and insert rate                1 each per core cycle
 ===================================  ==============================================  ==========
 
-Connection rows and RTT pairs at or above NUM_CONN are not built. The macros stay at full size for any NUM_CONN.
+Connection rows at or above NUM_CONN are not built, and their ring rows and RTT pairs stay unused. The macros stay at
+full size for any NUM_CONN. The first synthesis at 128 connections gave 120,685 cells against the planned 50,000, so
+NUM_CONN is 96, the allowed size nearest the plan (runs, first synthesis).
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.5:1 set from 53% utilization of the synthesized cells and the macros:
+(11,982 + 13,202) um2 / 0.53 gives a core of 268.4 x 178.7 um, with 2.16 um of margin to the die. The 16 ring banks
+(16.7 x 42 um) stand eight a row along the north and south edges of the east part, in facing pairs whose pin edges share
+a channel. The four RTT macros stand in two facing pairs in the north-west, near the acknowledgment ports on the north
+edge. The two slot-table macros stand in the centre, where the drain engine and the crossbar hub sit between the two
+rows of banks, because the drain's one-cycle request path and the return multiplexers span the outline. The transmit
+ports and clk_tx are on the west edge, the register ring, scan ports and resets on the south edge with clk_core at its
+middle. Macros are never rotated (R0 or MY), so their pins stay on a vertical M4 edge, and each has a halo of 2.16 um by
+1.08 um. Signals use M2 to M7; M8 and M9 carry the power straps. The scripts under flow/scripts place all of it by
+query, and the floorplan check holds the placed design to it.
+
+Scan chains are stitched by location within each clock domain: 44 clk_core chains, 3 clk_tx chains and 1 clk_ring
+chain, in port order, at most 400 flops each (about 355 at most at NUM_CONN 96). The OCC control flops are not scanned.
 
 Formats
 -------
