@@ -125,7 +125,8 @@ Reset rules                            tx_send_ready and tx_loss_valid low while
                                        reset ends, and for 250 core cycles after the core reset ends;
                                        ring_out_valid low while rst_ring_n has been low for four ring cycles
 Register ring                          response header with bit 7, the request's op and register; no byte
-                                       without a request
+                                       without a request; a forwarded upstream response leaves unchanged and
+                                       whole, before or after the node's own response, never inside it
 =====================================  ==========================================================================
 
 Runs
@@ -163,7 +164,11 @@ reset_tx       rst_tx_n asserted in mid-traffic with a send offered, 12 loss req
 reset_ring     rst_ring_n asserted in the middle of a request and again while the node        L1
                waits for the core's answer: no response follows. A request starting in
                the first ring cycle after the reset is answered with the kept
-               CYCLES_PER_US; core and tx traffic run throughout.
+               CYCLES_PER_US; core and tx traffic run throughout. Then nine upstream
+               response frames (bit 7 of byte 0 set, a different value in each byte) are
+               sent between reads, two alone and seven behind a read of our own, placed
+               0 to 5 cycles after it with 0 to 2 idle cycles between bytes so that the
+               answer becomes ready inside the frame; every byte on ring_out is compared.
 reuse          96 connections at full send rate, round trip 3 or 6 us, INITIAL_RTO 8,         O2, O4
                so rto (about 10 us) exceeds the ring reuse interval (about 6 us) and
                entries are reused while linked; 1 % of packets dropped and
@@ -203,7 +208,13 @@ collisions     Collisions of the interface's table reachable from the ports: a  
                timeout shows that both samples were applied (2.5 round trips, not 3); an
                acknowledgment of older packets at 14 offsets inside a burst of sends to
                the same connection; an acknowledgment 4 to 40 cycles after a first
-               retransmission (the pipeline model's second counterexample).
+               retransmission (the pipeline model's second counterexample). Then conns
+               92 to 95 with 32 packets outstanding each get one acknowledgment around
+               ring slot 28 (seq 28 or 60 selectively acknowledged while 27 or 29 is not,
+               seq 28 retired cumulatively, seq 28 left out between selective bits); the
+               packets left out must be reported and the acknowledged ones never. Slots
+               holding 1, 3, 5 and 7 entries of conns 14 to 18 fall due while
+               tx_loss_ready is low for about 20 slots and are drained once it rises.
 =============  =============================================================================  ======================
 
 S1 is checked only as far as every run starts with scan_clk idle; the OCC pulse simulation covers it.
@@ -274,26 +285,38 @@ Mutant survivors
 ----------------
 
 The mutant check (``signoff run signoff/pompano_rtx.toml --only lock,design,bench,mutants``) caught 24 of the 30 mutants
-drawn over all modules, against 26 needed, and passed the control-logic draw. The survivors each need a sharper check,
-and are listed here until the bench has it:
+drawn over all modules, against 26 needed, and passed the control-logic draw. The table lists each survivor with the
+check it needs and the directed check that the bench now has for it. Run again with those checks, it caught 25 of 30:
+the register ring's forwarding index is now caught, and the slot-28 and drain-list checks did not catch theirs.
 
-================================================================  =========================================================
-Survivor                                                          Check that would catch it
-================================================================  =========================================================
-conn_table: bit 28 of a row's acked word inverted on the          an acknowledgment whose bitmap or cumulative sequence
-acknowledgment read port                                          covers ring slot 28, followed by a check that its packet
-                                                                  is neither reported nor retired twice
-reg_ring: the forwarding index compare stuck at 1                 response frames of an upstream node sent on ring_in and
-                                                                  checked byte by byte on ring_out
-bank_merge_engine: the drain hold-back of one bank stuck open     a drain read of an entry whose send merge is queued at
-                                                                  that bank, forced by a re-insert into the next slot
-occ: the arming flop's input stuck at 1                           a run that toggles scan_clk, which the functional runs
-                                                                  do not; the OCC pulse simulation covers it
-drain_engine: one list's select stuck                             a slot whose two lists differ in length by one, drained
-                                                                  under a stalled loss port
-conn_table: one row's acknowledgment enable inverted              acknowledgments to that row followed by sends that
-                                                                  depend on its una
-================================================================  =========================================================
+===========================================  ======================================  =======================================
+Survivor                                     Check that would catch it               Check added
+===========================================  ======================================  =======================================
+conn_table: bit 28 of a row's acked word     an acknowledgment whose bitmap or       collisions, conns 92 to 95
+inverted on the acknowledgment read port     cumulative sequence covers ring slot
+                                             28, followed by a check that its
+                                             packet is neither reported nor
+                                             retired twice
+reg_ring: the forwarding index compare       response frames of an upstream node     reset_ring, nine forwarded frames
+stuck at 1                                   sent on ring_in and checked byte by
+                                             byte on ring_out
+bank_merge_engine: the drain hold-back of    a drain read of an entry whose send     none
+one bank stuck open                          merge is queued at that bank, forced
+                                             by a re-insert into the next slot
+occ: the arming flop's input stuck at 1      a run that toggles scan_clk, which the  none (the OCC pulse simulation
+                                             functional runs do not                  covers it)
+drain_engine: one list's select stuck        a slot whose two lists differ in        collisions, conns 14 to 18
+                                             length by one, drained under a stalled
+                                             loss port
+conn_table: one row's acknowledgment         acknowledgments to that row followed    none
+enable inverted                              by sends that depend on its una
+===========================================  ======================================  =======================================
+
+A directed check for the last survivor was tried in collisions and is not in the bench. Conn 74 was filled to a full
+window (seq 1 to 32) and acknowledged to una 5 and then 20, and sends followed on both sides of each window limit. The
+model classified three sends as past a full window, but SEND_DROP_COUNT then read 1 against the model's 3 to 13 and
+SEND_COUNT 1,079 against 1,067 to 1,077, and the 20 packets seq 32 to 51 were never reported. It has not been found whether the bench or the
+design is at fault.
 
 The three control-logic survivors (the backoff flag on the RTT read port stuck at 0 or 1) were within the control
 draw's allowance; a run in which a sample from another path must replace a backed-off rto would catch them.

@@ -1424,6 +1424,72 @@ module pompano_rtx_tb;
   endtask
 
   // Register ring reset alone, with core and tx traffic running
+  // Send an upstream response frame, optionally behind a read of our own, and check both come out whole
+  task automatic ring_forward_check(input int frame, input bit with_request, input int lead, input int gap);
+    logic [7:0] forwarded [6];
+    logic [7:0] first [6];
+    logic [7:0] second [6];
+    int waited;
+    int expected;
+    bit first_forwarded;
+    bit second_forwarded;
+
+    for (int i = 0; i < 6; i++) begin
+      forwarded[i] = 8'(frame * 53 + i * 71 + 17);
+    end
+    forwarded[0][7] = 1'b1;
+    expected = with_request ? 12 : 6;
+    ring_rx.delete();
+    ring_expect = 1'b1;
+
+    // Place the forwarded bytes across the moment the answer is ready
+    if (with_request) begin
+      ring_byte(8'h02);
+      ring_byte(8'(REG_CYCLES_PER_US));
+      repeat (4) ring_byte(8'h00);
+    end
+    ring_quiet();
+    repeat (lead) ring_quiet();
+    for (int i = 0; i < 6; i++) begin
+      ring_byte(forwarded[i]);
+      repeat (gap) ring_quiet();
+    end
+    ring_quiet();
+
+    waited = 0;
+    while (ring_rx.size() < expected && waited < 300) begin
+      @(negedge clk_ring);
+      waited++;
+    end
+    repeat (4) @(negedge clk_ring);
+    ring_expect = 1'b0;
+    if (ring_rx.size() != expected) begin
+      fail($sformatf("forwarding frame %0d: %0d bytes on ring_out, expected %0d", frame, ring_rx.size(), expected));
+      return;
+    end
+
+    // Compare each half against the forwarded frame
+    first_forwarded = 1'b1;
+    second_forwarded = with_request;
+    for (int i = 0; i < 6; i++) begin
+      first[i] = ring_rx[i];
+      second[i] = with_request ? ring_rx[i + 6] : 8'h00;
+      if (first[i] != forwarded[i]) first_forwarded = 1'b0;
+      if (with_request && second[i] != forwarded[i]) second_forwarded = 1'b0;
+    end
+    if (!with_request) begin
+      if (!first_forwarded) begin
+        fail($sformatf("forwarding frame %0d: sent %p, ring_out %p", frame, forwarded, first));
+      end
+    end else if (!(first_forwarded && second[0] == 8'h82 && second[1] == 8'(REG_CYCLES_PER_US))
+                 && !(second_forwarded && first[0] == 8'h82 && first[1] == 8'(REG_CYCLES_PER_US))) begin
+      fail($sformatf("forwarding frame %0d around a response: sent %p, ring_out %p then %p",
+                     frame, forwarded, first, second));
+    end
+    $display("[%0t] reset_ring: forwarded frame %0d (request %0d, lead %0d, gap %0d) intact", $time, frame,
+             with_request, lead, gap);
+  endtask
+
   task automatic run_reset_ring();
     logic [31:0] value;
     bit err;
@@ -1496,6 +1562,17 @@ module pompano_rtx_tb;
     if (value != 8) fail($sformatf("INITIAL_RTO %0d after ring reset, expected 8 (kept)", value));
     reg_read(REG_CYCLES_PER_US, value);
     if (value != 64) fail($sformatf("CYCLES_PER_US %0d after ring reset, expected 64 (kept)", value));
+
+    // Forward upstream responses alone and across the node's own answer
+    ring_forward_check(1, 1'b0, 0, 0);
+    reg_read(REG_INITIAL_RTO, value);
+    ring_forward_check(2, 1'b0, 0, 2);
+    for (int lead = 0; lead < 6; lead++) begin
+      ring_forward_check(3 + lead, 1'b1, lead, lead % 3);
+    end
+    ring_forward_check(9, 1'b1, 2, 0);
+    reg_read(REG_CYCLES_PER_US, value);
+    if (value != 64) fail($sformatf("CYCLES_PER_US %0d after forwarding, expected 64", value));
     wait_core(2000);
     finish_run();
   endtask
@@ -1893,7 +1970,7 @@ module pompano_rtx_tb;
     int reported;
     send_kind_e kind;
 
-    watchdog_us = 100.0;
+    watchdog_us = 200.0;
     start_run();
     set_cycles_per_us(16);
     model.backlog_ns = 200.0 * core_ns;
@@ -1958,7 +2035,102 @@ module pompano_rtx_tb;
 
     run_ack_in_send_burst();
     run_ack_after_retransmission();
+    run_slot_28();
+    run_odd_slots();
     finish_run();
+  endtask
+
+  // Ring slot 28 under acknowledgments. Each connection has seq 0..31 outstanding, then one acknowledgment:
+  // conn 92 cum 22 with seq 28 and 30 selectively acknowledged, conn 93 cum 29, conn 94 cum 26 with seq 27 and 29
+  // selectively acknowledged (28 left out), conn 95 the same as 92 one lap later (seq 60 in slot 28).
+  task automatic run_slot_28();
+    int ticket;
+    int reported;
+    int wanted;
+    real stop;
+    int lost [4][$];
+
+    set_initial_rto(40);
+    for (int c = 92; c < 96; c++) begin
+      for (int s = 0; s < 32; s++) ticket = queue_send(c, s, 3);
+    end
+    wait_ticket(ticket);
+    wait_core(50);
+    queue_ack(95, 32, '0, 3);
+    wait_acks_sent();
+    for (int s = 32; s < 64; s++) ticket = queue_send(95, s, 3);
+    wait_ticket(ticket);
+    wait_core(50);
+
+    // Acknowledge around slot 28
+    queue_ack(92, 22, 32'h0000_00A0, 3);
+    queue_ack(93, 29, '0, 3);
+    queue_ack(94, 26, 32'h0000_0005, 3);
+    queue_ack(95, 52, 32'h0000_0080, 3);
+    wait_acks_sent();
+    lost[0] = '{22, 23, 24, 25, 26, 27, 29, 31};
+    lost[1] = '{29, 30, 31};
+    lost[2] = '{26, 28, 30, 31};
+    lost[3] = '{52, 53, 54, 55, 56, 57, 58, 59, 61, 62, 63};
+    wanted = 0;
+    foreach (lost[i]) wanted += lost[i].size();
+
+    // Wait for every packet left out
+    stop = $realtime + us_ns(3000.0);
+    do begin
+      wait_core(500);
+      reported = 0;
+      foreach (lost[i]) foreach (lost[i][j]) reported += (model.reports_of(92 + i, lost[i][j]) > 0) ? 1 : 0;
+    end while (reported < wanted && $realtime < stop);
+    $display("[%0t] collisions: %0d of %0d packets left out around slot 28 reported", $time, reported, wanted);
+    if (reported != wanted) begin
+      fail($sformatf("%0d of %0d packets left out around slot 28 reported", reported, wanted));
+      foreach (lost[i]) foreach (lost[i][j]) begin
+        if (model.reports_of(92 + i, lost[i][j]) == 0) $display("  conn %0d seq %0d not reported", 92 + i, lost[i][j]);
+      end
+    end
+    if (model.reports_of(92, 28) != 0) fail("conn 92 seq 28 reported after its selective acknowledgment");
+    if (model.reports_of(92, 30) != 0) fail("conn 92 seq 30 reported after its selective acknowledgment");
+    if (model.reports_of(95, 60) != 0) fail("conn 95 seq 60 reported after its selective acknowledgment");
+    foreach (loss_log_conn[j]) begin
+      if (loss_log_conn[j] == 93 && loss_log_seq[j] == 28) fail("conn 93 seq 28 reported after its cumulative acknowledgment");
+    end
+    check_counters("after acknowledgments around slot 28");
+  endtask
+
+  // Slots holding 1, 3, 5 and 7 entries (lists one apart), drained after the loss port was held off
+  task automatic run_odd_slots();
+    int ticket;
+    int conns[4];
+    int counts[4];
+    int reported;
+    int wanted;
+    real last_t;
+    real stop;
+
+    conns = '{14, 15, 17, 18};
+    counts = '{1, 3, 5, 7};
+    set_initial_rto(3);
+    ready_mode = READY_LOW;
+    wanted = 0;
+    foreach (conns[i]) begin
+      for (int s = 0; s < counts[i]; s++) ticket = queue_send(conns[i], s, 4);
+      wait_ticket(ticket);
+      last_t = ticket_time[ticket];
+      wanted += counts[i];
+      wait_until(last_t + 2.0 * slot_ns());
+    end
+    wait_until(last_t + us_ns(3.0) + 20.0 * slot_ns());
+    $display("[%0t] collisions: releasing the loss port over slots of 1, 3, 5 and 7 entries", $time);
+    ready_mode = READY_HIGH;
+
+    stop = $realtime + us_ns(200.0);
+    do begin
+      wait_core(200);
+      reported = 0;
+      foreach (conns[i]) for (int s = 0; s < counts[i]; s++) reported += (model.reports_of(conns[i], s) > 0) ? 1 : 0;
+    end while (reported < wanted && $realtime < stop);
+    if (reported != wanted) fail($sformatf("%0d of %0d packets in odd slots reported", reported, wanted));
   endtask
 
   // An acknowledgment D core cycles after a retransmission, for D from 4 to 40. While the retransmission's merge is
