@@ -13,7 +13,9 @@ FLOW_LOGS = $(FLOW_WORK_HOME)/logs/asap7/pompano_rtx/$(FLOW_VARIANT)
 # DFFHQx4 has no scan twin, and the RVT cells are loaded only for the ports' driving cell.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs serially: its stages write several results each, and a parallel make races on them
+# (seen as "No rule to make target 2_1_floorplan.sdc" under make -j 2).
+ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
