@@ -45,7 +45,9 @@ Open, each with its record or pending row:
 * Five mutant survivors, each with the check that would catch it in the verification plan, and a window probe on
   connection 74 that disagreed with the reference model and was taken out until its cause is found.
 * Every item in signoff/pending.
-* Clock trees, routing, GDS, the scan stitching and scan shift simulation, and the full sign-off run.
+* Clock trees, routing, GDS, the scan shift simulation, and the full sign-off run.
+* The CI has not been rehearsed end to end on a clean clone: its function part passed, and its layout part failed on an
+  ORFS race under make -j 2, fixed in commit aca8b33 and rehearsed since only through the floorplan.
 
 ## Running it
 
