@@ -91,12 +91,20 @@ module send_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [39:0] head_next;
+
+  always_comb begin
     if (queue_take) begin
-      queue_event[0] <= queue_valid[1] ? queue_event[1] : send_fifo_data;
+      head_next = queue_valid[1] ? queue_event[1] : send_fifo_data;
     end else if (send_fifo_pop && !queue_valid[0]) begin
-      queue_event[0] <= send_fifo_data;
+      head_next = send_fifo_data;
+    end else begin
+      head_next = queue_event[0];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_event[0] <= head_next;
     if (send_fifo_pop && queue_valid[0] && !queue_take) begin
       queue_event[1] <= send_fifo_data;
     end
@@ -133,22 +141,45 @@ module send_unit
   // A drain may unlink the entry while the merge buffer is full, so the
   // classify stage reads its own state again until it can commit.
   assign refresh = class_valid && !merge_space;
-  assign send_rd_conn = refresh ? class_conn : head_conn;
-  assign send_rd_slot = refresh ? class_seq[4:0] : head_seq[4:0];
+
+  // Load the read address one cycle ahead from the next cycle's queue head,
+  // classify stage and merge buffer, so that the row decode starts at a flop
+  logic        class_valid_next;
+  logic        merge_valid_next [2];
+  logic        refresh_next;
+  logic [6:0]  class_conn_next;
+  logic [15:0] class_seq_next;
+  logic [6:0]  read_conn;
+  logic [15:0] read_seq;
+
+  assign refresh_next = !rst && class_valid_next && merge_valid_next[1];
+  assign class_conn_next = queue_take ? head_conn : class_conn;
+  assign class_seq_next = queue_take ? head_seq : class_seq;
+
+  always_ff @(posedge clk) begin
+    if (refresh_next) begin
+      read_conn <= class_conn_next;
+      read_seq <= class_seq_next;
+    end else begin
+      read_conn <= head_next[SEND_CONN_LSB +: CONN_W];
+      read_seq <= head_next[SEND_SEQ_LSB +: SEQ_W];
+    end
+  end
+
+  assign send_rd_conn = read_conn;
+  assign send_rd_slot = read_seq[4:0];
 
   assign queue_take = queue_valid[0] && !refresh && (!class_valid || class_done);
 
   // State read from conn_table. A window holds at most 32 packets, so six
   // bits of next_seq - una are enough. seq - una is below 64 when the upper
   // ten bits match, one more being allowed when the lower six bits borrow.
-  logic [15:0] read_seq;
   logic [9:0]  read_seq_high_less;
   logic [5:0]  read_count;
   logic [5:0]  read_offset;
   logic        read_near;
   logic [7:0]  read_rto;
 
-  assign read_seq = refresh ? class_seq : head_seq;
   assign read_seq_high_less = read_seq[15:6] - 10'd1;
   assign read_count = send_rd_next_seq[5:0] - send_rd_una[5:0];
   assign read_offset = read_seq[5:0] - send_rd_una[5:0];
@@ -189,13 +220,21 @@ module send_unit
   assign bypass_offset = is_learn ? offset_from_seq : offset_from_una;
   assign bypass_at_next = (is_learn || is_new) ? head_seq == class_seq + 16'd1 : head_seq == state_next_seq;
 
+  always_comb begin
+    if (queue_take) begin
+      class_valid_next = 1'b1;
+    end else if (class_done) begin
+      class_valid_next = 1'b0;
+    end else begin
+      class_valid_next = class_valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       class_valid <= 1'b0;
-    end else if (queue_take) begin
-      class_valid <= 1'b1;
-    end else if (class_done) begin
-      class_valid <= 1'b0;
+    end else begin
+      class_valid <= class_valid_next;
     end
   end
 
@@ -324,16 +363,26 @@ module send_unit
   assign send_merge_valid = merge_valid[0] && (merge_entry[0].keep_link || linked[0].has_link);
   assign merge_take = send_merge_valid && send_merge_ready;
 
+  always_comb begin
+    if (merge_take) begin
+      merge_valid_next[0] = merge_valid[1] || commit;
+      merge_valid_next[1] = 1'b0;
+    end else if (commit) begin
+      merge_valid_next[0] = 1'b1;
+      merge_valid_next[1] = merge_valid[0];
+    end else begin
+      merge_valid_next[0] = merge_valid[0];
+      merge_valid_next[1] = merge_valid[1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       merge_valid[0] <= 1'b0;
       merge_valid[1] <= 1'b0;
-    end else if (merge_take) begin
-      merge_valid[0] <= merge_valid[1] || commit;
-      merge_valid[1] <= 1'b0;
-    end else if (commit) begin
-      merge_valid[0] <= 1'b1;
-      merge_valid[1] <= merge_valid[0];
+    end else begin
+      merge_valid[0] <= merge_valid_next[0];
+      merge_valid[1] <= merge_valid_next[1];
     end
   end
 
