@@ -64,62 +64,64 @@ module ack_unit
     end
   end
 
-  // Range check against the connection state
+  // Port fields
   logic [6:0]  port_conn;
   logic [15:0] port_cumulative;
-  logic [5:0]  window_count;
-  logic [5:0]  cumulative_delta;
-  logic [9:0]  cumulative_high_less;
-  logic        cumulative_near;
-  logic        known;
+  logic        port_known;
   logic [4:0]  selective_shift;
   logic [63:0] selective_wide;
 
   assign port_conn = port_data[ACK_CONN_LSB +: CONN_W];
   assign port_cumulative = port_data[ACK_CUM_LSB +: SEQ_W];
-
-  // Walk the read address over every connection while no acknowledgment is
-  // read, because the recovery sweep of conn_table takes its rows from this port.
-  logic [6:0] idle_conn;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      idle_conn <= '0;
-    end else if (idle_conn == 7'(NUM_CONN - 1)) begin
-      idle_conn <= '0;
-    end else begin
-      idle_conn <= idle_conn + 7'd1;
-    end
-  end
-
-  assign ack_rd_conn = port_valid ? port_conn : idle_conn;
-
-  // A window holds at most 32 packets, so six bits of the differences are
-  // enough. C - una is below 64 when the upper ten bits match, one more
-  // being allowed when the lower six bits borrow.
-  assign window_count = ack_rd_next_seq[5:0] - ack_rd_una[5:0];
-  assign cumulative_delta = port_cumulative[5:0] - ack_rd_una[5:0];
-  assign cumulative_high_less = port_cumulative[15:6] - 10'd1;
-  assign cumulative_near = port_cumulative[5:0] >= ack_rd_una[5:0] ? port_cumulative[15:6] == ack_rd_una[15:6]
-                                                                   : cumulative_high_less == ack_rd_una[15:6];
-  assign known = core_ready && {1'b0, port_conn} < 8'(NUM_CONN) && ack_rd_valid;
+  assign port_known = core_ready && {1'b0, port_conn} < 8'(NUM_CONN);
 
   // Place bitmap bit i at the ring slot of sequence C + 1 + i
   assign selective_shift = port_cumulative[4:0] + 5'd1;
   assign selective_wide = {port_data[ACK_BITMAP_LSB +: 32], port_data[ACK_BITMAP_LSB +: 32]} << selective_shift;
 
-  // Retire stage, which finishes the range check
+  // Walk the read address over every connection while no acknowledgment is
+  // read, because the recovery sweep of conn_table takes its rows from this port.
+  // The walk steps only in idle cycles, so acknowledgments at full rate never
+  // hide a connection from the sweep. The address is loaded one cycle ahead,
+  // so that the row decode starts at a flop.
+  logic [6:0] idle_conn;
+  logic [6:0] idle_next;
+  logic [6:0] read_conn;
+
+  assign idle_next = idle_conn == 7'(NUM_CONN - 1) ? '0 : idle_conn + 7'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle_conn <= '0;
+    end else if (!ack_valid) begin
+      idle_conn <= idle_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_conn <= '0;
+    end else if (ack_valid) begin
+      read_conn <= ack_data[ACK_CONN_LSB +: CONN_W];
+    end else begin
+      read_conn <= idle_next;
+    end
+  end
+
+  assign ack_rd_conn = read_conn;
+
+  // Retire stage, which takes the row read in the port register's cycle and
+  // commits in its own, so the next acknowledgment reads the committed row
   logic        retire_seen;
   logic        retire_known;
-  logic        retire_near;
+  logic        retire_row_valid;
   logic        retire_valid;
   logic [6:0]  retire_conn;
   logic [15:0] retire_cumulative;
   logic [15:0] retire_una;
+  logic [5:0]  retire_next_seq;
   logic [31:0] retire_selective;
   logic [2:0]  retire_path;
-  logic [5:0]  retire_count;
-  logic [5:0]  retire_below;
   logic [31:0] retire_acked;
 
   always_ff @(posedge clk) begin
@@ -132,20 +134,33 @@ module ack_unit
 
   always_ff @(posedge clk) begin
     if (port_valid) begin
-      retire_known <= known;
-      retire_near <= cumulative_near;
+      retire_known <= port_known;
+      retire_row_valid <= ack_rd_valid;
       retire_conn <= port_conn;
       retire_cumulative <= port_cumulative;
       retire_una <= ack_rd_una;
+      retire_next_seq <= ack_rd_next_seq[5:0];
       retire_selective <= selective_wide[63:32];
       retire_path <= port_data[ACK_PATH_LSB +: PATH_W];
-      retire_count <= window_count;
-      retire_below <= cumulative_delta;
       retire_acked <= ack_rd_acked;
     end
   end
 
-  assign retire_valid = retire_seen && retire_known && retire_near && retire_below <= retire_count;
+  // Range check. A window holds at most 32 packets, so six bits of the
+  // differences are enough. C - una is below 64 when the upper ten bits match,
+  // one more being allowed when the lower six bits borrow.
+  logic [5:0] retire_count;
+  logic [5:0] retire_below;
+  logic [9:0] cumulative_high_less;
+  logic       cumulative_near;
+
+  assign retire_count = retire_next_seq - retire_una[5:0];
+  assign retire_below = retire_cumulative[5:0] - retire_una[5:0];
+  assign cumulative_high_less = retire_cumulative[15:6] - 10'd1;
+  assign cumulative_near = retire_cumulative[5:0] >= retire_una[5:0] ? retire_cumulative[15:6] == retire_una[15:6]
+                                                                     : cumulative_high_less == retire_una[15:6];
+
+  assign retire_valid = retire_seen && retire_known && retire_row_valid && cumulative_near && retire_below <= retire_count;
   assign ack_processed = retire_valid;
   assign ack_dropped = retire_seen && !retire_valid;
 
