@@ -89,6 +89,7 @@ module conn_table
   logic [6:0]  sweep_conn;
   logic [31:0] sweep_mask;
   logic [4:0]  sweep_slot;
+  logic        sweep_start;
 
   // One in_wheel set a cycle, from a send insert or an accepted recovery insert,
   // because the wheel takes one insert a cycle
@@ -301,25 +302,78 @@ module conn_table
   assign send_rd_in_wheel = (send_in_wheel_row[send_rd_slot] && !send_rd_cleared) || send_rd_recovering;
 
   // The sweep takes its rows from the acknowledgment port, whose address
-  // walks over every connection while no acknowledgment is being read.
-  logic        sweep_row_here;
+  // walks over every connection while no acknowledgment is being read. A row
+  // is registered before it is judged. The buffer holds the row of sweep_conn
+  // while the sweep waits for it, and the row of the next connection while
+  // sweep_conn is judged or issued, so a walk over consecutive connections is
+  // still swept at one connection a cycle.
+  logic        row_loaded;
+  logic [6:0]  row_conn;
+  logic        row_valid;
+  logic [5:0]  row_una;
+  logic [5:0]  row_next_seq;
+  logic [31:0] row_acked;
+  logic [31:0] row_in_wheel;
+  logic [6:0]  wanted_conn;
+  logic        row_capture;
+  logic        row_judge;
+
+  assign wanted_conn = (sweep_issue || row_loaded) ? sweep_conn + 7'd1 : sweep_conn;
+  assign row_capture = sweep_active && ack_rd_conn == wanted_conn && !(row_loaded && sweep_issue);
+  assign row_judge = sweep_active && row_loaded && !sweep_issue;
+
+  always_ff @(posedge clk) begin
+    if (rst || sweep_start) begin
+      row_loaded <= 1'b0;
+    end else begin
+      row_loaded <= row_capture || (row_loaded && sweep_issue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_capture) begin
+      row_conn <= ack_rd_conn;
+      row_valid <= ack_rd_valid;
+      row_una <= ack_rd_una[5:0];
+      row_next_seq <= ack_rd_next_seq[5:0];
+      row_acked <= ack_rd_acked;
+    end
+  end
+
+  // Keep the buffered in_wheel bits up to date with the sends, which may link
+  // an entry of the row between its read and its judgement
+  logic [31:0] send_column;
+  logic        row_send_hit;
+  logic [31:0] row_in_wheel_next;
+
+  for (genvar b = 0; b < 32; b++) begin : g_send_column
+    assign send_column[b] = send_set && send_wr_slot == 5'(b);
+  end
+
+  assign row_send_hit = send_wr_conn == (row_capture ? ack_rd_conn : row_conn);
+  assign row_in_wheel_next = (row_capture ? ack_in_wheel_row : row_in_wheel) | (send_column & {32{row_send_hit}});
+
+  always_ff @(posedge clk) begin
+    row_in_wheel <= row_in_wheel_next;
+  end
+
+  // Judge the buffered row
   logic [5:0]  sweep_count;
   logic [31:0] sweep_outstanding;
   logic [31:0] sweep_kill;
   logic [31:0] sweep_found;
 
-  assign sweep_row_here = !sweep_issue && ack_rd_conn == sweep_conn;
-  assign sweep_count = ack_rd_next_seq[5:0] - ack_rd_una[5:0];
+  assign sweep_count = row_next_seq - row_una;
 
   for (genvar b = 0; b < 32; b++) begin : g_sweep_bit
     logic [4:0] offset;
 
-    assign offset = 5'(b) - ack_rd_una[4:0];
+    assign offset = 5'(b) - row_una[4:0];
     assign sweep_outstanding[b] = {1'b0, offset} < sweep_count;
-    assign sweep_kill[b] = send_set && send_wr_conn == sweep_conn && send_wr_slot == 5'(b);
+    assign sweep_kill[b] = send_column[b] && send_wr_conn == sweep_conn;
   end
 
-  assign sweep_found = {32{ack_rd_valid}} & sweep_outstanding & ~ack_rd_acked & ~ack_in_wheel_row & ~sweep_kill;
+  assign sweep_found = {32{row_valid}} & sweep_outstanding & ~row_acked & ~row_in_wheel & ~sweep_kill;
 
   // Sweep control
   logic [31:0] sweep_taken;
@@ -333,6 +387,7 @@ module conn_table
 
   assign sweep_mask_next = sweep_issue ? sweep_mask & ~sweep_taken & ~sweep_kill : sweep_found;
   assign sweep_last = sweep_conn == 7'(NUM_CONN - 1);
+  assign sweep_start = tx_ready && !tx_ready_prev;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -348,11 +403,11 @@ module conn_table
       sweep_active <= 1'b0;
       sweep_issue <= 1'b0;
       sweep_conn <= '0;
-    end else if (tx_ready && !tx_ready_prev) begin
+    end else if (sweep_start) begin
       sweep_active <= 1'b1;
       sweep_issue <= 1'b0;
       sweep_conn <= '0;
-    end else if (sweep_active && (sweep_issue || sweep_row_here)) begin
+    end else if (sweep_issue || row_judge) begin
       if (sweep_mask_next == '0) begin
         sweep_active <= !sweep_last;
         sweep_issue <= 1'b0;
