@@ -149,8 +149,9 @@ Insert and drain on one slot                           An insert into the slot t
                                                        revolution, 256 us later, and is not lost.
 Drain and a send to one entry                          The entry is kept in the wheel and visited again at the next
                                                        slot, so neither the new packet nor a retransmission is lost.
-RTT read and write on one macro                        Cannot meet: each acknowledgment reads its pair in one cycle and
-                                                       writes it in the next, and acknowledgments are two cycles apart.
+RTT read and write on one macro                        The read goes first and the write follows in the next cycle. A
+                                                       pair read before its last update is written takes that update,
+                                                       so samples to one pair apply in order.
 Timeout beyond 255 us                                  Inserted 255 slots ahead and again at each visit, then reported
                                                        at its timeout, at most 2,047 us.
 Retry count at 7                                       Stays 7, and the backed-off timeout stays at most 2,047 us.

@@ -158,8 +158,11 @@ stored rto, when it comes from rto_path, or when backoff is set; rto_path takes 
 cleared. A learned connection starts with backoff set, so its first sample replaces INITIAL_RTO whatever its path. The
 connection's rto is therefore the largest recent timeout of its paths.
 
-From the acknowledgment port register to the RTT macro write takes 7 core cycles. The RTT macro of a pair is read in one
-cycle and written in the next, so with acknowledgments at least two cycles apart its single port is always free.
+From the acknowledgment port register to the RTT macro write takes 9 core cycles, or 10 when the write waits for a read.
+The RTT macro of a pair is read in one cycle, its word is registered in the next and updated in the one after, and the
+result is written from a register in the fourth cycle. A read takes the single port first, and because samples are at
+least two cycles apart, a waiting write goes in the cycle after. A sample whose pair was updated by the sample before it
+takes that update from the write register instead of the macro word, which may not hold it yet.
 
 Timer wheel
 -----------

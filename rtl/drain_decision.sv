@@ -113,7 +113,6 @@ module drain_decision
   // Buffer returned entries; the chaser never overfills it
   assign buffer_space = 3'(DEPTH) - buffer_count;
   assign pop = advance && buffer_count != 3'd0;
-  assign head_location = buffer_location[read_pointer];
   assign head_touched = buffer_touched[read_pointer]
                      || commit_hit(send_commit_valid, send_commit_location, head_location);
 
@@ -146,6 +145,23 @@ module drain_decision
         buffer_touched[k] <= buffer_touched[k]
                           || commit_hit(send_commit_valid, send_commit_location, buffer_location[k]);
       end
+    end
+  end
+
+  // Keep the head's location in its own register, loaded with the next
+  // cycle's head, so that the connection-table read address comes from a flop.
+  // An empty buffer, or one about to empty, takes the returning entry next.
+  logic [1:0]  read_pointer_after;
+  logic [11:0] head_after_pop;
+
+  assign read_pointer_after = read_pointer + 2'd1;
+  assign head_after_pop = buffer_count == 3'd1 ? return_location : buffer_location[read_pointer_after];
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head_location <= head_after_pop;
+    end else if (buffer_count == 3'd0) begin
+      head_location <= return_location;
     end
   end
 

@@ -34,37 +34,94 @@ module rtt_unit (
     end
   end
 
-  // Read the pair, then write it in the next cycle
+  // Read the pair, register the macro word, update it, then write it back
+  logic        read_valid;
+  logic [6:0]  read_conn;
+  logic [2:0]  read_path;
+  logic [13:0] read_ticks;
+  logic        read_forward;
   logic        update_valid;
   logic [6:0]  update_conn;
   logic [2:0]  update_path;
   logic [13:0] update_ticks;
+  logic        update_forward;
+  logic [31:0] update_stored;
   logic [31:0] update_word;
+  logic        write_held;
+  logic        write_pending;
+  logic [6:0]  write_conn;
+  logic [2:0]  write_path;
+  logic [31:0] write_word;
+  logic        write_go;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      read_valid <= 1'b0;
       update_valid <= 1'b0;
     end else begin
-      update_valid <= sample_valid && init_done;
+      read_valid <= sample_valid && init_done;
+      update_valid <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (sample_valid) begin
-      update_conn <= sample_conn;
-      update_path <= sample_path;
-      update_ticks <= sample_ticks;
+      read_conn <= sample_conn;
+      read_path <= sample_path;
+      read_ticks <= sample_ticks;
     end
   end
 
-  logic [7:0]  bank_address;
+  // The write register holds the newest result until the next update, so a
+  // pair read before its previous update reached the macro takes it from there
+  assign read_forward = write_held && read_conn == write_conn && read_path == write_path;
+
   logic [31:0] bank_read_data [4];
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      update_conn <= read_conn;
+      update_path <= read_path;
+      update_ticks <= read_ticks;
+      update_forward <= read_forward;
+      update_stored <= bank_read_data[read_conn[1:0]];
+    end
+  end
+
+  // Hold the result for the macro write
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_held <= 1'b0;
+      write_pending <= 1'b0;
+    end else begin
+      write_held <= write_held || update_valid;
+      write_pending <= update_valid || (write_pending && !write_go);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_valid) begin
+      write_conn <= update_conn;
+      write_path <= update_path;
+      write_word <= update_word;
+    end
+  end
+
+  // The macros are single-port, so a write gives way to a read in its cycle.
+  // Samples are at least two cycles apart, so it waits at most one cycle.
+  assign write_go = write_pending && !(sample_valid && init_done);
+
+  always_ff @(posedge clk) begin
+    assert (!(update_valid && write_pending && !write_go));
+  end
+
+  logic [7:0] bank_address;
 
   always_comb begin
     if (!init_done) begin
       bank_address = init_row;
-    end else if (update_valid) begin
-      bank_address = {update_conn[6:2], update_path};
+    end else if (write_go) begin
+      bank_address = {write_conn[6:2], write_path};
     end else begin
       bank_address = {sample_conn[6:2], sample_path};
     end
@@ -75,14 +132,14 @@ module rtt_unit (
     logic write_en;
 
     assign read_en = sample_valid && init_done && sample_conn[1:0] == 2'(i);
-    assign write_en = !init_done || (update_valid && update_conn[1:0] == 2'(i));
+    assign write_en = !init_done || (write_go && write_conn[1:0] == 2'(i));
 
     rtt_bank u_rtt_bank (
       .clk        (clk),
       .read_en    (read_en),
       .write_en   (write_en),
       .address    (bank_address),
-      .write_data (init_done ? update_word : '0),
+      .write_data (init_done ? write_word : '0),
       .read_data  (bank_read_data[i])
     );
   end
@@ -99,16 +156,15 @@ module rtt_unit (
   logic [14:0] rttvar_up_limited;
   logic [14:0] rttvar_down_limited;
 
-  assign srtt_scaled = bank_read_data[update_conn[1:0]][31:15];
-  assign rttvar_scaled = bank_read_data[update_conn[1:0]][14:0];
+  assign srtt_scaled = update_forward ? write_word[31:15] : update_stored[31:15];
+  assign rttvar_scaled = update_forward ? write_word[14:0] : update_stored[14:0];
   assign srtt = srtt_scaled[16:3];
   assign first = srtt_scaled == '0;
   assign rtt_above = update_ticks >= srtt;
 
   assign srtt_next = srtt_scaled - {3'd0, srtt} + {3'd0, update_ticks};
 
-  // Sum both signs of the error at once and let the sign pick one, because
-  // this path starts at the macro output and ends at its write data.
+  // Sum both signs of the error at once and let the sign pick one
   assign rttvar_up = {1'b0, rttvar_scaled} - {3'd0, rttvar_scaled[14:2]} + {2'd0, update_ticks} - {2'd0, srtt};
   assign rttvar_down = {1'b0, rttvar_scaled} - {3'd0, rttvar_scaled[14:2]} + {2'd0, srtt} - {2'd0, update_ticks};
   assign rttvar_up_limited = rttvar_up[15] ? 15'h7fff : rttvar_up[14:0];
@@ -124,7 +180,7 @@ module rtt_unit (
     end
   end
 
-  // Timeout stage
+  // Timeout stage, from the write register
   logic        timeout_valid;
   logic [6:0]  timeout_conn;
   logic [2:0]  timeout_path;
@@ -139,14 +195,10 @@ module rtt_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (update_valid) begin
-      timeout_conn <= update_conn;
-      timeout_path <= update_path;
-      timeout_srtt <= update_word[31:15];
-      timeout_rttvar <= update_word[14:0];
-    end
-  end
+  assign timeout_conn = write_conn;
+  assign timeout_path = write_path;
+  assign timeout_srtt = write_word[31:15];
+  assign timeout_rttvar = write_word[14:0];
 
   // srtt + 4 rttvar ticks, rounded up to slots of 16 ticks
   logic [18:0] timeout_eighths;

@@ -50,12 +50,16 @@ module tb_rtt_unit;
   int  saturated = 0;
   int  clamped = 0;
 
-  // Expected timeout writes, one per sample, in order
+  // Expected macro writes and timeout writes, one per sample, in order
+  int  write_conn [$];
+  int  write_path [$];
+  int  write_word [$];
+  int  write_sample_cycle [$];
+  int  write_latency_max = 0;
   int  want_cycle [$];
   int  want_conn  [$];
   int  want_path  [$];
   int  want_rto   [$];
-  int  want_word  [$];
   bit  want_replace [$];
 
   task automatic fail(input string what);
@@ -73,6 +77,15 @@ module tb_rtt_unit;
       1: return dut.g_bank[1].u_rtt_bank.u_ram.mem[row];
       2: return dut.g_bank[2].u_rtt_bank.u_ram.mem[row];
       default: return dut.g_bank[3].u_rtt_bank.u_ram.mem[row];
+    endcase
+  endfunction
+
+  function automatic int written_word(input int b);
+    case (b)
+      0: return dut.g_bank[0].u_rtt_bank.write_data;
+      1: return dut.g_bank[1].u_rtt_bank.write_data;
+      2: return dut.g_bank[2].u_rtt_bank.write_data;
+      default: return dut.g_bank[3].u_rtt_bank.write_data;
     endcase
   endfunction
 
@@ -109,19 +122,49 @@ module tb_rtt_unit;
     if (timeout < 1) begin
       timeout = 1;
     end
-    want_cycle.push_back(cycle + 4);
+    write_conn.push_back(c);
+    write_path.push_back(p);
+    write_word.push_back((s << 15) | v);
+    write_sample_cycle.push_back(cycle);
+    want_cycle.push_back(cycle + 5);
     want_conn.push_back(c);
     want_path.push_back(p);
     want_rto.push_back(timeout);
-    want_word.push_back((s << 15) | v);
   endtask
 
-  // Check each timeout write, and the pair written one cycle before it
+  // Check each macro write after the clear against the next expected pair and word
+  always @(negedge clk) begin
+    int c;
+    int p;
+    int want;
+    int latency;
+    logic [3:0] banks;
+
+    banks = {dut.g_bank[3].write_en, dut.g_bank[2].write_en, dut.g_bank[1].write_en, dut.g_bank[0].write_en};
+    if (dut.init_done && banks != '0) begin
+      if (write_conn.size() == 0) begin
+        fail($sformatf("macro write to banks %b without a sample", banks));
+      end else begin
+        c = write_conn.pop_front();
+        p = write_path.pop_front();
+        want = write_word.pop_front() ^ int'(break_run);
+        latency = cycle - write_sample_cycle.pop_front();
+        if (latency > write_latency_max) begin
+          write_latency_max = latency;
+        end
+        if (banks != 4'(1 << (c & 3)) || dut.bank_address != 8'((c >> 2) * 8 + p)) begin
+          fail($sformatf("macro write to banks %b row %0d, want conn %0d path %0d", banks, dut.bank_address, c, p));
+        end else if (written_word(c & 3) != want) begin
+          fail($sformatf("conn %0d path %0d written %h want %h", c, p, written_word(c & 3), want));
+        end
+      end
+    end
+  end
+
+  // Check each timeout write
   always @(posedge clk) begin
     int c;
     int p;
-    int word;
-    int want;
     bit replace;
 
     cycle++;
@@ -136,12 +179,7 @@ module tb_rtt_unit;
     if (want_cycle.size() > 0 && want_cycle[0] == cycle) begin
       c = want_conn.pop_front();
       p = want_path.pop_front();
-      want = want_word.pop_front() ^ int'(break_run);
       void'(want_cycle.pop_front());
-      word = stored_word(c, p);
-      if (word != want) begin
-        fail($sformatf("conn %0d path %0d holds %h want %h", c, p, word, want));
-      end
       replace = want_replace.pop_front();
       if (rto_wr_en !== replace) begin
         fail($sformatf("conn %0d path %0d: rto_wr_en %0b want %0b", c, p, rto_wr_en, replace));
@@ -265,9 +303,17 @@ module tb_rtt_unit;
       end
     end
     repeat (6) @(posedge clk);
-    if (want_cycle.size() != 0) begin
-      fail("timeout writes missing");
+    if (want_cycle.size() != 0 || write_conn.size() != 0) begin
+      fail("timeout or macro writes missing");
     end
+    for (int i = 0; i < N; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        if (srtt8[i * 8 + j] != 0 && stored_word(i, j) != ((srtt8[i * 8 + j] << 15) | rttvar4[i * 8 + j])) begin
+          fail($sformatf("conn %0d path %0d holds %h at the end", i, j, stored_word(i, j)));
+        end
+      end
+    end
+    $display("macro write at most %0d cycles after the sample", write_latency_max);
 
     $display("%0d samples: %0d replaced rto, %0d kept it, %0d saturated rttvar, %0d clamped rto",
              SAMPLES + 7, replaced, kept, saturated, clamped);

@@ -243,6 +243,7 @@ module tb_send_ack;
   int n_keep = 0;
   int latency_min = 1000;
   int latency_max = 0;
+  int ack_rtt_limit;
 
   // Classify an event against the reference, as the spec's table does
   typedef enum int {K_LEARN, K_NEW, K_FULL, K_RETRANSMIT, K_STALE, K_RANGE} kind_e;
@@ -701,6 +702,10 @@ module tb_send_ack;
       seed = 1;
     end
     break_run = $test$plusargs("break");
+    // +break tightens the limit below the measured latency, so that check must fail
+    if (!$value$plusargs("ack_rtt_limit=%d", ack_rtt_limit)) begin
+      ack_rtt_limit = break_run ? 8 : 11;
+    end
     void'($urandom(seed));
     $display("tb_send_ack: seed %0d, NUM_CONN %0d%s", seed, N, break_run ? ", deliberately wrong expectation" : "");
 
@@ -776,6 +781,50 @@ module tb_send_ack;
     offer_ack(125, 0, 32'h0, 6);
     offer_ack(9, 0, 32'h0, 6);
     drain_pipe();
+
+    // Latency to the RTT write, alone and with acknowledgments two and three
+    // cycles apart to pairs of one RTT macro, one pair twice in a row
+    $display("acknowledgment to RTT write latency");
+    for (int c = 100; c < 116; c += 4) begin
+      for (int s = 200; s < 210; s++) begin
+        fifo.push_back(send_event(c, s, 1, 64));
+      end
+    end
+    drain_pipe();
+    latency_min = 1000;
+    latency_max = 0;
+    offer_ack(100, 201, 32'h0, 1);
+    drain_pipe();
+    $display("alone: %0d cycles", latency_max);
+    count = latency_max;
+    latency_min = 1000;
+    latency_max = 0;
+    start = n_samples;
+    offer_ack(104, 201, 32'h0, 2);
+    offer_ack(108, 201, 32'h0, 2);
+    offer_ack(104, 202, 32'h0, 2);
+    offer_ack(104, 203, 32'h0, 2);
+    offer_ack(112, 201, 32'h0, 3);
+    @(negedge clk);
+    offer_ack(108, 202, 32'h0, 2);
+    @(negedge clk);
+    offer_ack(108, 203, 32'h0, 2);
+    offer_ack(100, 202, 32'h0, 1);
+    drain_pipe();
+    $display("back to back to one macro: %0d to %0d cycles over %0d samples", latency_min, latency_max,
+             n_samples - start);
+    if (n_samples - start != 8) begin
+      fail($sformatf("%0d samples from 8 acknowledgments to one macro", n_samples - start));
+    end
+    count = latency_max > count ? latency_max : count;
+    $display("FIGURE ack_rtt_latency_cycles %0d", count);
+    if (count > ack_rtt_limit) begin
+      errors++;
+      $display("BENCH FAIL at cycle %0d: acknowledgment to RTT write takes %0d cycles, limit %0d", cycle, count,
+               ack_rtt_limit);
+    end
+    latency_min = 1000;
+    latency_max = 0;
 
     // A drain unlinks an entry while its retransmission waits for merge space
     $display("drain clear during a merge buffer stall");
@@ -871,8 +920,8 @@ module tb_send_ack;
     $display("acknowledgments: %0d processed, %0d dropped, %0d samples, %0d reads without a sample",
              n_acks, n_ack_drops, n_samples, n_no_sample);
     $display("acknowledgment port register to RTT macro write: %0d to %0d cycles", latency_min, latency_max);
-    if (latency_min != 7 || latency_max != 7) begin
-      fail("ack to RTT write latency is not 7 cycles");
+    if (latency_min < 9 || latency_max > ack_rtt_limit) begin
+      fail($sformatf("acknowledgment to RTT write takes %0d to %0d cycles", latency_min, latency_max));
     end
     if (n_samples < 100 || n_bypass < 100 || n_full == 0 || n_stale < 10 || n_retransmit < 100) begin
       fail("a case was not reached");
