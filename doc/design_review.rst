@@ -78,8 +78,11 @@ B2    The requesters need more than one request per cycle   serious   As O1 and 
 B3    A registered tx_loss_ready halves the loss rate to    serious   tx_loss_ready drives the load select of a   bench drain, loss_ready
       one per two tx cycles, so drain_interval_milli                  two-entry output stage in the same cycle
       settles near 1,800.
-B4    Two acknowledgments to one RTT macro two cycles       moderate  The pair is read once the sample is formed  acknowledgment-to-RTT
-      apart put the second read on the first write.                   and written in the next cycle               latency test (unit bench)
+B4    Two acknowledgments to one RTT macro two cycles       moderate  A read takes the macro first and a held     acknowledgment-to-RTT
+      apart put the second read on the first write.                   write follows in the next cycle. A sample   latency test (unit bench
+                                                                      to a pair whose update is still held uses   tb_send_ack: 9 cycles
+                                                                      the held value. Latency is 9 core cycles,   alone, 10 back to back)
+                                                                      10 when the write waits, limit 11
 B5    OCC A in LVT (147 ps) and a stock tree (300 ps)       moderate  At most 100 ps through OCC A (SLVT, burst   insertion-delay and skew
       exceed 350 ps of clk_core insertion delay.                      gate merged into the functional ICG) and    script (after the clock
                                                                       250 ps of trunk and tree                    tree)

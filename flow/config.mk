@@ -86,6 +86,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
 # report_checks from inputs that gate the clock ahead of them does not finish.
 export SKIP_REPORT_METRICS = 1
 
+# Clock tree
+# SLVT buffers keep the clk_core tree inside 250 ps, and the SRAM clock pins are hung on the register tree
+# after it is built (pre_cts.tcl, post_cts.tcl).
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+
 # Timing repair
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

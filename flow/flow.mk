@@ -28,7 +28,7 @@ define flow_check
 	@test "$$(tail -n 1 $(FLOW_REPORTS)/$(1).txt)" = PASS || { echo "$(1): FAILED"; exit 1; }
 endef
 
-.PHONY: synth floorplan place cts route gds flow-ci flow-checks ci-constraints ci-macros ci-supply
+.PHONY: synth floorplan place cts route gds views flow-ci flow-checks ci-constraints ci-macros ci-supply
 .PHONY: check-floorplan check-floorplan-bad clean-flow
 
 synth:
@@ -49,6 +49,18 @@ route:
 
 gds:
 	$(ORFS) finish
+
+# Hand-off views, each corner's timing model written in a session of its own so that no corner's delays mix
+VIEWS_DIR = build/views
+
+views: gds
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/
+	cp $(FLOW_RESULTS)/pompano_rtx.lef $(FLOW_RESULTS)/pompano_rtx_slow.lib $(FLOW_RESULTS)/pompano_rtx_fast.lib $(VIEWS_DIR)/
+	rm -rf $(VIEWS_DIR)/constraints && cp -r flow/constraints $(VIEWS_DIR)/constraints
+	@ls -l $(VIEWS_DIR)
 
 # Flow through global placement, then the placed design is held to its constraints, macros and supplies
 flow-ci:
