@@ -152,7 +152,15 @@ Synchronizer                                          Carries
                                                       register number and data.
 ``u_reg_ring.u_acknowledge_sync``                     core acknowledge into clk_ring, reset to 1. It qualifies the
                                                       held response error and value.
+``u_core_ready_sync``                                 ``core_ready`` into clk_tx, for tx_send_ready and the loss
+                                                      port
+``u_tx_ready_sync``                                   ``tx_alive`` into clk_core, for the recovery sweep after a
+                                                      tx reset
 ====================================================  ===========================================================
+
+Each scan_out port is driven by the last flop of its chain. The tester samples it only in shift, so in func and capture
+it carries no data and its crossing from the chain's domain into scan_clk needs no synchronizer. A chain must never end
+on the first stage of a synchronizer, because that stage would then drive the port as well as the second stage.
 
 Latency budget
 --------------

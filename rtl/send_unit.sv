@@ -93,9 +93,12 @@ module send_unit
 
   logic [39:0] head_next;
 
+  // Take the FIFO word only on a pop, because the head word of an empty FIFO may be in the middle of a clk_tx write
   always_comb begin
-    if (queue_take) begin
-      head_next = queue_valid[1] ? queue_event[1] : send_fifo_data;
+    if (queue_take && queue_valid[1]) begin
+      head_next = queue_event[1];
+    end else if (queue_take && send_fifo_pop) begin
+      head_next = send_fifo_data;
     end else if (send_fifo_pop && !queue_valid[0]) begin
       head_next = send_fifo_data;
     end else begin

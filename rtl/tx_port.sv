@@ -86,8 +86,10 @@ module tx_port (
     end
   end
 
+  // Load only a word that the FIFO has released, because the read word of an empty FIFO may be in the middle of a
+  // clk_core write
   always_ff @(posedge clk) begin
-    if (loss_head_free) begin
+    if (loss_head_free && (loss_spare_valid_q || loss_rd_en)) begin
       tx_loss_data <= loss_spare_valid_q ? loss_spare_q : loss_rd_data;
     end
   end

@@ -3,10 +3,14 @@ include = "signoff/pompano_rtx.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow variant whose results are judged (make's FLOW_VARIANT)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/pompano_rtx/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/pompano_rtx/base/6_final.odb"
-gds = "build/flow/results/asap7/pompano_rtx/base/6_final.gds"
+synth = "build/flow/results/asap7/pompano_rtx/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/pompano_rtx/$variant/6_final.odb"
+gds = "build/flow/results/asap7/pompano_rtx/$variant/6_final.gds"
 
 # Modes, main mode first
 [[mode]]
@@ -40,6 +44,90 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chain stitching and clock-gate test enables are added by the flow after synthesis"
+
+# Reserved fields at the ports
+[[allow]]
+what = "constant_output"
+names = ["tx_loss_data[0]", "tx_loss_data[1]", "tx_loss_data[2]"]
+reason = "the three reserved bits of a loss request are zero (specification, Formats)"
+
+[[allow]]
+what = "unread_input"
+names = ["ack_data[0]", "ack_data[1]", "ack_data[2]", "ack_data[3]", "ack_data[4]", "ack_data[5]"]
+reason = "the six reserved bits of an acknowledgment are ignored (specification, Formats)"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_tx_n", "rst_ring_n"]
+to = ["u_reset_*.stage1"]
+reason = "each reset pin enters only the first flop of a reset_sync in every domain that it clears"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift", "capture"]
+from = ["rst_core_n", "rst_tx_n", "rst_ring_n"]
+to = ["u_reset_*.stage1"]
+reason = "the reset synchronizers have no test bypass, so in test modes the pins still reach only their first flops, clocked by scan_clk or the capture burst"
+
+# Level synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready", "tx_alive"]
+to = ["u_core_ready_sync.stage1", "u_tx_ready_sync.stage1"]
+reason = "core ready and tx alive are flop levels that change only around a reset, each taken by a sync_2ff in the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_send_fifo.wr_*_q", "u_send_fifo.rd_*_q", "u_loss_fifo.wr_*_q", "u_loss_fifo.rd_*_q"]
+to = ["u_send_fifo.g_wr_sync[*].u_sync.stage1", "u_send_fifo.g_rd_sync[*].u_sync.stage1", "u_loss_fifo.g_wr_sync[*].u_sync.stage1", "u_loss_fifo.g_rd_sync[*].u_sync.stage1"]
+reason = "Gray-coded FIFO pointers from flops, one sync_2ff per bit. The top bit of a Gray pointer equals that of its binary count, and synthesis keeps one flop of the pair under either name"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_ring.request_q", "u_reg_ring.acknowledge_q"]
+to = ["u_reg_ring.u_request_sync.stage1", "u_reg_ring.u_acknowledge_sync.stage1"]
+reason = "four-phase request and acknowledge of the register ring, each a flop level into a sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_occ_*.arm_q", "u_occ_*.u_pll_select_sync.q"]
+to = ["u_occ_*.u_trigger_sync.stage1", "u_occ_*.u_scan_select_sync.stage1"]
+reason = "the OCC's capture trigger and PLL-side select, flop levels into its own sync_2ff. Synthesis merges the two OCCs' equal arm_q flops into one that feeds both trigger synchronizers"
+
+# Held data and FIFO words
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_ring.request_command_q", "u_reg_ring.request_register_q", "u_reg_ring.request_data_q"]
+to = ["u_reg_ring.core_op_q", "u_reg_ring.core_command_bad_q", "u_reg_ring.core_register_q", "u_reg_ring.core_data_q"]
+reason = "the ring node holds the request frame from before it raises request_q until the acknowledge returns, and the core takes it only on access_start, which follows u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_ring.response_error_q", "u_reg_ring.response_value_q"]
+to = ["u_reg_ring.answer_error_q", "u_reg_ring.answer_value_q"]
+reason = "the core loads the response on the edge that raises acknowledge_q and holds it until the request falls, and the ring node takes it in NODE_REQUEST only on the output of u_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_send_fifo.storage"]
+to = ["u_send_unit.queue_event"]
+reason = "a FIFO word is written before the write pointer that shows it, and either queue entry loads it only on send_fifo_pop, while the synchronized copy of that pointer says not empty"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_loss_fifo.storage"]
+to = ["u_tx_port.loss_spare_q", "u_tx_port.tx_loss_data"]
+reason = "a FIFO word is written before the write pointer that shows it, and the spare entry and the output register load it only on loss_rd_en, while the synchronized copy of that pointer says not empty"
+
+# Scan outputs outside shift
+[[crossing]]
+scheme = "other"
+modes = ["func", "capture"]
+from = ["*"]
+to = ["scan_out"]
+reason = "the last flop of each chain drives its scan_out port, which the tester samples only in shift, so in func and capture the port carries no data"
 
 [power]
 workload = "test=workload"
