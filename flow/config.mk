@@ -79,7 +79,7 @@ export SCAN_CHAIN_PLAN = clk_core 44 clk_tx 3 clk_ring 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 
 # Reports
 # The stock stage reports are skipped: once the tree is built the port budgets carry reference pins, and

@@ -2,18 +2,22 @@
 # OCC pulse simulation
 
 import argparse
-import gzip
 import os
 import re
 import shutil
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-VT_TAGS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
-LIB_GROUPS = ["SEQ", "SIMPLE", "AO", "OA", "INVBUF"]
-CELL_PATTERN = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(R|L|SL|SRAM))\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+sys.path.insert(0, str(ROOT / "tests" / "netlist"))
+
+import gate_level  # noqa: E402
+from gate_level import SimulationError, liberty_file  # noqa: E402
+
+OUTPUT_LINES = (re.compile(r"^occ_pulse: "), re.compile(r"^  clk_(core|tx|ring)[ :]"), re.compile(r"^FAIL "),
+                re.compile(r"^OCC PULSE (PASS$|FAIL: )"), re.compile(r"^\S+: \$finish called at \d+ \(1ps\)$"))
 
 
 def fail(message):
@@ -22,46 +26,10 @@ def fail(message):
 
 
 def run(command, log, timeout, cwd=None):
-    print("run:", " ".join(str(part) for part in command))
     try:
-        with open(log, "w") as handle:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        fail(f"{command[0]} timed out after {timeout} s, see {log}")
-    except FileNotFoundError:
-        fail(f"{command[0]} is not installed")
-    if result.returncode != 0:
-        print(Path(log).read_text()[-3000:])
-        fail(f"{command[0]} exited with {result.returncode}, see {log}")
-
-
-def liberty_dir():
-    flow_home = os.environ.get("FLOW_HOME")
-    if not flow_home:
-        fail("FLOW_HOME is not set")
-    directory = Path(flow_home) / "platforms" / "asap7" / "lib" / "NLDM"
-    if not directory.is_dir():
-        fail(f"no ASAP7 Liberty folder at {directory}")
-    return directory
-
-
-# Unpack one SS Liberty file of a group and threshold voltage into the build folder
-def liberty_file(group, vt_tag, build):
-    source_dir = liberty_dir()
-    matches = sorted(source_dir.glob(f"asap7sc7p5t_{group}_{VT_TAGS[vt_tag]}_SS_nldm_*.lib*"))
-    matches = [m for m in matches if "FAKE" not in m.name]
-    if not matches:
-        return None
-    source = matches[-1]
-    target = build / "lib" / source.name.removesuffix(".gz")
-    if not target.exists():
-        target.parent.mkdir(parents=True, exist_ok=True)
-        if source.suffix == ".gz":
-            with gzip.open(source, "rb") as packed, open(target, "wb") as plain:
-                shutil.copyfileobj(packed, plain)
-        else:
-            shutil.copyfile(source, target)
-    return target
+        gate_level.run(command, log, timeout, cwd)
+    except SimulationError as error:
+        fail(str(error))
 
 
 def synthesize(build, patch, timeout):
@@ -74,8 +42,13 @@ def synthesize(build, patch, timeout):
 
     # Apply a variant of the RTL, for the negative check
     if patch:
-        result = subprocess.run(["patch", "-p1", "-d", str(source), "-i", str(Path(patch).resolve())],
-                                capture_output=True, text=True)
+        if not Path(patch).is_file():
+            fail(f"no patch at {patch}")
+        try:
+            result = subprocess.run(["patch", "-p1", "-d", str(source), "-i", str(Path(patch).resolve())],
+                                    capture_output=True, text=True, timeout=60)
+        except (FileNotFoundError, subprocess.TimeoutExpired) as error:
+            fail(f"patch did not run: {error}")
         if result.returncode != 0:
             print(result.stdout, result.stderr)
             fail(f"patch {patch} does not apply")
@@ -109,46 +82,6 @@ def synthesize(build, patch, timeout):
     netlist.write_text("".join(m.read_text() for m in modules))
     print(f"netlist {netlist}")
     return netlist
-
-
-# Write simulation models for every kit cell the netlist uses
-def cell_models(netlists, build, timeout):
-    text = "".join(Path(n).read_text() for n in netlists)
-    used = {}
-    for match in CELL_PATTERN.finditer(text):
-        used[match.group(1)] = match.group(2)
-    if not used:
-        fail("the netlist instantiates no ASAP7 cell")
-    print(f"{len(used)} cell types in the netlist")
-
-    libraries = []
-    for vt_tag in sorted(set(used.values())):
-        for group in LIB_GROUPS:
-            lib = liberty_file(group, vt_tag, build)
-            if lib:
-                libraries.append(lib)
-    generated = build / "cells_from_liberty.v"
-    run(["yosys", "-q", "-p",
-         "read_liberty -ignore_miss_func -ignore_miss_dir " + " ".join(str(l) for l in libraries)
-         + f"; write_verilog -noattr {generated}"], build / "models.log", timeout)
-    defined = set(re.findall(r"^module\s+(\w+)", generated.read_text(), re.M))
-
-    # Clock gates come from the project's own model, renamed per drive strength
-    template = (ROOT / "tests" / "models" / "ICGx1_ASAP7_75t_SL.sv").read_text()
-    extra = []
-    for cell in sorted(used):
-        if cell in defined:
-            continue
-        if cell.startswith("ICG"):
-            extra.append(template.replace("ICGx1_ASAP7_75t_SL", cell))
-            continue
-        connected = re.search(rf"^\s*{cell}\s+\S+\s*\(\s*\.", text, re.M)
-        if connected:
-            fail(f"no model for {cell}")
-        extra.append(f"module {cell};\nendmodule\n")
-    own = build / "cells_own.sv"
-    own.write_text("\n".join(extra))
-    return [generated, own]
 
 
 # Find the output pin of a scan-side select flop, and the level that reads as 1
@@ -200,17 +133,18 @@ def probe_header(netlist, args, build):
         print(f"{key}: {value}")
 
 
-def design_models():
-    design = ROOT / "design.json"
-    if not design.exists():
-        return []
-    import json
-    files = json.loads(design.read_text()).get("files", [])
-    return [ROOT / f for f in files if Path(f).name.startswith(("fakeram", "fakeregfile"))]
+def summary(output):
+    bursts = {domain: len(re.findall(rf"^  {domain} capture: 2 pulses", output, re.M)) for domain in ("clk_core", "clk_tx")}
+    ring = len(re.findall(r"^  clk_ring capture: 2 pulses", output, re.M))
+    counted = re.findall(r"^  (clk_\w+): (\d+) pulses after start-up, (\d+) of them cut", output, re.M)
+    pulses = ", ".join(f"{domain} {count} pulses ({cut} cut)" for domain, count, cut in counted)
+    return (f"capture windows with two PLL pulses: clk_core {bursts['clk_core']}, clk_tx {bursts['clk_tx']}, "
+            f"with two scan_clk pulses: clk_ring {ring}; {pulses or 'no pulse count'}")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Netlist pulse simulation of the OCCs and the ring clock mux")
+    parser.add_argument("--odb", help="write the whole block's netlist from this layout database and simulate it")
     parser.add_argument("--netlist", help="simulate this netlist instead of synthesizing rtl/occ.sv and rtl/clock_mux.sv")
     parser.add_argument("--patch", help="apply this patch to a copy of the RTL before synthesis")
     parser.add_argument("--block", action="store_true", help="the netlist is the whole pompano_rtx block")
@@ -226,42 +160,59 @@ def main():
     args = parser.parse_args()
 
     os.environ["TMPDIR"] = "/tmp"
+    started = time.time()
     build = Path(args.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
-    if args.block and not args.netlist:
+    if args.odb and args.netlist:
+        fail("give --odb or --netlist, not both")
+    if args.odb:
+        args.block = True
+    if args.block and not (args.netlist or args.odb):
         fail("--block needs --netlist")
-    if args.patch and args.netlist:
+    if args.patch and (args.netlist or args.odb):
         fail("--patch applies to the synthesized RTL only")
 
-    # Get the netlist
-    if args.netlist:
-        netlist = Path(args.netlist).resolve()
-        if not netlist.exists():
-            fail(f"no netlist at {netlist}")
-    else:
-        netlist = synthesize(build, args.patch, args.timeout)
+    try:
+        # Get the netlist
+        if args.odb or args.netlist:
+            netlist = gate_level.netlist_from(args.odb or args.netlist, build, args.timeout)
+        else:
+            netlist = synthesize(build, args.patch, args.timeout)
 
-    # Build the simulation
-    models = cell_models([netlist], build, args.timeout)
-    probe_header(netlist, args, build)
-    defines = []
-    if args.block:
-        defines = ["-DBLOCK"]
-        models += design_models()
-    models += [Path(m).resolve() for m in args.model]
-    simulation = build / "occ_pulse.vvp"
-    run(["iverilog", "-g2012", "-o", str(simulation), "-s", "occ_pulse_tb", "-I", str(build)] + defines
-        + [str(ROOT / "tests" / "occ_pulse_tb.sv"), str(netlist)] + [str(m) for m in models],
-        build / "iverilog.log", args.timeout)
+        # Build the simulation
+        extra = [Path(m).resolve() for m in args.model]
+        if args.block:
+            extra = gate_level.macro_models() + extra
+        defined = gate_level.output_pins(extra).keys()
+        models = gate_level.cell_models([netlist], build, args.timeout, defined) + extra
+        probe_header(netlist, args, build)
+        simulation = build / "occ_pulse.vvp"
+        simulation.unlink(missing_ok=True)
+        compile_log = build / "iverilog.log"
+        gate_level.run(["iverilog", "-g2012", "-o", simulation, "-s", "occ_pulse_tb", "-I", build]
+                       + (["-DBLOCK"] if args.block else []) + [ROOT / "tests" / "occ_pulse_tb.sv", netlist] + models,
+                       compile_log, args.timeout)
+        complaints = [line for line in compile_log.read_text().splitlines() if line.strip()]
+        if complaints:
+            print("\n".join(complaints[:20]))
+            fail(f"iverilog reported {len(complaints)} lines, see {compile_log}")
 
-    # Run it and judge the bench's verdict
-    log = build / "occ_pulse.log"
-    run(["vvp", "-n", str(simulation)], log, args.timeout)
+        # Run the bench
+        log = build / "occ_pulse.log"
+        gate_level.run(["vvp", "-n", simulation], log, args.timeout)
+    except SimulationError as error:
+        fail(str(error))
+
+    # Judge the bench's verdict and every line of its output
     output = log.read_text()
-    print(output)
-    if "OCC PULSE PASS" not in output or "FAIL" in output:
-        print("OCC PULSE FAIL")
-        sys.exit(1)
+    print(output, end="")
+    unparsed = [line for line in output.splitlines() if not any(p.match(line) for p in OUTPUT_LINES)]
+    figures = f"{netlist.name}, {summary(output)}, {time.time() - started:.0f} s"
+    if unparsed:
+        fail(f"unexpected simulator output: {unparsed[0]}")
+    if not re.search(r"^OCC PULSE PASS$", output, re.M) or re.search(r"^(FAIL|OCC PULSE FAIL)", output, re.M):
+        fail(figures)
+    print(f"OCC PULSE PASS: {figures}")
 
 
 if __name__ == "__main__":

@@ -113,6 +113,3 @@ place_pair [dict get $slot_rams 0] [dict get $slot_rams 1] $slot_x $slot_y $slot
 
 utl::report [format "Macros placed: RTT banks %.2f to %.2f um, ring banks from %.2f um, core %.2f x %.2f um" \
   [expr {$core_lx + $west_strip}] $rtt_edge $east_lx [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
-
-# Hold the OCCs beside their clock pins
-source $::env(POMPANO_FLOW_DIR)/scripts/clock_regions.tcl
