@@ -11,6 +11,7 @@ parser.add_argument("odb")
 parser.add_argument("--pitch", type=float, default=40.0, help="bump pitch in um, VDD and VSS alternating")
 parser.add_argument("--pad", type=float, default=16.0, help="bump pad width in um")
 parser.add_argument("--layer", default="M9")
+parser.add_argument("--output", required=True, help="TOML lines for the sign-off configuration's [power] table")
 args = parser.parse_args()
 
 database = odb.dbDatabase.create()
@@ -73,9 +74,13 @@ for i in range(columns):
             bumps[name] += 1
             sources[name].extend(points)
 
+# Write one sources line a rail
+lines = []
 for name in ("VDD", "VSS"):
     if not sources[name]:
         fail(f"no bump of {name} lands on a strap")
-    print(f"# {name}: {bumps[name]} bumps, {len(sources[name])} points", file=sys.stderr)
+    print(f"{name}: {bumps[name]} bumps, {len(sources[name])} points")
     cells = ", ".join(f'["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in sources[name])
-    print(f"sources.{name} = [{cells}]")
+    lines.append(f"sources.{name} = [{cells}]\n")
+with open(args.output, "w") as handle:
+    handle.writelines(lines)
