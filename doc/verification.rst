@@ -132,8 +132,8 @@ Register ring                          response header with bit 7, the request's
 Runs
 ----
 
-Each run is named by its plusargs (``+test=NAME``). All runs together take 11 to 16 s of Verilator time on the full
-design, the longest being long_timeout (about 3.3 s).
+Each run is named by its plusargs (``+test=NAME``). All runs together took 13.0 s of Verilator time on the full
+design in the last coverage run, the longest being long_timeout.
 
 =============  =============================================================================  ======================
 Run            What it does and checks                                                        Review cases
@@ -186,7 +186,11 @@ two_path       Conn 5 on path 1 (40 us) first, then alternating with path 0 (4 u
                spurious report of a slow-path packet after its first sample. Conn 6 on
                path 0 with its round trip raised from 4 to 30 us: retransmissions give no
                sample, rto doubles until a packet sent once is acknowledged, and no
-               losses remain at the end.
+               losses remain at the end. Then three rounds on idle connections: 24
+               entries in ring bank 11 wait, due, behind a full loss FIFO and are
+               retransmitted in send order, and the loss port opens 0, 10 or 20 core
+               cycles later. The drain's reads then meet merges still waiting for the
+               bank, and every retransmission is reported once with retry 1.
 range          CYCLES_PER_US and INITIAL_RTO limits, a write to a read-only register, an      L5
                unknown register; a full window, sends below una and beyond next_seq, a
                retransmission; acknowledgments below una, beyond next_seq and to an
@@ -195,9 +199,12 @@ range          CYCLES_PER_US and INITIAL_RTO limits, a write to a read-only regi
                Every other resident connection then holds packets 700 and 701 in the
                wheel while each of connections 96 to 127 gets a retransmission, a new
                packet and a learning send of those numbers and two acknowledgments of
-               both packets. The drop counters rise by exactly 96 and 64, every witness
-               packet (and seq 702 after it) is reported once with retry 0, and conn 50
-               stays unlearned.
+               both packets. The drop counters rise by exactly 96 and 64. Every witness
+               then gets an acknowledgment of 710, beyond next_seq, which is dropped and
+               must leave its row alone, and one of 700 whose bitmap names only unsent
+               packets, which is taken and acknowledges nothing (seq 700 lies in ring
+               slot 28). Every witness packet (and seq 702 after it) is reported once
+               with retry 0, and conn 50 stays unlearned.
 loss_ready     64 connections, 20 % drops, tx_loss_ready random (50 %), alternating,          B3
                150 cycles low and 30 high, and random (25 %).
 collisions     Collisions of the interface's table reachable from the ports: a                S5, collisions table
@@ -215,6 +222,9 @@ collisions     Collisions of the interface's table reachable from the ports: a  
                packets left out must be reported and the acknowledged ones never. Slots
                holding 1, 3, 5 and 7 entries of conns 14 to 18 fall due while
                tx_loss_ready is low for about 20 slots and are drained once it rises.
+               Last, conn 74, whose seq 0 is outstanding, sends seq 1 to 32 and is
+               acknowledged to 5 and then to 20, with sends up to one past each limit.
+               Exactly seq 32, 37 and 52 are past a full window.
 =============  =============================================================================  ======================
 
 S1 is checked only as far as every run starts with scan_clk idle; the OCC pulse simulation covers it.
@@ -281,42 +291,91 @@ With ``+test=drain +drain_cycles_per_us=16 +packets=6``, where a backlog spans m
 drain gives 1,073 core cycles a request x 1000 against the specification's one entry per cycle, because the drain
 reads only one record ahead. At the default CYCLES_PER_US of 128 it gives 997. This is a listed weakness, not a run.
 
-Mutant survivors
-----------------
+Coverage
+--------
 
-The mutant check (``signoff run signoff/pompano_rtx.toml --only lock,design,bench,mutants``) caught 24 of the 30 mutants
-drawn over all modules, against 26 needed, and passed the control-logic draw. The table lists each survivor with the
-check it needs and the directed check that the bench now has for it. Run again with those checks, it caught 25 of 30:
-the register ring's forwarding index is now caught, and the slot-28 and drain-list checks did not catch theirs.
+You measure line and branch coverage of the RTL over all eleven runs with
+``signoff run signoff/pompano_rtx.toml --only lock,design,bench,coverage``. The bar is 90% of lines and 90% of
+branches, counting each module once however many instances it has. The last run gave these figures, with no
+exclusion in signoff/pompano_rtx.toml:
 
-===========================================  ======================================  =======================================
-Survivor                                     Check that would catch it               Check added
-===========================================  ======================================  =======================================
-conn_table: bit 28 of a row's acked word     an acknowledgment whose bitmap or       collisions, conns 92 to 95
-inverted on the acknowledgment read port     cumulative sequence covers ring slot
-                                             28, followed by a check that its
-                                             packet is neither reported nor
-                                             retired twice
-reg_ring: the forwarding index compare       response frames of an upstream node     reset_ring, nine forwarded frames
-stuck at 1                                   sent on ring_in and checked byte by
-                                             byte on ring_out
-bank_merge_engine: the drain hold-back of    a drain read of an entry whose send     none
-one bank stuck open                          merge is queued at that bank, forced
-                                             by a re-insert into the next slot
-occ: the arming flop's input stuck at 1      a run that toggles scan_clk, which the  none (the OCC pulse simulation
-                                             functional runs do not                  covers it)
-drain_engine: one list's select stuck        a slot whose two lists differ in        collisions, conns 14 to 18
-                                             length by one, drained under a stalled
-                                             loss port
-conn_table: one row's acknowledgment         acknowledgments to that row followed    none
-enable inverted                              by sends that depend on its una
-===========================================  ======================================  =======================================
+========  ===============  =======  ==================================================================================
+Measure   Covered          Result   Not covered
+========  ===============  =======  ==================================================================================
+Lines     1,020 of 1,024   99.6%    the two scan_clk processes of occ (``scan_select_q`` and ``arm_q``)
+Branches  465 of 466       99.8%    reg_ring, the ring side waiting in NODE_PENDING while the synchronized acknowledge
+                                    is still high
+========  ===============  =======  ==================================================================================
 
-A directed check for the last survivor was tried in collisions and is not in the bench. Conn 74 was filled to a full
-window (seq 1 to 32) and acknowledged to una 5 and then 20, and sends followed on both sides of each window limit. The
-model classified three sends as past a full window, but SEND_DROP_COUNT then read 1 against the model's 3 to 13 and
-SEND_COUNT 1,079 against 1,067 to 1,077, and the 20 packets seq 32 to 51 were never reported. It has not been found whether the bench or the
-design is at fault.
+The occ lines run only on scan_clk edges, which no functional run gives (see Mutants below). The reg_ring branch needs
+a request frame that ends while the ring still sees the acknowledge of an abandoned access. After a ring reset the
+core side drops that acknowledge within a few core cycles and the ring sees it low about three ring cycles after the
+reset, while a request frame takes six, so no port sequence was found that reaches it. Neither is excluded, because
+the bar holds without them.
 
-The three control-logic survivors (the backoff flag on the RTT read port stuck at 0 or 1) were within the control
-draw's allowance; a run in which a sample from another path must replace a backed-off rto would catch them.
+Mutants
+-------
+
+You run the mutant check with ``signoff run signoff/pompano_rtx.toml --only lock,design,bench,mutants``. It draws 30
+mutants over all modules, of which 26 must be caught, and 20 in control logic, of which 14 must be caught. The last two
+runs took 19 and 48 minutes at four jobs, most of it in equivalence proofs of the survivors that did not finish.
+
+With the bench as it stood before the checks below, it caught 25 of the 30 and passed the control draw. Each of the
+five survivors got a directed check. Run again with them, it caught 28 of 30 and 16 of 20:
+
+==============================================  ===============================================  ===========
+Survivor                                        Check added                                      Result
+==============================================  ===============================================  ===========
+conn_table: bit 28 of row 40's acked word       range: on every witness connection, an           caught by
+inverted on the acknowledgment read port        acknowledgment of 700 that acknowledges          range
+                                                nothing, so seq 700 in ring slot 28 must still
+                                                be reported
+bank_merge_engine: the drain hold-back of bank  two_path: three rounds of 24 due entries in      caught by
+11 stuck open                                   bank 11, retransmitted while the drain reads     two_path
+                                                them
+conn_table: row 74's acknowledgment write       range: on every witness connection, an           caught by
+enable inverted                                 acknowledgment beyond next_seq, followed by a    range
+                                                new packet that needs an unchanged una
+occ: the arming flop's input stuck at 1 in      none                                             survives
+OCC A
+drain_engine: list 0's candidate stuck at 1 in  none                                             survives
+the list select
+==============================================  ===============================================  ===========
+
+The slot-28 check of collisions (conns 92 to 95) had not caught the first survivor, because the mutant inverts the bit
+of row 40 alone. The checks in range reach every resident row instead. The drain hold-back shows only when the drain
+reads an entry whose merge is still held in the send path, which needs the bank queue full. In two_path the drain's
+own reads keep bank 11 busy, so the merges of the retransmissions wait. Two of the three rounds (loss port opened 0
+and 10 cycles after the retransmissions are queued) catch it. Tried alone, the first round caught it with the loss
+port opened at any of 0, 5, 15, 25, 30 and 40 cycles.
+
+The OCC survivor changes the clock only after scan_clk has toggled. Every functional run holds scan_clk low, because
+design.json gives scan_clk no period and because a shift pulse on the final netlist would move the scan chains under
+the bench. The OCC pulse simulation catches it instead. Run once with ``arm_q <= 1'b1`` applied as a patch, it reported
+``OCC PULSE FAIL``, because no capture window of clk_core or clk_tx got its two PLL pulses.
+
+The drain list survivor changes a read only when list 1 offers an entry while list 0 offers none, right after a grant
+to list 1. Inserts alternate between the lists and an empty record starts at list 0, so list 0 of every slot holds as
+many entries as list 1 or one more, and the two lists of a record start together or list 1 starts first. List 0 then
+never runs dry while list 1 still has two entries to read. No port sequence was found that reaches the mutant's
+difference, but this has not been proved.
+
+The control draw's survivors are the backoff flag on the RTT read port stuck at 0 or 1 (three mutants) and the RTT
+write-pending flag cleared when the write gives way to a read. A sample from another path that must replace a
+backed-off rto, and a sample whose update waits one cycle behind the next sample's read, would catch them.
+
+Window limits on conn 74
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A window probe on conn 74 was taken out of collisions after it disagreed with the model: SEND_DROP_COUNT read 1
+against 3 to 13 and SEND_COUNT 1,079 against 1,067 to 1,077, and seq 32 to 51 were never reported. The bench was at
+fault, not the design. Rebuilt with each acknowledgment given as soon as the port has taken the last send of its
+group, the probe fails the same way, with SEND_DROP_COUNT 2 and SEND_COUNT 1,078 against the same ranges. That last
+send is past the full window when the port takes it, but the core classifies it 4 to 30 core cycles later, after the
+acknowledgment has moved una, and takes it as a new packet. The interface leaves that order free. The model
+classifies a send when the port takes it and counts the send as dropped. The missing reports follow from the Timer
+wheel section: every loss request of conn 74 doubles its rto, which reached its clamp of 2,047 slots after seven of
+them, so the other packets fell due after the end of the run and were acknowledged by its final step.
+
+The check now in collisions waits 100 core cycles after each group before the acknowledgment and 40 cycles after it
+before the next group. Block and model agree on it: exactly seq 32, 37 and 52 are dropped.

@@ -112,7 +112,9 @@ module rtt_unit (
   assign write_go = write_pending && !(sample_valid && init_done);
 
   always_ff @(posedge clk) begin
-    assert (!(update_valid && write_pending && !write_go));
+    if (!rst) begin
+      assert (!(update_valid && write_pending && !write_go));
+    end
   end
 
   logic [7:0] bank_address;

@@ -1699,6 +1699,8 @@ module pompano_rtx_tb;
     real start_t;
     int conn6_losses[8];
     int bucket;
+    int idle[$];
+    int leads[3];
 
     watchdog_us = 150.0;
     start_run();
@@ -1753,7 +1755,68 @@ module pompano_rtx_tb;
     if (model.samples[5][1] == 0) fail("conn 5 never took a sample on its slow path");
     if (conn6_losses[7] != 0) fail("conn 6 still loses packets at the end: its timeout did not rise above the round trip");
     $display("[%0t] two_path: conn 6 rto %0d..%0d slots after the raise to 30 us", $time, model.rto_lo[6], model.rto_hi[6]);
+
+    // Idle connections take the bank hold-back rounds
+    for (int c = 0; c < NUM_CONN; c++) begin
+      if (c != 5 && c != 6) idle.push_back(c);
+    end
+    leads = '{0, 10, 20};
+    foreach (leads[i]) run_bank_hold(idle, leads[i]);
     finish_run();
+  endtask
+
+  // Drain reads against merges that wait for their bank. Due entries, all in ring bank 11, form a backlog
+  // behind a full loss FIFO and are retransmitted in their send order, the reverse of the drain's. Once the
+  // loss port opens, the drain's reads keep the bank busy, so the merges wait at the bank and in the send
+  // path while the drain reaches their entries. Every retransmission must be reported once with retry 1.
+  task automatic run_bank_hold(ref int conns[$], input int lead);
+    int group[$];
+    int seqs[$];
+    int c;
+    int s;
+    int ticket;
+    int reported;
+    real last_t;
+    real stop;
+
+    set_initial_rto(2);
+    ready_mode = READY_LOW;
+
+    // Fillers, due first, fill the loss FIFO and stall the drain
+    for (int i = 0; i < 6; i++) begin
+      c = conns.pop_front();
+      for (int k = 0; k < 5; k++) ticket = queue_send(c, k, 2);
+    end
+
+    // One entry in bank 11 on each of 24 connections
+    for (int i = 0; i < 24; i++) begin
+      c = conns.pop_front();
+      s = (c ^ 11) & 15;
+      group.push_back(c);
+      seqs.push_back(s);
+      ticket = queue_send(c, s, 2);
+    end
+    wait_ticket(ticket);
+    last_t = ticket_time[ticket];
+    wait_until(last_t + 5.0 * slot_ns());
+
+    // Retransmit every entry and open the loss port around the first commits
+    foreach (group[i]) ticket = queue_send(group[i], seqs[i], 2);
+    wait_core(lead);
+    ready_mode = READY_HIGH;
+    wait_ticket(ticket);
+
+    stop = $realtime + 40.0 * slot_ns();
+    do begin
+      wait_core(200);
+      reported = 0;
+      foreach (group[i]) reported += (model.reports_of(group[i], seqs[i]) > 0) ? 1 : 0;
+    end while (reported < group.size() && $realtime < stop);
+    $display("[%0t] two_path: %0d of %0d bank 11 retransmissions reported, loss port opened at offset %0d", $time,
+             reported, group.size(), lead);
+    if (reported != group.size()) begin
+      fail($sformatf("%0d of %0d bank 11 retransmissions reported", reported, group.size()));
+    end
   endtask
 
   // Range: register limits, window full, stale sends, acknowledgments out of range, sequence wrap
@@ -1900,6 +1963,22 @@ module pompano_rtx_tb;
     $display("[%0t] range: %0d sends and %0d acknowledgments out of range taken and dropped", $time,
              3 * (MAX_CONN - NUM_CONN), 2 * (MAX_CONN - NUM_CONN));
 
+    // A cumulative acknowledgment of 710 lies beyond every witness's next_seq and is dropped. It must leave
+    // the row alone, or seq 702 below finds a full window.
+    for (int c = 0; c < NUM_CONN - 1; c++) begin
+      if (c != 10 && c != 11 && c != 50) queue_ack(c, 710, 32'h0000_0003, 3);
+    end
+    wait_acks_sent();
+    wait_core(100);
+
+    // Then an acknowledgment of 700 whose bitmap names seq 702 to 732, none of them sent, on every witness. It is
+    // taken and acknowledges nothing, so both witness packets, in ring slots 28 and 29, stay live.
+    for (int c = 0; c < NUM_CONN - 1; c++) begin
+      if (c != 10 && c != 11 && c != 50) queue_ack(c, 700, 32'hFFFF_FFFE, 3);
+    end
+    wait_acks_sent();
+    wait_core(100);
+
     // Go on with the witnesses as if nothing happened. Seq 702 is new and conn 50 is still unlearned.
     for (int c = 0; c < NUM_CONN - 1; c++) begin
       if (c != 10 && c != 11 && c != 50) begin
@@ -2037,6 +2116,7 @@ module pompano_rtx_tb;
     run_ack_after_retransmission();
     run_slot_28();
     run_odd_slots();
+    run_window_limits();
     finish_run();
   endtask
 
@@ -2096,6 +2176,43 @@ module pompano_rtx_tb;
       if (loss_log_conn[j] == 93 && loss_log_seq[j] == 28) fail("conn 93 seq 28 reported after its cumulative acknowledgment");
     end
     check_counters("after acknowledgments around slot 28");
+  endtask
+
+  // Window limits on conn 74, whose seq 0 is still outstanding from the drain collisions above. Seq 1 to 31
+  // fill the window, so seq 32 is past it. Cumulative acknowledgments of 5 and then 20 open the window to seq 36
+  // and then to seq 51, and sends follow up to one past each limit. A send is classified 4 to 30 core cycles
+  // after the port takes it, so an acknowledgment given right after the last send of a group may be judged
+  // first. Each acknowledgment therefore waits 100 core cycles after the group before it, and the next group
+  // waits 40 cycles after the acknowledgment.
+  task automatic run_window_limits();
+    int ticket;
+    int first;
+    send_kind_e want;
+
+    set_initial_rto(40);
+    first = next_ticket;
+    for (int s = 1; s < 33; s++) ticket = queue_send(74, s, 1);
+    wait_ticket(ticket);
+    wait_core(100);
+    queue_ack(74, 5, '0, 1);
+    wait_acks_sent();
+    wait_core(40);
+    for (int s = 32; s < 38; s++) ticket = queue_send(74, s, 1);
+    wait_ticket(ticket);
+    wait_core(100);
+    queue_ack(74, 20, '0, 1);
+    wait_acks_sent();
+    wait_core(40);
+    for (int s = 37; s < 53; s++) ticket = queue_send(74, s, 1);
+    wait_ticket(ticket);
+
+    // Tickets in order: seq 1 to 32, 32 to 37, 37 to 52
+    for (int t = first; t <= ticket; t++) begin
+      want = (t == first + 31 || t == first + 37 || t == ticket) ? SEND_FULL : SEND_NEW;
+      expect_kind(ticket_kind[t], want, $sformatf("conn 74 window send %0d", t - first));
+    end
+    wait_core(100);
+    check_counters("after the window limits of conn 74");
   endtask
 
   // Slots holding 1, 3, 5 and 7 entries (lists one apart), drained after the loss port was held off
