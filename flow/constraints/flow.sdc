@@ -20,11 +20,16 @@ source flow/constraints/tx_interface.sdc
 source flow/constraints/ack_interface.sdc
 source flow/constraints/ring_interface.sdc
 
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set scan_reference [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_reference -max 4000 $scan_inputs
 set_input_delay {*}$scan_reference -min 100 $scan_inputs
+
+# The tester changes scan_en only while it holds scan_clk low, so scan_en counts from the falling edge. From the
+# rising edge, the OCCs' scan-side AND gates would need 4.4 ns of hold delay on scan_en.
+set_input_delay {*}$scan_reference -clock_fall -max 4000 [get_ports scan_en]
+set_input_delay {*}$scan_reference -clock_fall -min 100 [get_ports scan_en]
 set_output_delay {*}$scan_reference -max 4000 $scan_outputs
 set_output_delay {*}$scan_reference -min 100 $scan_outputs
 
