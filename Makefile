@@ -31,9 +31,28 @@ ci-layout:
 	$(MAKE) flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j $(SIGNOFF_JOBS)
 
-# Full rebuild and sign-off (outside CI)
-signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+-include scripts/netlist.mk
+-include scripts/physical.mk
+
+# Unit benches, with the acknowledgment-to-RTT latency check in tb_send_ack
+.PHONY: unit-benches own-checks
+unit-benches:
+	$(MAKE) -C tests/units all
+	sh tests/units/core_units.sh
+	sh tests/units/xbar_wheel_units.sh
+
+# The project's own checks of the final layout, each with its broken-input twin
+own-checks: unit-benches netlist-sims check-slvt check-slvt-bad check-clock-tree check-clock-tree-bad \
+  check-scan-chains check-scan-chains-bad
+	$(MAKE) check-floorplan check-floorplan-bad FLOORPLAN_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb
+
+# Full rebuild to GDS and the hand-off views, then sign-off and the own checks (outside CI). Both parts run, and
+# the target fails if either does.
+signoff: views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out build/signoff/full -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k own-checks ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

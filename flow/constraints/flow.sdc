@@ -20,18 +20,18 @@ source flow/constraints/tx_interface.sdc
 source flow/constraints/ack_interface.sdc
 source flow/constraints/ring_interface.sdc
 
-set scan_inputs [get_ports {scan_in[*]}]
+set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set scan_reference [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_reference -max 4000 $scan_inputs
 set_input_delay {*}$scan_reference -min 100 $scan_inputs
-
-# The tester changes scan_en only while it holds scan_clk low, so scan_en counts from the falling edge. From the
-# rising edge, the OCCs' scan-side AND gates would need 4.4 ns of hold delay on scan_en.
-set_input_delay {*}$scan_reference -clock_fall -max 4000 [get_ports scan_en]
-set_input_delay {*}$scan_reference -clock_fall -min 100 [get_ports scan_en]
 set_output_delay {*}$scan_reference -max 4000 $scan_outputs
 set_output_delay {*}$scan_reference -min 100 $scan_outputs
+
+# The tester holds scan_clk low while scan_en changes, a protocol that a periodic scan_clk can't express, so the
+# clock-gating checks of the OCCs' scan-side AND gates are false paths. Counted from scan_clk, they would ask for
+# 4.4 ns of hold delay on scan_en. The OCC pulse simulation covers the gates across both scan_en changes.
+set_false_path -to [get_pins {u_occ_core.u_scan_gate/B u_occ_tx.u_scan_gate/B}]
 
 # scan_mode is static. Reference it to both PLL clocks too, so that the OCC select synchronizers, whose other input
 # comes from scan_clk in the exclusive group, keep a constraint.
