@@ -38,14 +38,17 @@ NUM_CONN is 96, the allowed size nearest the plan (runs, first synthesis).
 Floorplan
 ---------
 
-The outline is a rectangle of about 1.5:1 set from 53% utilization of the synthesized cells and the macros:
-(11,982 + 13,202) um2 / 0.53 gives a core of 268.4 x 178.7 um, with 2.16 um of margin to the die. The 16 ring banks
+The outline is a rectangle of about 1.5:1 set from 53% utilization of the synthesized cells and the macros. At the RTL
+freeze, synthesis gives 12,251 um2 of standard cells (89,937 cells) and the 22 macros take 13,202 um2, so the core
+needs (12,251 + 13,202) um2 / 0.53 = 48,025 um2. At 1.5:1 that is 268.4 x 178.9 um, which the row and site grid round
+to 269.784 x 179.82 um (1.50:1). The die adds 2.16 um of margin on every side, 274.1 x 184.1 um. The flow keeps this
+core from then on (CORE_SIZE_UM), so later changes show up as utilization. The 16 ring banks
 (16.7 x 42 um) stand eight a row along the north and south edges of the east part, in facing pairs whose pin edges share
 a channel. The four RTT macros stand in two facing pairs in the north-west, near the acknowledgment ports on the north
 edge. The two slot-table macros stand in the centre, where the drain engine and the crossbar hub sit between the two
 rows of banks, because the drain's one-cycle request path and the return multiplexers span the outline. The transmit
-ports and clk_tx are on the west edge, the register ring, scan ports and resets on the south edge with clk_core at its
-middle. Macros are never rotated (R0 or MY), so their pins stay on a vertical M4 edge, and each has a halo of 2.16 um by
+ports are on the west edge with clk_tx at its middle, the register ring, scan ports and resets on the south edge with
+clk_core at its middle. Each OCC is moved beside its clock pin after global placement. Macros are never rotated (R0 or MY), so their pins stay on a vertical M4 edge, and each has a halo of 2.16 um by
 1.08 um. Signals use M2 to M7; M8 and M9 carry the power straps. The scripts under flow/scripts place all of it by
 query, and the floorplan check holds the placed design to it.
 

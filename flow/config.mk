@@ -47,8 +47,9 @@ export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # Floorplan
-# The core follows the synthesized area at 53% utilization and 1.5:1 until CORE_SIZE_UM ("width height") freezes it.
-CORE_SIZE_UM ?=
+# The core was set by 53% utilization at 1.5:1 until the RTL freeze, and is now fixed at the size that gave
+# (specification, Floorplan). Leave CORE_SIZE_UM empty to size it from the synthesized area again.
+CORE_SIZE_UM ?= 269.784 179.82
 CORE_MARGIN_UM = 2.16
 ifeq ($(strip $(CORE_SIZE_UM)),)
 export CORE_UTILIZATION = 53
