@@ -96,10 +96,14 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 # Timing repair
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+# The tx port paths miss by the clk_tx tree's latency, which no data-path repair can recover. Working the whole TNS
+# through them took over 500 passes after the tree, so repair covers the worst tenth of the failing endpoints.
+export TNS_END_PERCENT = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/layer_rc.tcl

@@ -29,9 +29,9 @@ set_output_delay {*}$scan_reference -max 4000 $scan_outputs
 set_output_delay {*}$scan_reference -min 100 $scan_outputs
 
 # The tester holds scan_clk low while scan_en changes, a protocol that a periodic scan_clk can't express, so the
-# clock-gating checks of the OCCs' scan-side AND gates are false paths. Counted from scan_clk, they would ask for
+# clock-gating checks inferred on the OCCs' scan-side AND gates are off. Counted from scan_clk, they would ask for
 # 4.4 ns of hold delay on scan_en. The OCC pulse simulation covers the gates across both scan_en changes.
-set_false_path -to [get_pins {u_occ_core.u_scan_gate/B u_occ_tx.u_scan_gate/B}]
+set_disable_inferred_clock_gating [get_cells {u_occ_core.u_scan_gate u_occ_tx.u_scan_gate}]
 
 # scan_mode is static. Reference it to both PLL clocks too, so that the OCC select synchronizers, whose other input
 # comes from scan_clk in the exclusive group, keep a constraint.

@@ -13,54 +13,62 @@ east part, the four RTT macros in the north-west, the two slot-table macros in t
 
 ## Status
 
-The design is not signed off. It is synthesized at NUM_CONN = 96 and placed on its scripted floorplan; clock trees,
-routing, GDS and the full sign-off run are not done yet. The synthesis and placement figures come from commit d23599b
-(RTL) with the flow of commit 7a464c0, as recorded in runs/. The bench figures come from `signoff run ... --only
-lock,design,bench,mutants` on the RTL of commit 5d7c072, which is the RTL of this README's commit, with this commit's
-bench: all eleven runs pass, and the mutant check catches 25 of 30 (26 needed), listed in signoff/pending.
+The RTL is frozen at commit 09908c2 (see below). The design is not signed off: it is synthesized and placed on its
+frozen outline, and its clock trees, routing, GDS and the full sign-off run are in progress (run 05). Figures name the
+run or commit that gave them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| send_interval_milli | at most 2,000 | 1,321 | bench workload |
-| ack_interval_milli | at most 2,000 | 2,000 | bench workload |
-| drain_interval_milli | at most 1,000 | 997 | bench drain |
-| Cells | about 50,000, ceiling 100,000 | 88,038 after synthesis, 90,732 placed | runs 01, 02 |
-| clk_core setup at SS, placed, ideal clock | within about 55 ps | -334 ps, 167 endpoints | run 02 |
-| clk_tx setup at SS, placed, ideal clock | within about 50 ps | +90 ps | run 02 |
-| Acknowledgment to RTT write | at most 11 core cycles | 7 cycles | unit bench tb_send_ack |
-| Setup and hold, all modes, SS and FF | met | not measured (no clock tree yet) | |
-| Skew, insertion delay, SLVT share, IR drop | 80 ps, 350 ps, 28%, 3% | not measured | |
-| Scan chains | at most 400 flops, one domain | 48 chains stitched by location, longest about 355 (44 clk_core, 3 clk_tx, 1 clk_ring) | run 02 |
+| send_interval_milli | at most 2,000 | 1,321 | `make function` on 09908c2 |
+| ack_interval_milli | at most 2,000 | 2,000 | `make function` on 09908c2 |
+| drain_interval_milli | at most 1,000 | 997 | `make function` on 09908c2 |
+| RTL coverage, lines and branches | at least 90% each | 99.6%, 99.8% | `make function` on 09908c2 |
+| Mutants, all modules and control logic | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | `make function` on 09908c2 |
+| Cells | about 50,000, ceiling 100,000 | 89,937 after synthesis | run 05 |
+| clk_core setup at SS, placed, ideal clocks | within about 55 ps | -100.7 ps, TNS -620 ps, 16 endpoints in the send classify stage | run 05 |
+| clk_tx setup at SS, placed, ideal clocks | within about 50 ps | +112 ps | run 05 |
+| Acknowledgment to RTT write | at most 11 core cycles | 9 alone, 10 back to back | unit bench tb_send_ack on 1c475ff |
+| Scan chains | at most 400 flops, one domain | 48 chains, 355 to 356 (clk_core), 277 (clk_tx), 173 (clk_ring) | scan shift simulation, run 02 database |
+| OCC pulses | two per capture window, none outside | passed in every domain | OCC pulse simulation, run 02 database |
+| Control outputs after reset | never unknown | passed | four-state reset simulation, run 02 database |
+| Setup and hold, all modes, SS and FF | met | not measured on a routed database | |
+| Skew, insertion delay, SLVT share, IR drop | 80 ps, 350 ps, 28%, 3% | not measured on a routed database | |
+
+## RTL freeze
+
+The RTL was frozen at commit 09908c2. Its synthesis gives 89,937 cells, 12,251 um2 of standard cells and 13,202 um2
+of macros, and at 53% utilization and 1.5:1 the core is 269.784 x 179.82 um (die 274.1 x 184.1 um), derived in the
+specification's Floorplan section and kept by the flow. From now on an RTL change needs a reason from a report, a
+review or a failing test, written in its commit.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the Murphi models of the messages and the pipelines; the full
-RTL at its planned sizes; the reference model and top-level testbench; constraints for the three modes; the flow
-through detailed placement with its own floorplan, pin, power-grid and scan-replacement scripts; the CI checks.
+Closed: the specification, interface and review table; the Murphi models; the full RTL at its planned sizes; the
+reference model and top-level testbench with coverage and mutants in CI; constraints for the three modes; crossing
+entries for the sign-off command; the flow through placement with its own floorplan, pin, OCC placement, power-grid,
+scan-replacement and stitching scripts; clock-tree hooks; the netlist simulations (scan shift, reset, OCC pulses).
 
-Open, each with its record or pending row:
+Open:
 
-* Placed clk_core timing misses by 334 ps in the connection table's read paths (run 02 gives the cause; run 03 took
-  it to -100 ps on a branch that is not merged).
-* Five mutant survivors, each with the check that would catch it in the verification plan, and a window probe on
-  connection 74 that disagreed with the reference model and was taken out until its cause is found.
+* Placed clk_core timing misses by 100.7 ps in the send classify stage (the connection table's send read multiplexer
+  and the classify arithmetic in one cycle, runs 03 and 05); the way to cut it is written in run 05.
+* The clk_tx port paths miss by about 330 ps once the tree is built, because the port flops sit behind clock gates on
+  a balanced tree; they need their own shallow branch (run 05).
+* Clock trees, routing, GDS and the full sign-off run of run 05, and with them every target in the last rows of the
+  table above.
 * Every item in signoff/pending.
-* Clock trees, routing, GDS, the scan shift simulation, and the full sign-off run.
-* The CI has not been rehearsed end to end on a clean clone: its function part passed, and its layout part failed on an
-  ORFS race under make -j 2, fixed in commit aca8b33 and rehearsed since only through the floorplan.
 
 ## Running it
 
 | Command | What it does |
 |---|---|
 | `make model` | runs the Murphi models (needs rumur; outside CI) |
-| `make bench` | lock, design and testbench checks through `signoff` |
-| `make synth`, `make floorplan`, `make place` | the flow stages, results in build/flow |
-| `make -j 2 ci` | the CI: bench and mutants, and the flow through global placement with its checks and `signoff --early` |
-| `make -C tests/units all` | unit benches of the clocking, FIFO, port and ring modules |
-| `tests/units/core_units.sh`, `tests/units/xbar_wheel_units.sh` | unit benches of the core units |
-| `scripts/occ_pulse_sim.py` | OCC pulse simulation on a synthesized netlist |
-| `scripts/reset_xcheck.sh` | four-state reset simulation in Icarus |
+| `make bench`, `make function` | lock, design and testbench checks, then coverage and mutants, through `signoff` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the flow stages, results in build/flow |
+| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and constraints in build/views |
+| `make signoff` | the whole flow from a clean checkout, the sign-off command and the own checks |
+| `make own-checks ODB=...` | unit benches, netlist simulations and physical checks on one database |
+| `make -j 2 ci` | the CI: function checks, and the flow through global placement with its checks and `signoff --early` |
 
 ## Tools
 
