@@ -104,6 +104,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
+# Timing is repaired after the tree; global routing only routes
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/layer_rc.tcl

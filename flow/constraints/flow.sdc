@@ -38,6 +38,10 @@ set_disable_inferred_clock_gating [get_cells {u_occ_core.u_scan_gate u_occ_tx.u_
 set_input_delay 0 -clock clk_core [get_ports scan_mode]
 set_input_delay 0 -clock clk_tx -add_delay [get_ports scan_mode]
 
+# scan_mode enters the OCCs only through their select synchronizers, and after the tree a zero input delay shows
+# a 300 ps hold miss into their first stages that the tester's static pin never has
+set_false_path -hold -from [get_ports scan_mode]
+
 # The scan_clk crossings of the modes are left out here: the exclusive groups already separate the registers, and
 # those bounds would override the groups on the port paths of registers that see both clocks.
 source flow/constraints/crossings.sdc

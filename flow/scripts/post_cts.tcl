@@ -74,7 +74,12 @@ set ::clock_tree_built 1
 read_sdc $::env(POMPANO_FLOW_SDC)
 estimate_parasitics -placement
 
-# Repair setup and hold at both corners, then legalize the new cells
-repair_timing_helper
+# Repair setup at both corners in a bounded number of passes, because the tx port misses come from clk_tx
+# latency, which no data-path move recovers, and a full TNS repair works through them for hours
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -max_iterations 300 -skip_last_gasp -verbose
+
+# Repair hold at both corners, then legalize the new cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
