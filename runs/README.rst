@@ -11,6 +11,9 @@ Run    Stage reached             Commit          WNS (ps)   TNS (ps)     Hold (p
 01     synthesis, NUM_CONN 96    d23599b         -          -            -          -         -      11,982 um2
 02     detailed placement        d23599b         -334       -12,558      -8.5       -         -      13,939 um2
 03     detailed placement        branch 070e3b6  -99.9      -6,440       -          -         -      -
+04     global placement failed   1c475ff         -          -            -          -         -      -
+05     detailed placement        78deffa         -100.7     -621         -          -         -      12,251 um2
+05     clock tree and repair     78deffa         -331       see record   see 05     -         -      -
 =====  ========================  ==============  =========  ===========  =========  ========  =====  ============
 
 Records:
@@ -18,3 +21,6 @@ Records:
 * ``01_first_synthesis.rst``: cell count at the planned size and the choice of NUM_CONN
 * ``02_first_placement.rst``: placed timing on the scripted floorplan, the limiting paths and their fix
 * ``03_read_port_pipelining.rst``: the read-port pipelining trial on a branch, not merged, and what remains
+* ``04_occ_regions.rst``: global placement that diverged with exclusive OCC regions, and the move after placement
+* ``05_first_full_pass.rst``: the frozen RTL through placement and the clock tree, the constraint faults found, and
+  the tx port latency that the tree leaves

@@ -79,7 +79,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -max_iterations 300 -skip_last_gasp -verbose
 
-# Repair hold at both corners, then legalize the new cells
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Repair hold at both corners, then legalize the new cells. The tx input ports miss hold by the clk_tx latency, and
+# no buffer there keeps their setup, so the repair is bounded: without a limit it added 4,000 buffers after
+# its last gain.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 2500 -verbose
 detailed_placement
 check_placement -verbose
