@@ -1,6 +1,6 @@
 # Gate-level simulations of a layout netlist
 
-ODB ?= build/flow/results/asap7/pompano_rtx/base/6_final.odb
+ODB ?= $(FLOW_RESULTS)/6_final.odb
 NETLIST_SIMS = build/netlist-sims
 NETLIST_CASES = tests/cases/netlist
 NETLIST_PYTHON = $(or $(PYTHON_EXE),python3)
