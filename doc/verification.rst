@@ -379,3 +379,32 @@ them, so the other packets fell due after the end of the run and were acknowledg
 
 The check now in collisions waits 100 core cycles after each group before the acknowledgment and 40 cycles after it
 before the next group. Block and model agree on it: exactly seq 32, 37 and 52 are dropped.
+
+Netlist and layout checks
+-------------------------
+
+What the bench cannot see is checked on a layout database by the project's own scripts. Each has a broken-input twin
+in tests/cases that must fail, and each fails on a missing tool or file, an unparsed line or a time-out. You run them
+all with ``make own-checks ODB=<database>``; ``make signoff`` runs them on the final database.
+
+==============================  ===========================================================  ========================
+Check                           What it holds                                                Make targets
+==============================  ===========================================================  ========================
+Scan shift simulation           a pattern shifted through each of the 48 chains appears at   scan-shift, -bad
+                                its scan_out after exactly the chain's length
+Reset check                     no control output is unknown after each reset (Icarus,       reset-xcheck-netlist,
+                                four-state)                                                  reset-xcheck-bad
+OCC pulse simulation            two full-period pulses per capture window in each domain,    occ-pulse-netlist,
+                                none outside, across both scan_en changes                    occ-pulse-bad
+SLVT share                      at most 28% of standard cells                                check-slvt, -bad
+Scan chains                     at most 400 flops, one domain a chain, no chain ending on a  check-scan-chains, -bad
+                                synchronizer's first stage, the plan's chain counts
+Clock tree                      insertion delay (OCC included) at most 350 ps and skew at    check-clock-tree, -bad
+                                most 80 ps in each domain, at the slow corner
+Floorplan                       utilization, keep-outs, pin sides, macro orientation,        check-floorplan, -bad
+                                routing layers
+Acknowledgment to RTT write     at most 11 core cycles, alone and back to back               unit-benches
+==============================  ===========================================================  ========================
+
+The scan shift, reset and OCC simulations have no delays, so shift hold timing and capture data are left to the
+timing checks, and the SRAMs are behavioural models.

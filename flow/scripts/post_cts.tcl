@@ -80,8 +80,8 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env
   -max_iterations 300 -skip_last_gasp -verbose
 
 # Repair hold at both corners, then legalize the new cells. The tx input ports miss hold by the clk_tx latency, and
-# no buffer there keeps their setup, so the repair is bounded: without a limit it added 4,000 buffers after
-# its last gain.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 2500 -verbose
+# no buffer there keeps their setup, so the repair is bounded by its buffer count: unbounded, it reached its last
+# gain near 4,700 buffers and then added one an iteration, and an iteration limit did not stop it.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose
 detailed_placement
 check_placement -verbose
