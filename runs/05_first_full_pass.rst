@@ -44,7 +44,13 @@ flops are clocked through OCC B, a balanced clk_tx tree and, for the data regist
 their clock arrives far later than the 180 ps that the budget allows (review finding B1). The same latency makes the
 tx inputs miss hold, and hold repair cannot buffer them without breaking their setup. A full TNS repair of setup
 was still working through the tx endpoints after 500 passes, and an unbounded hold repair kept adding about one
-buffer an iteration at a TNS of -9.95 ns after 4,000 iterations and 6,685 buffers. Both repairs are now bounded.
+buffer an iteration at a TNS of -9.95 ns after 4,000 iterations and 6,685 buffers. Both repairs are now bounded:
+setup at 300 iterations over the worst tenth of the failing endpoints, hold at 5% of the instances in new buffers.
+
+With those bounds, hold repair found 8,039 failing endpoints and inserted 5,083 buffers (+1.3% area). It ended at
+-138 ps (u_reg_ring.core_data_q[6]/D, not analysed yet) and -9.9 ns of TNS, most of it the tx inputs. Reaching the
+buffer limit ends repair_timing with the error RSZ-0060, which stopped the stage before it wrote its database. The
+hook now catches that error, and the stage was started again with it at the end of this session.
 
 Three constraint faults showed on the way and were fixed in the flow SDC before the final tree:
 
@@ -55,19 +61,21 @@ Three constraint faults showed on the way and were fixed in the flow SDC before 
 * set_false_path to the gates' enable pins was ignored (STA-1551), which is why the disable names the cells.
 * scan_mode had a zero input delay against the built tree, a 306 ps hold miss into the OCC select synchronizers.
 
-=================================  ===================  =====================
-Figure                             Placement            After the tree
-=================================  ===================  =====================
-clk_core setup WNS (SS)            -100.7 ps            met (repair)
+=================================  ===================  ==========================
+Figure                             Placement            After the tree and repair
+=================================  ===================  ==========================
+clk_core setup WNS (SS)            -100.7 ps            met
 clk_core setup TNS (SS)            -620.5 ps            0
 tx port setup WNS (SS)             +112 ps (ideal)      -331 ps, 34 endpoints
-Hold endpoints failing             ideal clocks         8,039 before repair
-=================================  ===================  =====================
+Hold WNS / TNS                     ideal clocks         -138 ps / -9.9 ns
+Hold buffers                       -                    5,083
+=================================  ===================  ==========================
 
 What was not reached
 --------------------
 
-Global and detailed routing, GDS and the sign-off run in every mode were not reached in this run. The fix that the
+The clock-tree stage did not write its database, so skew and insertion delay per domain were not measured, and
+global and detailed routing, GDS and the sign-off run in every mode were not reached in this run. The fix that the
 tx port paths need is structural: the port flops must leave the clock gates (or the gates must hang on the OCC B
 output) and clk_tx needs a shallow tree of its own, about 180 ps at SS to the port flops, with the FIFO flops within
 80 ps of them.

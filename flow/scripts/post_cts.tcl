@@ -82,6 +82,9 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env
 # Repair hold at both corners, then legalize the new cells. The tx input ports miss hold by the clk_tx latency, and
 # no buffer there keeps their setup, so the repair is bounded by its buffer count: unbounded, it reached its last
 # gain near 4,700 buffers and then added one an iteration, and an iteration limit did not stop it.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose
+# Reaching the limit ends the command with RSZ-0060, which is reported and passed over.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose} message]} {
+  utl::warn FLW 350 "hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose

@@ -14,8 +14,9 @@ east part, the four RTT macros in the north-west, the two slot-table macros in t
 ## Status
 
 The RTL is frozen at commit 09908c2 (see below). The design is not signed off: it is synthesized and placed on its
-frozen outline, and its clock trees, routing, GDS and the full sign-off run are in progress (run 05). Figures name the
-run or commit that gave them.
+frozen outline and has been taken through the clock tree and its repair (run 05), but no routed database, GDS or
+full sign-off run exists yet. Figures name the run or commit that gave them; the documents and scripts are those of
+this README's commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -27,12 +28,16 @@ run or commit that gave them.
 | Cells | about 50,000, ceiling 100,000 | 89,937 after synthesis | run 05 |
 | clk_core setup at SS, placed, ideal clocks | within about 55 ps | -100.7 ps, TNS -620 ps, 16 endpoints in the send classify stage | run 05 |
 | clk_tx setup at SS, placed, ideal clocks | within about 50 ps | +112 ps | run 05 |
+| clk_core setup at SS after the tree and repair | met | met (placement parasitics) | run 05 |
+| tx port setup and hold after the tree | met | setup -331 ps (34 endpoints), hold misses on the inputs | run 05 |
+| SLVT share | at most 28% | 7.09% placed | check-slvt, run 05 placed database |
 | Acknowledgment to RTT write | at most 11 core cycles | 9 alone, 10 back to back | unit bench tb_send_ack on 1c475ff |
-| Scan chains | at most 400 flops, one domain | 48 chains, 355 to 356 (clk_core), 277 (clk_tx), 173 (clk_ring) | scan shift simulation, run 02 database |
+| Scan chains | at most 400 flops, one domain | 48 chains, at most 362 flops, one domain each | check-scan-chains, run 05 placed database |
+| Scan shift | every chain shifts | 48 of 48 | scan shift simulation, run 02 database |
 | OCC pulses | two per capture window, none outside | passed in every domain | OCC pulse simulation, run 02 database |
 | Control outputs after reset | never unknown | passed | four-state reset simulation, run 02 database |
 | Setup and hold, all modes, SS and FF | met | not measured on a routed database | |
-| Skew, insertion delay, SLVT share, IR drop | 80 ps, 350 ps, 28%, 3% | not measured on a routed database | |
+| Skew, insertion delay, IR drop | 80 ps, 350 ps, 3% | not measured | |
 
 ## RTL freeze
 
@@ -43,20 +48,25 @@ review or a failing test, written in its commit.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the Murphi models; the full RTL at its planned sizes; the
-reference model and top-level testbench with coverage and mutants in CI; constraints for the three modes; crossing
-entries for the sign-off command; the flow through placement with its own floorplan, pin, OCC placement, power-grid,
-scan-replacement and stitching scripts; clock-tree hooks; the netlist simulations (scan shift, reset, OCC pulses).
+Closed: the specification, interface and review table; the Murphi models; the full RTL at its planned sizes, frozen;
+the reference model and top-level testbench with coverage and mutants in CI; constraints for the three modes; crossing
+entries for the sign-off command; the flow through the clock tree with its own floorplan, pin, OCC placement,
+power-grid, scan-replacement, stitching and clock-tree scripts; the netlist simulations (scan shift, reset, OCC
+pulses) and the physical checks (SLVT, scan chains, clock tree), each with a broken-input case; IR feed points from a
+bump array; the hand-off views target.
 
 Open:
 
-* Placed clk_core timing misses by 100.7 ps in the send classify stage (the connection table's send read multiplexer
-  and the classify arithmetic in one cycle, runs 03 and 05); the way to cut it is written in run 05.
-* The clk_tx port paths miss by about 330 ps once the tree is built, because the port flops sit behind clock gates on
-  a balanced tree; they need their own shallow branch (run 05).
-* Clock trees, routing, GDS and the full sign-off run of run 05, and with them every target in the last rows of the
-  table above.
+* The clk_tx port paths miss setup by 331 ps and the tx inputs miss hold once the tree is built, because the port
+  flops are clocked through OCC B, a balanced tree and clock gates; they need their own shallow branch (run 05).
+* The clock-tree stage stopped on RSZ-0060 when hold repair reached its buffer limit; the hook now catches it, and the
+  stage has to be run again before routing.
+* Placed clk_core timing missed by 100.7 ps in the send classify stage, which repair after the tree met; the RTL
+  change that would cut it is written in run 05 and was not made before the freeze.
+* Routing, GDS, IR drop, the full sign-off run in every mode, and the own checks on a final database.
 * Every item in signoff/pending.
+* The CI was not rehearsed end to end on a clean clone since the layout part was fixed; its parts were run
+  separately on this session's databases (`make function`, `signoff --early`, the flow and floorplan checks).
 
 ## Running it
 
