@@ -65,8 +65,9 @@ Open:
   change that would cut it is written in run 05 and was not made before the freeze.
 * Routing, GDS, IR drop, the full sign-off run in every mode, and the own checks on a final database.
 * Every item in signoff/pending.
-* The CI was not rehearsed end to end on a clean clone since the layout part was fixed; its parts were run
-  separately on this session's databases (`make function`, `signoff --early`, the flow and floorplan checks).
+* The CI passed at commit d4776b7 in 47 minutes. Since then its parts were run separately on this README's changes
+  (`make function`, and `signoff --early`, the flow checks and the floorplan check on run 05's placed database), but
+  not together on a clean clone.
 
 ## Running it
 
