@@ -71,6 +71,24 @@ Hold WNS / TNS                     ideal clocks         -138 ps / -9.9 ns
 Hold buffers                       -                    5,083
 =================================  ===================  ==========================
 
+A trial tree built with the same hooks on the same placed database, without timing repair, was read by the
+clock-tree check (``check-clock-tree``, slow corner, func constraints, placement parasitics with clock wires on M5).
+These are estimates, not the flow's result:
+
+=============  ===============  ==========  ==================================================================
+Domain         Insertion (ps)   Skew (ps)   Note
+=============  ===============  ==========  ==================================================================
+clk_core       671.7            204.5       83.5 ps over the flops alone; SRAM clock pins at 514 to 672 ps
+clk_tx         444.5            27.2
+clk_ring       324.6            16.4
+scan_clk       636.3            57.1
+=============  ===============  ==========  ==================================================================
+
+Against 350 ps of insertion and 80 ps of skew, clk_core, clk_tx and scan_clk are far over. In OCC A the ICGx1 drives
+its load at 154 ps of slew (64 ps in the ICG and 60 ps in the OR gate), and each functional clock gate has a tree of
+about three levels below it, which adds 80 to 100 ps. The next pass needs the OCC output stage sized for its load,
+the clock gates placed near the root with shallow trees below them, and the SRAM pins on earlier leaves.
+
 What was not reached
 --------------------
 

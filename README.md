@@ -37,7 +37,9 @@ this README's commit.
 | OCC pulses | two per capture window, none outside | passed in every domain | OCC pulse simulation, run 02 database |
 | Control outputs after reset | never unknown | passed | four-state reset simulation, run 02 database |
 | Setup and hold, all modes, SS and FF | met | not measured on a routed database | |
-| Skew, insertion delay, IR drop | 80 ps, 350 ps, 3% | not measured | |
+| Insertion delay, OCC included | at most 350 ps a domain | estimated 671.7 (clk_core), 444.5 (clk_tx), 324.6 (clk_ring), 636.3 (scan_clk) | check-clock-tree on a trial tree of run 05, no repair |
+| Skew | at most 80 ps a domain | estimated 204.5, 27.2, 16.4, 57.1 | as above |
+| IR drop | at most 3% a rail | not measured | |
 
 ## RTL freeze
 
@@ -57,6 +59,8 @@ bump array; the hand-off views target.
 
 Open:
 
+* Insertion delay is about twice the 350 ps budget in clk_core and scan_clk, and clk_core's skew is 204.5 ps
+  (estimates, run 05): the OCC output stage, the trees below the clock gates and the SRAM leaves need work.
 * The clk_tx port paths miss setup by 331 ps and the tx inputs miss hold once the tree is built, because the port
   flops are clocked through OCC B, a balanced tree and clock gates; they need their own shallow branch (run 05).
 * The clock-tree stage stopped on RSZ-0060 when hold repair reached its buffer limit; the hook now catches it, and the
