@@ -50,7 +50,8 @@ setup at 300 iterations over the worst tenth of the failing endpoints, hold at 5
 With those bounds, hold repair found 8,039 failing endpoints and inserted 5,083 buffers (+1.3% area). It ended at
 -138 ps (u_reg_ring.core_data_q[6]/D, not analysed yet) and -9.9 ns of TNS, most of it the tx inputs. Reaching the
 buffer limit ends repair_timing with the error RSZ-0060, which stopped the stage before it wrote its database. The
-hook now catches that error, and the stage was started again with it at the end of this session.
+hook now catches that error. Run again with it (commit a8421fd), the stage wrote its database, and global routing
+had just started when this record was written.
 
 Three constraint faults showed on the way and were fixed in the flow SDC before the final tree:
 
@@ -92,8 +93,8 @@ the clock gates placed near the root with shallow trees below them, and the SRAM
 What was not reached
 --------------------
 
-The clock-tree stage did not write its database, so skew and insertion delay per domain were not measured, and
-global and detailed routing, GDS and the sign-off run in every mode were not reached in this run. The fix that the
+Skew and insertion delay of the flow's own tree were not measured, and global and detailed routing, GDS and the
+sign-off run in every mode were not reached in this run. The fix that the
 tx port paths need is structural: the port flops must leave the clock gates (or the gates must hang on the OCC B
 output) and clk_tx needs a shallow tree of its own, about 180 ps at SS to the port flops, with the FIFO flops within
 80 ps of them.

@@ -63,8 +63,8 @@ Open:
   (estimates, run 05): the OCC output stage, the trees below the clock gates and the SRAM leaves need work.
 * The clk_tx port paths miss setup by 331 ps and the tx inputs miss hold once the tree is built, because the port
   flops are clocked through OCC B, a balanced tree and clock gates; they need their own shallow branch (run 05).
-* The clock-tree stage stopped on RSZ-0060 when hold repair reached its buffer limit; the hook now catches it, and the
-  stage has to be run again before routing.
+* The clock-tree stage first stopped on RSZ-0060 when hold repair reached its buffer limit; with the error caught it
+  wrote its database, and its own insertion and skew are not measured yet.
 * Placed clk_core timing missed by 100.7 ps in the send classify stage, which repair after the tree met; the RTL
   change that would cut it is written in run 05 and was not made before the freeze.
 * Routing, GDS, IR drop, the full sign-off run in every mode, and the own checks on a final database.
