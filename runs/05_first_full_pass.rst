@@ -35,6 +35,11 @@ events on one connection. Neither was made before the RTL freeze. Timing repair 
 Clock tree and repair
 ---------------------
 
+.. image:: clock_tree.png
+
+The picture shows the database after the tree and repair (4_cts.odb of this run) under the power grid: the ring
+banks east, the RTT macros north-west, the slot-table macros in the centre, clk_tx at the middle of the west edge.
+
 The tree uses SLVT BUFx12 buffers with clock wires modelled on M5. The 24 SRAM clock pins were taken off the clock
 nets before the tree and hung on the nearest register leaf after it (4 to 69 um from the leaf driver). The tree
 builder put the 569 clock gates of clk_core on a tree of their own and 3,789 registers on another.
