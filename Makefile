@@ -42,9 +42,13 @@ unit-benches:
 	sh tests/units/xbar_wheel_units.sh
 
 # The project's own checks of the final layout, each with its broken-input twin
+# The floorplan checks are a prerequisite too, so that make -k runs them when an earlier check fails.
 own-checks: unit-benches netlist-sims check-slvt check-slvt-bad check-clock-tree check-clock-tree-bad \
-  check-scan-chains check-scan-chains-bad
-	$(MAKE) check-floorplan check-floorplan-bad FLOORPLAN_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb
+  check-scan-chains check-scan-chains-bad check-floorplan-final
+
+.PHONY: check-floorplan-final
+check-floorplan-final:
+	$(MAKE) check-floorplan check-floorplan-bad FLOORPLAN_CHECK_ODB=$(ODB)
 
 # Full rebuild to GDS and the hand-off views, then sign-off and the own checks (outside CI). Both parts run, and
 # the target fails if either does.

@@ -51,7 +51,7 @@ check-slvt-bad:
 check-clock-tree:
 	$(call passes,clock_tree,$(call CLOCK_TREE_CHECK,$(ODB),clock_tree))
 
-# Eight clk_tx flops are moved behind eight buffers
+# Eight clk_tx flops are moved behind a string of 32 buffers
 check-clock-tree-bad:
 	@mkdir -p $(CHECKS_DIR)
 	timeout $(CHECK_TIMEOUT) $(OPENROAD_PYTHON) tests/cases/clock_tree/delay_leaf.py $(ODB) $(CHECKS_DIR)/clock_tree_bad.odb

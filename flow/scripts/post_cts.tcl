@@ -98,6 +98,12 @@ foreach {prefix pin_name} {u_occ_core clk_core u_occ_tx clk_tx} {
   utl::info FLW 332 "$prefix: $removed buffers removed between $pin_name and the OCC's output"
 }
 
+# One buffer at each of the two clock pins, ahead of the OCC and its control flops
+source $::env(POMPANO_FLOW_DIR)/scripts/clock_port_buffers.tcl
+foreach pin_name {clk_core clk_tx} {
+  pompano_buffer_clock_port $pin_name BUFx12_ASAP7_75t_SL
+}
+
 # Put the tx port flops and their clock gates on OCC B's output, ahead of the balanced clk_tx tree
 set tx_root [[[$block findInst u_occ_tx.u_clock_or] findITerm Y] getNet]
 foreach iterm $::tx_port_clock_pins {

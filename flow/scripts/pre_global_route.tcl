@@ -16,3 +16,18 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 360 "non-default rules taken off $ndr_nets clock nets"
+
+# Global-routing layer adjustments: more room held back on M2 and M3 for the cells' pin access, less on the layers
+# above. Run 07's global routing, with the platform's flat 0.25, used M2 and M3 to 54% and 55% and M7 to 11%, and its
+# first detailed-routing round left 81,387 violations, 45% of those listed on M2 and 29% on M3, in the dense logic of
+# the west and centre. Routed again from run 07's tree database (without its constraints, so clock nets counted as
+# signals), these settings cut the demand on M2 from 508k to 399k and on M3 from 705k to 466k, with 962 tracks of
+# overflow against 993 and the route in 6.5 minutes against 14. 0.55 on M2 and 0.45 on M3 with 0.25 above took the
+# horizontal room away and overflowed 6,250 tracks over the north centre; 0.4, 0.4 and 0.2 above left 1,419.
+# Set here rather than at the floorplan, so that the placer does not read them.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.2
+set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M7 0.1

@@ -78,6 +78,28 @@ proc settle_end {chain} {
   return $chain
 }
 
+# End a chain on the tx port flops. They are clocked from OCC B's output, ahead of the balanced clk_tx tree, so a
+# port flop that shifts into a tree flop misses hold by the tree's latency: in run 07 the port's send_tail_q flops
+# into the send FIFO storage missed by 153 ps at SS in func. A chain that holds port flops runs from east to west,
+# which brings the port flops at the west edge to its end, and any left before the end are moved there.
+proc port_flops_last {chain} {
+  set port {}
+  set rest {}
+  foreach item $chain {
+    if {[string match u_tx_port.* [[lindex $item 2] getName]]} {
+      lappend port $item
+    } else {
+      lappend rest $item
+    }
+  }
+  if {[llength $port] == 0} {
+    return $chain
+  }
+  set rest [lsort -integer -decreasing -index 0 $rest]
+  set port [lsort -integer -decreasing -index 0 $port]
+  return [concat $rest $port]
+}
+
 # Divide each domain into columns, and each column into chains stacked by height, ordered in a serpentine
 set chains {}
 foreach {domain count} $chain_plan {
@@ -94,7 +116,7 @@ foreach {domain count} $chain_plan {
       if {$row_index % 2} {
         set order [lreverse $order]
       }
-      lappend chains [settle_end $order]
+      lappend chains [settle_end [port_flops_last $order]]
       incr row_index
     }
   }

@@ -1,16 +1,17 @@
 # Clock tree with one late leaf
 
 # Run with openroad -python: delay_leaf.py LAYOUT.odb BROKEN.odb
-# Moves up to eight clk_tx flops of the largest clk_tx leaf net behind a string of eight BUFx2 cells placed beside
-# them, which makes those flops well over 100 ps late at the slow corner. The flops are renamed late_leaf_flop_N, so
-# that the checker's report shows that it found them.
+# Moves up to eight clk_tx flops of the largest clk_tx leaf net behind a string of 32 BUFx2 cells placed beside
+# them, so that those flops become the latest clk_tx pins at the slow corner and the checker's skew finding names
+# them. Eight buffers were too few on run 07's layout, whose send FIFO storage was later still (470.6 ps). The flops
+# are renamed late_leaf_flop_N, so that the checker's report shows that it found them.
 
 import re
 import sys
 
 import odb
 
-STAGES = 8
+STAGES = 32
 FLOPS = 8
 PASS_PATTERN = re.compile(r"^(BUF|HB|INV|CKINV)")
 
