@@ -79,3 +79,19 @@ if {[llength $port_gates] == 0 || [llength $::tx_port_clock_pins] == 0} {
 }
 utl::info FLW 324 [format "%d tx port clock pins taken off %s (%d clock gates sized to ICGx4), %d port flops SLVT" \
   [llength $::tx_port_clock_pins] [$tx_root getName] [llength $port_gates] $slvt_flops]
+
+# Size the other clock gates up to ICGx4 SLVT. Held where placement put them, each ICGx1 drove the wire to the root of
+# its gated tree alone: in run 07 one drove 29.4 fF with a 382 ps slew and 131 ps of delay, another 6.9 fF in 45 ps.
+# The tree builder then balanced the registers' ungated branch to the slowest gate with seven delay buffers (about
+# 150 ps), which gave clk_core 669 ps of insertion and 219 ps of skew at SS after routing. From run 07's placed
+# database, with the clock port buffers as well, sizing the gates took clk_core insertion at placement parasitics from
+# 631.1 to 588.2 ps and clk_tx from 405.1 to 380.1 ps (skew 301.2 to 258.5 ps), and after the tree's repair at SS
+# setup from -18.9 to -7.4 ps and hold from -206.7 ps (TNS -29.6 ns) to -129.0 ps (-21.1 ns).
+set sized_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+    incr sized_gates
+  }
+}
+utl::info FLW 325 "$sized_gates clock gates sized from ICGx1 to ICGx4 SLVT"
