@@ -3,7 +3,9 @@ Runs
 
 Each run that decided something has a record beside this table. Timing is at the slow corner in func mode with the
 flow's constraints; a dash marks a figure the stage does not give. Run 07's routed row comes from the sign-off
-command (func mode, SS, extracted), and its DRC column is the router's count after its first round.
+command (func mode, SS, extracted), and its DRC column is the router's count after its first round; run 08's likewise.
+Run 08's tree stage is not timed apart: the stage reports are skipped, and its figures come at global route. The
+trial row is the clock-gate sizing from run 07's placement (its tree database read with placement parasitics).
 
 =====  ========================  ==============  =========  ===========  =========  ========  ======  ============
 Run    Stage reached             Commit          WNS (ps)   TNS (ps)     Hold (ps)  Overflow  DRC     Cell area
@@ -20,6 +22,9 @@ Run    Stage reached             Commit          WNS (ps)   TNS (ps)     Hold (p
 07     clock tree and repair     698f835         -18.9      -43.5        -206.7     -         -       -
 07     global routing, repaired  06a5ef4         -98.1      -17,901      -197.4     993       -       -
 07     detailed routing, GDS     a0449af         -203.6     -42,660      -153.0     -         81,387  15,375 um2
+08     tree, gates sized, trial  ab71836         -7.4       -15.9        -129.0     -         -       -
+08     global routing, repaired  d6e3e89         -101.5     -8,929       -220.2     582       -       -
+08     make signoff              d6e3e89         -221.4     -24,230      -134.6     -         61,108  15,249 um2
 =====  ========================  ==============  =========  ===========  =========  ========  ======  ============
 
 Records:
@@ -34,3 +39,6 @@ Records:
   first detailed route that did not end inside the session
 * ``07_routed.rst``: a clean build to a routed database and GDS: the slot-table macros back to back, repair at global
   route, one round of detailed routing, and the first sign-off run on a routed layout
+* ``08_make_signoff.rst``: ``make signoff`` once from a clean checkout: global-routing layer adjustments, clock port
+  buffers and the tx chain order, one round of detailed routing, the sign-off command in every mode and the own checks;
+  the clock-gate sizing measured on run 07's placement

@@ -8,48 +8,52 @@ at 900 MHz, clk_tx at 1 GHz, and clk_ring and scan_clk at 100 MHz, signed off in
 
 ## Status
 
-The RTL is frozen at commit 09908c2 (see below). The design is not signed off. Run 07 built the frozen RTL from a clean
-build folder through placement, the clock tree, global routing with repair and one round of detailed routing to a
-routed database and GDS, and ran the sign-off command on it (runs/07_routed.rst). The layout is far from clean:
-detailed routing stopped after its first round with 81,387 violations (the sign-off routing check counts 64,921),
-and the misses stand in signoff/pending.
-Figures name the run or commit that gave them; run 07's flow scripts are those of commit a0449af, and the documents
-and scripts are those of this README's commit.
+The RTL is frozen at commit 09908c2 (see below). The design is not signed off. `make signoff` ran once as one command
+on a clean clone of commit d6e3e89 (run 08, runs/08_make_signoff.rst): it built the frozen RTL through placement,
+the clock tree, global routing with repair and one round of detailed routing to a routed database, GDS and the
+hand-off views, ran the sign-off command in func, shift and capture at SS, TT and FF, and then the project's own
+checks. The verdict is SIGNOFF FAIL, and every miss stands in signoff/pending. The layout is far from clean:
+detailed routing stopped after its first round with 61,108 violations (the sign-off routing check counts 45,746).
+Figures name the run or commit that gave them. Run 08's scripts are those of d6e3e89; commit ab71836, after it,
+sizes the clock gates before the tree, which was measured through the tree's repair only (runs/08_make_signoff.rst).
+The documents and scripts are those of this README's commit.
 
-![Routed design](runs/routed.png)
+![Routed design](runs/routed_08.png)
 
-The picture shows run 07's final database without the supply nets: the ring banks in the north and south rows of the
-east part, the RTT macros in the north-west, the two slot-table macros back to back in the centre.
+The picture shows run 08's final database without the supply nets: the ring banks in the north and south rows of the
+east part, the RTT macros in the north-west, the two slot-table macros back to back in the centre under the routing.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| send_interval_milli | at most 2,000 | 1,321 | `make function` on 09908c2 |
-| ack_interval_milli | at most 2,000 | 2,000 | `make function` on 09908c2 |
-| drain_interval_milli | at most 1,000 | 997 | `make function` on 09908c2 |
-| RTL coverage, lines and branches | at least 90% each | 99.6%, 99.8% | `make function` on 09908c2 |
-| Mutants, all modules and control logic | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | `make function` on 09908c2 |
-| Cells | about 50,000, ceiling 100,000 | 89,851 after synthesis | run 07 |
+| send_interval_milli | at most 2,000 | 1,321 | `make function` on 09908c2; sign-off, run 08 |
+| ack_interval_milli | at most 2,000 | 2,000 | as above |
+| drain_interval_milli | at most 1,000 | 997 | as above |
+| RTL coverage, lines and branches | at least 90% each | 99.6%, 99.8% | as above |
+| Mutants, all modules and control logic | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | as above |
+| Cells | about 50,000, ceiling 100,000 | 89,851 after synthesis | run 08 |
 | clk_core setup at SS, placed, ideal clocks | within about 55 ps | -100.7 ps, TNS -620 ps, 16 endpoints in the send classify stage | run 05 |
-| Setup at SS after the tree and repair, flow constraints | met | -18.9 ps, TNS -43.5 ps (tx_send_ready) | run 07, placement parasitics |
-| Setup at SS at global route, after repair | met | -98.1 ps, TNS -17.9 ns | run 07 |
-| Hold after the tree, flow constraints | met | -206.7 ps, TNS -29.6 ns, at the 5% buffer limit | run 07, placement parasitics |
-| Global routing overflow | none | 993 tracks, at most 14 a cell | run 07 |
-| Detailed routing violations | none | 81,387 after the first round (sign-off: 64,921, 12,465 shorts) | run 07 |
-| Setup at SS, routed, extracted | met | -203.6 ps in func, 985 endpoints, TNS -42.66 ns; tx outputs -12.9 ps | sign-off, run 07 |
-| Hold, routed, extracted | met in every mode and corner | -185.0 ps (shift, SS); func -153.0 (SS) to -122.4 ps (FF) | sign-off, run 07 |
-| Slew | at most 320 ps | 877 pins over at SS, worst 427.5 ps | sign-off, run 07 |
-| Standard-cell area, utilization | - | 15,375 um2, 59.3% with the macros | sign-off, run 07 |
-| Power (workload) | - | 142.9 mW, 123.0 of it in the macros (estimate: SRAM powers from their views) | sign-off, run 07 |
-| IR drop | at most 3% a rail | VDD 5.79%, VSS 5.26% (estimates) | sign-off, run 07 |
-| SLVT share | at most 28% | 9.87% | check-slvt, run 07 final database |
-| Scan chains | at most 400 flops, one domain | 48 chains, at most 362 flops, one domain each | check-scan-chains, run 07 final database |
-| Scan shift | every chain shifts | 48 of 48 | scan shift simulation, run 07 final database |
-| OCC pulses | two per capture window, none outside | passed in every domain | OCC pulse simulation, run 07 final database |
-| Control outputs after reset | never unknown | passed, 6,250 samples | four-state reset simulation, run 07 final database |
-| Insertion delay, OCC included | at most 350 ps a domain | 668.9 (clk_core), 470.6 (clk_tx), 324.2 (clk_ring), 641.9 (scan_clk) | check-clock-tree, run 07 final database, extracted |
-| Skew | at most 80 ps a domain | 218.7, 372.0 (tx port branch against the FIFO tree), 26.3, 62.7 | as above |
-| Floorplan rules | met | passed, 55.6% utilization | check-floorplan, run 07 final database |
-| Acknowledgment to RTT write | at most 11 core cycles | 9 alone, 10 back to back | unit bench tb_send_ack on 1c475ff |
+| Setup at SS after the tree and repair, flow constraints | met | -18.9 ps, TNS -43.5 ps (run 07); -7.4 ps with the clock gates sized | run 07 and ab71836 on run 07's placement, placement parasitics |
+| Hold after the tree, flow constraints | met | -206.7 ps, TNS -29.6 ns (run 07); -129.0 ps, -21.1 ns with the clock gates sized, both at the 5% buffer limit | as above |
+| Global routing overflow | none | 582 tracks, at most 13 a cell | run 08 |
+| Setup at SS at global route, after repair | met | -101.5 ps, TNS -8.9 ns | run 08 |
+| Detailed routing violations | none | 61,108 after the first round (sign-off: 45,746, 8,317 shorts) | run 08 |
+| Setup, routed, extracted | met in every mode and corner | -221.4 ps in func at SS, 576 endpoints, TNS -24.23 ns; met at TT and FF; tx outputs -24.8 ps | sign-off, run 08 |
+| Hold, routed, extracted | met in every mode and corner | -232.0 ps (shift, SS); func -134.6 (SS) to -117.8 ps (FF) | sign-off, run 08 |
+| Clock tree, clock-pin slew | a built tree; at most 60 ps at TT | tree passes; 709 pins over, worst 310.7 ps | sign-off, run 08 |
+| Slew, capacitance | at most 320 ps; Liberty | 827 pins over at SS, worst 586.7 ps; one pin at 24.1 fF against 23.04 | sign-off, run 08 |
+| Standard-cell area, utilization | - | 15,249 um2, 59.1% with the macros | sign-off, run 08 |
+| Power (workload) | - | 142.6 mW, 123.0 of it in the macros (estimate: SRAM powers from their views) | sign-off, run 08 |
+| IR drop | at most 3% a rail | VDD 5.75%, VSS 5.30% (estimates) | sign-off, run 08 |
+| DRC, LVS | clean | 3,651 DRC markers under 20 rules; 2,511 shorts | sign-off, run 08 |
+| SLVT share | at most 28% | 8.94% | check-slvt, run 08 |
+| Scan chains | at most 400 flops, one domain | 48 chains, at most 362 flops, one domain each | check-scan-chains, run 08 |
+| Scan shift | every chain shifts | 48 of 48 | scan shift simulation, run 08 |
+| OCC pulses | two per capture window, none outside | passed in every domain | OCC pulse simulation, run 08 |
+| Control outputs after reset | never unknown | passed, 6,250 samples | four-state reset simulation, run 08 |
+| Insertion delay, OCC included | at most 350 ps a domain | 692.9 (clk_core), 397.7 (clk_tx), 329.6 (clk_ring), 641.1 (scan_clk) | check-clock-tree, run 08, extracted |
+| Skew | at most 80 ps a domain | 197.2, 281.4 (tx port branch against the FIFO tree), 15.4, 62.2 | as above |
+| Floorplan rules | met | passed | check-floorplan, run 08 |
+| Acknowledgment to RTT write | at most 11 core cycles | 9 alone, 10 back to back | unit bench tb_send_ack on 1c475ff; 9 in run 08 |
 
 ## RTL freeze
 
@@ -62,37 +66,39 @@ review or a failing test, written in its commit.
 
 Closed: the specification, interface and review table; the Murphi models; the full RTL at its planned sizes, frozen;
 the reference model and top-level testbench with coverage and mutants in CI; constraints for the three modes; crossing
-entries for the sign-off command; the flow from a clean build folder to a routed database and GDS with its own floorplan,
-pin, OCC and tx port placement, power-grid, scan-replacement, stitching, clock-tree and global-routing scripts and
-repair at global route (run 07); the sign-off command run on that layout in func, shift and capture at SS, TT and FF,
-with every miss in signoff/pending; the project's own checks run on the final database (scan shift, reset and OCC
-pulse simulations, SLVT share, scan chains, floorplan and clock tree, each with a broken-input case); IR drop with
-feed points from a bump array; the hand-off views target.
+entries for the sign-off command; the flow from a clean checkout to a routed database, GDS and hand-off views with its
+own floorplan, pin, OCC and tx port placement, power-grid, scan-replacement, stitching, clock-tree, clock-port buffer
+and global-routing scripts and repair at global route; `make signoff` run once as one command from a clean checkout
+(run 08), with the sign-off command in func, shift and capture at SS, TT and FF and every miss in signoff/pending; the
+project's own checks on the final database (scan shift, reset and OCC pulse simulations, SLVT share, scan chains,
+floorplan and clock tree), each with a broken-input case that fails with its finding; IR drop with feed points from a
+bump array; the hand-off views.
 
 Open (each with its figure in signoff/pending):
 
-* Detailed routing stops after its first round, with 81,387 violations, mostly on M2 and M3 in the dense logic of the
-  west and centre, so the GDS has shorts (LVS traces 3,184) and DRC fails under 20 of the deck's 23 rules. A round
-  takes about 30 minutes at 41 to 43 GB. The power grid's M6 to M7 via arrays need a wider cut pitch (46 V6 spacing
-  faults). Global routing still leaves 993 tracks of overflow at the slot-table pair. The next pass spreads the logic
-  over the free area beside the ring banks and reserves M2 and M3 room for pin access (run 07, What is open).
-* Setup at SS misses by 203.6 ps (985 endpoints) after routing, and hold by up to 185 ps in every mode: hold repair
-  after the tree stops at its 5% buffer limit, with the scan_clk skew between the ring and core domains in shift and
-  the clk_tx scan chains from the early port flops into the send FIFO storage. Slew is over its limit at 877 pins.
-* Clock insertion is 668.9, 470.6 and 641.9 ps (clk_core, clk_tx, scan_clk) against 350, and skew 218.7 and 372.0 ps
-  (clk_core, clk_tx) against 80; the clock ports reach their OCCs and the OCC control flops with no buffer, and 700
-  clock pins have more than 60 ps of slew at TT.
-* IR drop is 5.79% on VDD and 5.26% on VSS against 3% (estimates: the SRAM powers come from their views and the
+* Detailed routing stops after its first round, with 61,108 violations, most on M2, M4 and M3, so the GDS has shorts
+  (LVS traces 2,511) and DRC fails under 20 of the deck's rules, most of them on M4 to M6 west of the slot-table pair,
+  where global routing leaves most of its 582 tracks of overflow. The global-routing layer adjustments of run 08 cut
+  the first round's violations by a quarter and its time from 30 to 18 minutes (14 threads, 40.5 GB); convergence
+  needs further rounds. The 74 V6 spacing markers lie at routed vias, not in the grid's via arrays.
+* Setup at SS misses by 221.4 ps (576 endpoints) after routing, and hold by up to 232 ps in shift and 134.6 ps in func:
+  hold repair after the tree stops at its 5% buffer limit, the ring domain's registers meet core-domain registers
+  whose scan_clk comes about 320 ps later, and clock leaves detoured by the unfinished routing delay their flops.
+  Slew is over its limit at 827 pins, clock-pin slew at 709, and one pin is over its capacitance limit.
+* Clock insertion is 692.9, 397.7 and 641.1 ps (clk_core, clk_tx, scan_clk) against 350, and skew 197.2 and 281.4 ps
+  (clk_core, clk_tx) against 80. Sizing the clock gates (ab71836) took clk_core from 631.1 to 588.2 ps at placement
+  parasitics on run 07's placement; it has not been routed.
+* IR drop is 5.75% on VDD and 5.30% on VSS against 3% (estimates: the SRAM powers come from their views and the
   configuration).
-* The clock-tree check's broken case no longer shows its finding, since clk_tx already fails on a later pin; the
-  RTL-to-netlist sign-off check has given no result on run 07's netlist: killed for memory beside the other groups,
-  and not ended after 30 minutes alone when this README was written.
+* The RTL-to-netlist check gave no result in run 08: killed for memory (exit -9) beside the other checks. Its run
+  alone is recorded in runs/08_make_signoff.rst. The mutants check also lost its survivors' equivalence proofs to
+  memory and passed without them.
+* The record check fails: runs/signoff.csv holds run 07's figures, and a run with `--record` has not been made since.
 * Placed clk_core timing missed by 100.7 ps in the send classify stage, which repair after the tree met; the RTL
   change that would cut it is written in run 05 and was not made before the freeze.
-* `make signoff` as one command has not been run: run 07 ran its parts (the flow stages, then the sign-off groups and
-  the own checks) from a clean build folder, with the stages redone where a setting changed (runs/07_routed.rst).
-* The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit da69a93 with an empty HOME in 35 minutes.
-  Later commits change only this README.
+* The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit da69a93 with an empty HOME in 35 minutes, and
+  runs the flow only through global placement; later commits change the flow scripts after that point, the chain
+  order and the records.
 
 ## Running it
 
