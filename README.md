@@ -96,9 +96,9 @@ Open (each with its figure in signoff/pending):
 * The record check fails: runs/signoff.csv holds run 07's figures, and a run with `--record` has not been made since.
 * Placed clk_core timing missed by 100.7 ps in the send classify stage, which repair after the tree met; the RTL
   change that would cut it is written in run 05 and was not made before the freeze.
-* The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit da69a93 with an empty HOME in 35 minutes, and
-  runs the flow only through global placement; later commits change the flow scripts after that point, the chain
-  order and the records.
+
+The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit 52f735c with an empty HOME in 25 minutes. It runs
+the flow only through global placement. Later commits change only this README and the run records.
 
 ## Running it
 
