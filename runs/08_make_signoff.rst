@@ -99,7 +99,10 @@ straps, whose M6 to M7 via arrays already have a 0.08 um cut pitch (48 nm betwee
 
 The RTL-to-netlist check gave no result in the full run: its Yosys session was killed for memory (exit -9) while the
 other checks ran beside it. Its fallback reader then stopped on a construct of the RTL (async_fifo.sv, line 25) that
-the plain Verilog reader does not take. The mutants check also lost its equivalence proofs of survivors to memory and
+the plain Verilog reader does not take. Run alone afterwards (``--only rtl``, its own output folder), it was first
+killed for memory after 17 minutes (23 GB) when the CI's mutant proofs (24 GB) started beside it. The second try,
+with nothing beside it, read the RTL, built its simulator, ran ABC on the points left after 66 minutes, and was
+stopped unfinished after 95 minutes at 22 GB so that this record could land. The mutants check also lost its equivalence proofs of survivors to memory and
 passed without them (28 of 30 and 16 of 20 caught). The record check failed because runs/signoff.csv still holds run
 07's figures: hold slack and wire length moved by more than 2%, and six bench figures were never written there.
 

@@ -90,8 +90,9 @@ Open (each with its figure in signoff/pending):
   parasitics on run 07's placement; it has not been routed.
 * IR drop is 5.75% on VDD and 5.30% on VSS against 3% (estimates: the SRAM powers come from their views and the
   configuration).
-* The RTL-to-netlist check gave no result in run 08: killed for memory (exit -9) beside the other checks. Its run
-  alone is recorded in runs/08_make_signoff.rst. The mutants check also lost its survivors' equivalence proofs to
+* The RTL-to-netlist check gave no result in run 08: killed for memory (exit -9) beside the other checks. Run alone
+  with nothing beside it, it needed 22 GB and had not ended after 95 minutes, when it was stopped
+  (runs/08_make_signoff.rst). The mutants check also lost its survivors' equivalence proofs to
   memory and passed without them.
 * The record check fails: runs/signoff.csv holds run 07's figures, and a run with `--record` has not been made since.
 * Placed clk_core timing missed by 100.7 ps in the send classify stage, which repair after the tree met; the RTL
