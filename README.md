@@ -99,7 +99,8 @@ Open (each with its figure in signoff/pending):
   change that would cut it is written in run 05 and was not made before the freeze.
 
 The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit 52f735c with an empty HOME in 25 minutes. It runs
-the flow only through global placement. Later commits change only this README and the run records.
+the flow only through global placement. Later commits change only this README, the run records and one reason in
+signoff/pending.
 
 ## Running it
 
