@@ -6,7 +6,8 @@ NETLIST_CASES = tests/cases/netlist
 NETLIST_PYTHON = $(or $(PYTHON_EXE),python3)
 BREAK_DATABASE = openroad -no_init -no_splash -exit -python
 
-.PHONY: netlist-sims scan-shift scan-shift-bad reset-xcheck-netlist reset-xcheck-bad occ-pulse-netlist occ-pulse-bad
+.PHONY: netlist-sims scan-shift scan-shift-bad reset-xcheck-netlist reset-xcheck-bad occ-pulse-netlist occ-pulse-bad \
+  occ-pulse-sdf occ-pulse-sdf-bad
 
 # Run a check on a broken input; it must fail, and its log must name the fault ($(1) log, $(2) command, $(3) pattern)
 define expect_failure
@@ -17,7 +18,8 @@ define expect_failure
 	echo "$(1): failed as expected"
 endef
 
-netlist-sims: scan-shift scan-shift-bad reset-xcheck-netlist reset-xcheck-bad occ-pulse-netlist occ-pulse-bad
+netlist-sims: scan-shift scan-shift-bad reset-xcheck-netlist reset-xcheck-bad occ-pulse-netlist occ-pulse-bad \
+  occ-pulse-sdf occ-pulse-sdf-bad
 
 # Shift a pattern through every chain
 scan-shift:
@@ -60,3 +62,20 @@ occ-pulse-bad:
 	$(call expect_failure,$(NETLIST_SIMS)/occ_pulse_open/run.log,\
 	  $(NETLIST_PYTHON) scripts/occ_pulse_sim.py --patch tests/cases/occ_scan_path_open.patch \
 	  --build $(NETLIST_SIMS)/occ_pulse_open,^FAIL clk_core scan_en low: scan_clk edge)
+
+# Count the pulses again with SS and FF delays from the layout
+# Parasitics come from the SPEF beside the database where there is one, else from placement.
+OCC_SPEF ?= $(wildcard $(ODB:.odb=.spef))
+OCC_SDF_RUN = $(NETLIST_PYTHON) scripts/occ_pulse_sim.py --odb $(ODB) $(if $(OCC_SPEF),--spef $(OCC_SPEF)) --timeout 3600
+
+occ-pulse-sdf:
+	$(OCC_SDF_RUN) --sdf-corner ss --build $(NETLIST_SIMS)/occ_pulse_sdf_ss
+	$(OCC_SDF_RUN) --sdf-corner ff --build $(NETLIST_SIMS)/occ_pulse_sdf_ff
+
+occ-pulse-sdf-bad:
+	$(call expect_failure,$(NETLIST_SIMS)/occ_pulse_sdf_narrow/run.log,\
+	  $(OCC_SDF_RUN) --sdf-corner ss --sdf-edit $(NETLIST_CASES)/narrow_occ_pulse.py \
+	  --build $(NETLIST_SIMS)/occ_pulse_sdf_narrow,^FAIL clk_core capture: pulse 0 .* is not a full PLL pulse)
+	$(call expect_failure,$(NETLIST_SIMS)/occ_pulse_sdf_setup/run.log,\
+	  $(OCC_SDF_RUN) --sdf-corner ss --sdf-edit $(NETLIST_CASES)/tighten_occ_gate_setup.py \
+	  --build $(NETLIST_SIMS)/occ_pulse_sdf_setup,^FAIL timing SETUP in a capture window: .*u_occ_core.*u_pll_gate/u_icg pin ENA)

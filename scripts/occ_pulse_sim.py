@@ -13,11 +13,17 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "tests" / "netlist"))
 
+import back_annotation  # noqa: E402
 import gate_level  # noqa: E402
 from gate_level import SimulationError, liberty_file  # noqa: E402
 
+TIMING_LINE = re.compile(r"^TIMING (SETUP|HOLD|WIDTH) (.+?)\.(setup_hold|width)_(\w+)(?:\.judge)? "
+                         r"at ([\d.]+) ps: (.*)$")
 OUTPUT_LINES = (re.compile(r"^occ_pulse: "), re.compile(r"^  clk_(core|tx|ring)[ :]"), re.compile(r"^FAIL "),
-                re.compile(r"^OCC PULSE (PASS$|FAIL: )"), re.compile(r"^\S+: \$finish called at \d+ \(1ps\)$"))
+                re.compile(r"^OCC PULSE (PASS$|FAIL: )"), re.compile(r"^\S+: \$finish called at \d+ \(1(ps|fs)\)$"),
+                TIMING_LINE)
+IGNORED_WARNING = re.compile(r"^\S+:\d+: warning: Timing checks are not supported\.( Delayed reference and data "
+                             r"signals become copies of the original reference and data signals\.)?$")
 
 
 def fail(message):
@@ -97,12 +103,20 @@ def select_pin(text, occ_instance):
     return None, None
 
 
+# Spell a given pin as the SDF simulation's netlist does
+def dotted_instance(pin, args):
+    if not pin or not args.sdf_corner or not pin.startswith("\\"):
+        return pin
+    instance, _, rest = pin.partition(" ")
+    return instance.replace(".", "/") + " " + rest
+
+
 # Write the probes and forced pins for the bench
 def probe_header(netlist, args, build):
     text = Path(netlist).read_text()
     defines = {}
     for domain, occ_instance in [("CORE", "u_occ_core"), ("TX", "u_occ_tx")]:
-        given = getattr(args, f"force_{domain.lower()}")
+        given = dotted_instance(getattr(args, f"force_{domain.lower()}"), args)
         if given:
             defines[f"FORCE_{domain}"] = ("dut." if args.block else "") + given
             defines[f"FORCE_{domain}_LEVEL"] = args.force_level
@@ -117,7 +131,7 @@ def probe_header(netlist, args, build):
     # Probe the clock pin of one reset synchronizer flop per domain
     if args.block:
         for domain, reset_instance in [("CORE", "u_reset_core"), ("TX", "u_reset_tx"), ("RING", "u_reset_ring")]:
-            given = getattr(args, f"probe_{domain.lower()}")
+            given = dotted_instance(getattr(args, f"probe_{domain.lower()}"), args)
             if given:
                 defines[f"PROBE_{domain}"] = f"dut.{given}"
                 continue
@@ -131,6 +145,86 @@ def probe_header(netlist, args, build):
     header.write_text("".join(f"`define {key} {value}\n" for key, value in defines.items()))
     for key, value in defines.items():
         print(f"{key}: {value}")
+
+
+# Write the SDF files, the cell models and the annotation calls for the bench
+def back_annotate(args, netlist, build, macros):
+    corner = args.sdf_corner
+    if args.odb:
+        runs = [(back_annotation.write_sdf(corner, build, args.timeout, database=args.odb, spef=args.spef), ["dut"])]
+    else:
+        runs = [(back_annotation.write_sdf(corner, build, args.timeout, netlist=netlist, top=top, clock_ports=ports),
+                 scopes)
+                for top, ports, scopes in [("occ", ["pll_clk", "scan_clk"], ["u_occ_core", "u_occ_tx"]),
+                                           ("clock_mux", ["clk0", "clk1"], ["u_ring_clock_mux"])]]
+
+    # Change the delays, for the negative checks
+    if args.sdf_edit:
+        for sdf, _ in runs:
+            run([sys.executable, Path(args.sdf_edit).resolve(), sdf], build / f"edit_{sdf.stem}.log", args.timeout)
+            print((build / f"edit_{sdf.stem}.log").read_text(), end="")
+
+    simulated = back_annotation.simulation_netlist(netlist, build)
+    models, checks = back_annotation.kit_models([simulated], build)
+    keep = checked = None
+    if args.annotate == "clock":
+        keep, checked = back_annotation.clock_network(netlist, models, macros,
+                                                      ["clk_core", "clk_tx", "clk_ring", "scan_clk"],
+                                                      ["u_occ_core", "u_occ_tx", "u_ring_clock_mux"])
+    lines = ["initial begin"]
+    limits = []
+    totals = {}
+    for sdf, scopes in runs:
+        copy, defparams, figures = back_annotation.prepare(sdf, corner, checks, build, scopes, keep, checked)
+        for scope in scopes:
+            lines.append(f'  $sdf_annotate("{copy}", {scope});')
+        limits += defparams
+        for key, value in figures.items():
+            totals[key] = totals.get(key, 0) + value * len(scopes)
+    lines.append("end")
+    header = build / "occ_pulse_sdf.vh"
+    header.write_text("\n".join(lines + limits) + "\n")
+    print(f"annotation at {corner}: " + ", ".join(f"{value} {key}" for key, value in sorted(totals.items())))
+    print(f"{len(limits)} timing-check limits set from the SDF")
+    if not limits:
+        fail("the SDF gave no limit to any timing check")
+    return simulated, [models, ROOT / "tests" / "netlist" / "timing_check.sv"], totals
+
+
+# Sort the timing-check reports by capture window and cell
+# A capture window is where the burst is timed, so any report there fails. The first stage of a synchronizer
+# samples an asynchronous input by design and is only counted. Elsewhere a report fails only inside an OCC,
+# because the bench moves scan_en and scan_mode while the PLL clocks run, which the block's other flops may see.
+def judge_timing(output):
+    windows = [(int(a), int(b)) for a, b in re.findall(r"^occ_pulse: capture window (\d+) to (\d+) ps$", output, re.M)]
+    counts = {"capture": 0, "synchronizer": 0, "occ": 0, "elsewhere": 0}
+    failures = []
+    for line in output.splitlines():
+        match = TIMING_LINE.match(line)
+        if not match:
+            continue
+        kind, instance, _, pin, at, detail = match.groups()
+        instance = instance.rstrip()
+        at = float(at)
+        if "stage1" in instance:
+            counts["synchronizer"] += 1
+            continue
+        if any(start <= at < stop for start, stop in windows):
+            counts["capture"] += 1
+            failures.append(f"FAIL timing {kind} in a capture window: {instance} pin {pin} at {at:.1f} ps, {detail}")
+        elif "u_occ_" in instance:
+            counts["occ"] += 1
+            failures.append(f"FAIL timing {kind} in an OCC: {instance} pin {pin} at {at:.1f} ps, {detail}")
+        else:
+            counts["elsewhere"] += 1
+    print(f"timing checks: {counts['capture']} reports in capture windows, {counts['occ']} in the OCCs elsewhere, "
+          f"{counts['synchronizer']} at synchronizer first stages (allowed), {counts['elsewhere']} at other flops "
+          f"outside capture windows (reported only)")
+    if not windows:
+        failures.append("FAIL no capture window reported by the bench")
+    for failure in failures[:10]:
+        print(failure)
+    return failures
 
 
 def summary(output):
@@ -155,6 +249,15 @@ def main():
     parser.add_argument("--force-tx", help="output pin of the scan-side select flop of OCC B (below dut for --block)")
     parser.add_argument("--force-level", default="1'b1", help="level forced on those pins to read as 1 (1'b0 for QN)")
     parser.add_argument("--model", action="append", default=[], help="extra Verilog model, such as a macro")
+    parser.add_argument("--sdf-corner", choices=sorted(back_annotation.CORNERS),
+                        help="back-annotate delays at this corner from an SDF written by OpenSTA (zero delay without)")
+    parser.add_argument("--spef", help="parasitics for the SDF of --odb (estimated from placement without)")
+    parser.add_argument("--sdf-edit", help="run this script on each SDF before annotation, for the negative checks")
+    parser.add_argument("--annotate", choices=["all", "clock"],
+                        help="annotate every cell, or only the clock paths and the OCCs with their input logic "
+                             "(default: clock with --odb, all for the synthesized OCC)")
+    parser.add_argument("--width-tolerance", type=int, default=50,
+                        help="ps by which an annotated pulse may differ from the functional clock's high and low time")
     parser.add_argument("--build", default=str(ROOT / "build" / "rtl-periph" / "occ_pulse"))
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each tool")
     args = parser.parse_args()
@@ -171,6 +274,16 @@ def main():
         fail("--block needs --netlist")
     if args.patch and (args.netlist or args.odb):
         fail("--patch applies to the synthesized RTL only")
+    if args.sdf_corner and args.netlist:
+        fail("--sdf-corner needs --odb or the synthesized OCC")
+    if (args.spef or args.sdf_edit) and not args.sdf_corner:
+        fail("--spef and --sdf-edit need --sdf-corner")
+    if args.spef and not args.odb:
+        fail("--spef needs --odb")
+    if args.annotate == "clock" and not args.odb:
+        fail("--annotate clock needs --odb")
+    if args.annotate is None:
+        args.annotate = "clock" if args.odb else "all"
 
     try:
         # Get the netlist
@@ -183,34 +296,62 @@ def main():
         extra = [Path(m).resolve() for m in args.model]
         if args.block:
             extra = gate_level.macro_models() + extra
-        defined = gate_level.output_pins(extra).keys()
-        models = gate_level.cell_models([netlist], build, args.timeout, defined) + extra
-        probe_header(netlist, args, build)
+        flags = []
+        plusargs = [f"+netlist={netlist}", f"+database={Path(args.odb).resolve() if args.odb else 'none'}"]
+        if args.sdf_corner:
+            simulated, models, totals = back_annotate(args, netlist, build, extra)
+            models += extra
+            selection = back_annotation.CORNERS[args.sdf_corner][1]
+            flags = ["-gspecify", "-ginterconnect", f"-T{selection}", "-DSDF"]
+            plusargs += [f"+corner={args.sdf_corner}", f"+width_tolerance={args.width_tolerance}"]
+        else:
+            simulated = netlist
+            defined = gate_level.output_pins(extra).keys()
+            models = gate_level.cell_models([netlist], build, args.timeout, defined) + extra
+        probe_header(simulated, args, build)
         simulation = build / "occ_pulse.vvp"
         simulation.unlink(missing_ok=True)
         compile_log = build / "iverilog.log"
-        gate_level.run(["iverilog", "-g2012", "-o", simulation, "-s", "occ_pulse_tb", "-I", build]
-                       + (["-DBLOCK"] if args.block else []) + [ROOT / "tests" / "occ_pulse_tb.sv", netlist] + models,
-                       compile_log, args.timeout)
-        complaints = [line for line in compile_log.read_text().splitlines() if line.strip()]
+        gate_level.run(["iverilog", "-g2012", "-o", simulation, "-s", "occ_pulse_tb", "-I", build] + flags
+                       + (["-DBLOCK"] if args.block else [])
+                       + [ROOT / "tests" / "occ_pulse_tb.sv", simulated] + models, compile_log, args.timeout)
+        compile_lines = [line for line in compile_log.read_text().splitlines() if line.strip()]
+        complaints = [line for line in compile_lines if not IGNORED_WARNING.match(line)]
         if complaints:
             print("\n".join(complaints[:20]))
             fail(f"iverilog reported {len(complaints)} lines, see {compile_log}")
+        if args.sdf_corner:
+            print(f"iverilog ignored {len(compile_lines)} of the kit's $setuphold and $width checks "
+                  "(the cell models carry the project's checks instead)")
 
         # Run the bench
         log = build / "occ_pulse.log"
-        gate_level.run(["vvp", "-n", simulation], log, args.timeout)
+        gate_level.run(["vvp", "-n", simulation] + (["-sdf-warn"] if args.sdf_corner else []) + plusargs, log,
+                       args.timeout)
     except SimulationError as error:
         fail(str(error))
 
     # Judge the bench's verdict and every line of its output
     output = log.read_text()
-    print(output, end="")
+    timing = [line for line in output.splitlines() if line.startswith("TIMING ")]
+    print("".join(line + "\n" for line in output.splitlines() if not line.startswith("TIMING ")), end="")
+    for line in timing[:20]:
+        print(line)
+    if len(timing) > 20:
+        print(f"... {len(timing) - 20} more timing-check reports in {log}")
+    annotation = [line for line in output.splitlines() if line.startswith("SDF ")]
+    if annotation:
+        print("\n".join(annotation[:10]))
+        fail(f"SDF annotation reported {len(annotation)} problems, see {log}")
     unparsed = [line for line in output.splitlines() if not any(p.match(line) for p in OUTPUT_LINES)]
-    figures = f"{netlist.name}, {summary(output)}, {time.time() - started:.0f} s"
+    corner = f"at {args.sdf_corner}" if args.sdf_corner else "in zero delay"
+    source = f"{netlist.name} from {Path(args.odb).name}" if args.odb else netlist.name
+    figures = f"{source} {corner}, {summary(output)}, {time.time() - started:.0f} s"
     if unparsed:
         fail(f"unexpected simulator output: {unparsed[0]}")
-    if not re.search(r"^OCC PULSE PASS$", output, re.M) or re.search(r"^(FAIL|OCC PULSE FAIL)", output, re.M):
+    timing_failures = judge_timing(output) if args.sdf_corner else []
+    if not re.search(r"^OCC PULSE PASS$", output, re.M) or re.search(r"^(FAIL|OCC PULSE FAIL)", output, re.M) \
+            or timing_failures:
         fail(figures)
     print(f"OCC PULSE PASS: {figures}")
 

@@ -25,6 +25,19 @@ module occ_pulse_tb;
 
   `include "occ_pulse_probes.vh"
 
+  // Allow clock latency and width error only with delays
+  // A probe pulse belongs to the latest source edge at most LATENCY_LIMIT before it. The limit stays well under
+  // the three PLL cycles between a capture trigger and its first pulse, so a burst pulse is never taken for a
+  // scan_clk pulse.
+`ifdef SDF
+  localparam time LATENCY_LIMIT = 1000;
+  `include "occ_pulse_sdf.vh"
+`else
+  localparam time LATENCY_LIMIT = 0;
+`endif
+  time tolerance = 0;
+  time latency_seen = 0;
+
 `ifdef BLOCK
   // Hold every other input quiet
   pompano_rtx dut (
@@ -176,70 +189,144 @@ module occ_pulse_tb;
     return 0;
   endfunction
 
+  // Give the low time before a probe pulse, from the falling edge ahead of it
+  function automatic time low_time(input int index, input int rise);
+    int j;
+    j = falls[index] - 1;
+    while (j >= 0 && fall_time[index][j] > rise_time[index][rise]) begin
+      j = j - 1;
+    end
+    if (j >= 0) begin
+      return rise_time[index][rise] - fall_time[index][j];
+    end
+    return 0;
+  endfunction
+
+  // Find the latest source rise at or before a time
+  function automatic int source_rise(input int source, input time at);
+    int i;
+    i = first_rise(source, at + 1);
+    return i - 1;
+  endfunction
+
+  function automatic time difference(input time a, input time b);
+    return a > b ? a - b : b - a;
+  endfunction
+
   // Compare a probe with its source clock, pulse by pulse, within a window
+  // The probe's window is the source's, moved by the latency of the first pulse.
   task automatic expect_same(input int probe, input int source, input time start, input time stop,
                              input string window);
     int p;
     int s;
     int count;
-    p = first_rise(probe, start);
+    int source_count;
+    time latency;
     s = first_rise(source, start);
-    count = count_rises(probe, start, stop);
-    if (count != count_rises(source, start, stop)) begin
-      $display("FAIL %0s %0s: %0d pulses, source gave %0d", names[probe], window, count,
-               count_rises(source, start, stop));
+    latency = 0;
+    if (s < rises[source]) begin
+      p = first_rise(probe, rise_time[source][s]);
+      if (p < rises[probe] && rise_time[probe][p] - rise_time[source][s] <= LATENCY_LIMIT) begin
+        latency = rise_time[probe][p] - rise_time[source][s];
+      end
+    end
+    p = first_rise(probe, start + latency);
+    count = count_rises(probe, start + latency, stop + latency);
+    source_count = count_rises(source, start, stop);
+    if (count != source_count) begin
+      $display("FAIL %0s %0s: %0d pulses, source gave %0d", names[probe], window, count, source_count);
       errors = errors + 1;
     end else begin
       for (int k = 0; k < count; k++) begin
-        if (rise_time[probe][p + k] != rise_time[source][s + k] ||
-            high_time(probe, p + k) != high_time(source, s + k)) begin
+        if (difference(rise_time[probe][p + k] - rise_time[source][s + k], latency) > tolerance ||
+            difference(high_time(probe, p + k), high_time(source, s + k)) > tolerance) begin
           $display("FAIL %0s %0s: pulse %0d at %0t ps high %0t ps, source at %0t ps high %0t ps",
                    names[probe], window, k, rise_time[probe][p + k], high_time(probe, p + k),
                    rise_time[source][s + k], high_time(source, s + k));
           errors = errors + 1;
         end
       end
-      $display("  %0s %0s: %0d pulses, as the source", names[probe], window, count);
+      $display("  %0s %0s: %0d pulses, as the source, latency %0t ps", names[probe], window, count, latency);
+    end
+    if (latency > latency_seen) begin
+      latency_seen = latency;
     end
   endtask
 
-  // Expect two pulses of the PLL clock, one period apart, with its own high time
+  // Expect two consecutive pulses of the PLL clock, each as wide as the PLL's own within the tolerance
+  time burst_high_min [0:1];
+  time burst_high_max [0:1];
+  time burst_low_min [0:1];
+  time burst_latency_max [0:1];
+
+  initial begin
+    for (int i = 0; i < 2; i++) begin
+      burst_high_min[i] = 1000000;
+      burst_high_max[i] = 0;
+      burst_low_min[i] = 1000000;
+      burst_latency_max[i] = 0;
+    end
+  end
+
   task automatic expect_burst(input int probe, input int source, input time start, input time stop,
                               input string window);
     int p;
-    int s;
+    int s [0:1];
     int count;
+    time high;
+    time low;
+    time latency;
     p = first_rise(probe, start);
     count = count_rises(probe, start, stop);
     if (count != 2) begin
       $display("FAIL %0s %0s: %0d pulses, expected 2", names[probe], window, count);
       errors = errors + 1;
-    end else begin
-      s = first_rise(source, rise_time[probe][p]);
-      for (int k = 0; k < 2; k++) begin
-        if (rise_time[probe][p + k] != rise_time[source][s + k] ||
-            high_time(probe, p + k) != high_time(source, s + k)) begin
-          $display("FAIL %0s %0s: pulse %0d at %0t ps high %0t ps is not a full PLL pulse", names[probe],
-                   window, k, rise_time[probe][p + k], high_time(probe, p + k));
-          errors = errors + 1;
-        end
-      end
-      $display("  %0s %0s: 2 pulses at %0t and %0t ps, one PLL period apart", names[probe], window,
-               rise_time[probe][p], rise_time[probe][p + 1]);
+      return;
     end
+    for (int k = 0; k < 2; k++) begin
+      s[k] = source_rise(source, rise_time[probe][p + k]);
+      if (s[k] < 0) begin
+        $display("FAIL %0s %0s: pulse %0d at %0t ps comes before any PLL pulse", names[probe], window, k,
+                 rise_time[probe][p + k]);
+        errors = errors + 1;
+        return;
+      end
+      latency = rise_time[probe][p + k] - rise_time[source][s[k]];
+      high = high_time(probe, p + k);
+      if (latency > LATENCY_LIMIT || difference(high, high_time(source, s[k])) > tolerance) begin
+        $display("FAIL %0s %0s: pulse %0d at %0t ps high %0t ps is not a full PLL pulse", names[probe], window, k,
+                 rise_time[probe][p + k], high, " (PLL high %0t ps, latency %0t ps, tolerance %0t ps)",
+                 high_time(source, s[k]), latency, tolerance);
+        errors = errors + 1;
+      end
+      if (high < burst_high_min[probe]) burst_high_min[probe] = high;
+      if (high > burst_high_max[probe]) burst_high_max[probe] = high;
+      if (latency > burst_latency_max[probe]) burst_latency_max[probe] = latency;
+    end
+    low = low_time(probe, p + 1);
+    if (s[1] != s[0] + 1 || difference(low, low_time(source, s[1])) > tolerance) begin
+      $display("FAIL %0s %0s: pulses at %0t and %0t ps are not one PLL period apart (low %0t ps, PLL low %0t ps)",
+               names[probe], window, rise_time[probe][p], rise_time[probe][p + 1], low, low_time(source, s[1]));
+      errors = errors + 1;
+    end
+    if (low < burst_low_min[probe]) burst_low_min[probe] = low;
+    $display("  %0s %0s: 2 pulses at %0t and %0t ps, one PLL period apart, high %0t and %0t ps, low %0t ps",
+             names[probe], window, rise_time[probe][p], rise_time[probe][p + 1], high_time(probe, p),
+             high_time(probe, p + 1), low);
   endtask
 
-  // Expect no probe pulse to start with a scan_clk pulse while scan_en is low
+  // Expect no probe pulse to follow a scan_clk rise while scan_en is low
   task automatic expect_no_scan_edge(input int probe, input time start, input time stop, input string window);
     int found;
+    int s;
     found = 0;
     for (int i = first_rise(probe, start); i < rises[probe] && rise_time[probe][i] < stop; i++) begin
-      for (int j = first_rise(SOURCE_SCAN, start); j < rises[SOURCE_SCAN] && rise_time[SOURCE_SCAN][j] < stop; j++) begin
-        if (rise_time[probe][i] == rise_time[SOURCE_SCAN][j]) begin
-          $display("FAIL %0s %0s: scan_clk edge at %0t ps passed with scan_en low", names[probe], window,
-                   rise_time[probe][i]);
-          found = found + 1;
-        end
+      s = source_rise(SOURCE_SCAN, rise_time[probe][i]);
+      if (s >= 0 && rise_time[SOURCE_SCAN][s] >= start &&
+          rise_time[probe][i] - rise_time[SOURCE_SCAN][s] <= LATENCY_LIMIT) begin
+        $display("FAIL %0s %0s: scan_clk edge at %0t ps passed with scan_en low", names[probe], window,
+                 rise_time[SOURCE_SCAN][s]);
+        found = found + 1;
       end
     end
     errors = errors + found;
@@ -249,20 +336,39 @@ module occ_pulse_tb;
   endtask
 
   // Allow only whole pulses of the PLL clock or of scan_clk, at any time after start-up
-  task automatic expect_whole_pulses(input int probe, input time start, input time stop, input time pll_high);
+  // A high or low phase shorter than the functional clock's, less the tolerance, is a glitch.
+  task automatic expect_whole_pulses(input int probe, input time start, input time stop, input time pll_high,
+                                     input time pll_low);
     int bad;
+    int first;
+    time high;
+    time low;
+    time low_min;
     bad = 0;
-    for (int i = first_rise(probe, start); i < rises[probe] && rise_time[probe][i] < stop; i++) begin
-      if (high_time(probe, i) != pll_high && high_time(probe, i) != 5000) begin
+    low_min = 1000000;
+    first = first_rise(probe, start);
+    for (int i = first; i < rises[probe] && rise_time[probe][i] < stop; i++) begin
+      high = high_time(probe, i);
+      low = low_time(probe, i);
+      if (difference(high, pll_high) > tolerance && difference(high, 5000) > tolerance) begin
         if (bad < 4) begin
-          $display("FAIL %0s: pulse at %0t ps high for %0t ps", names[probe], rise_time[probe][i], high_time(probe, i));
+          $display("FAIL %0s: pulse at %0t ps high for %0t ps", names[probe], rise_time[probe][i], high);
         end
         bad = bad + 1;
       end
+      if (i > first && low + tolerance < pll_low) begin
+        if (bad < 4) begin
+          $display("FAIL %0s: pulse at %0t ps after a low of %0t ps", names[probe], rise_time[probe][i], low);
+        end
+        bad = bad + 1;
+      end
+      if (i > first && low < low_min) begin
+        low_min = low;
+      end
     end
     errors = errors + bad;
-    $display("  %0s: %0d pulses after start-up, %0d of them cut or stretched", names[probe],
-             count_rises(probe, start, stop), bad);
+    $display("  %0s: %0d pulses after start-up, %0d of them cut or stretched, shortest low %0t ps", names[probe],
+             count_rises(probe, start, stop), bad, low_min);
   endtask
 
   task automatic scan_pulses(input int count);
@@ -275,6 +381,7 @@ module occ_pulse_tb;
   endtask
 
   time mark;
+  time stop;
   time started;
   time shift_start;
   time capture_start;
@@ -282,7 +389,21 @@ module occ_pulse_tb;
   time scan_low_start;
   time scan_low_stop;
 
+  string netlist_name;
+  string database_name;
+  string corner_name;
+
   initial begin
+    // Name the netlist and the corner
+    $timeformat(-12, 0, "", 0);
+    if (!$value$plusargs("netlist=%s", netlist_name)) netlist_name = "unnamed";
+    if (!$value$plusargs("database=%s", database_name)) database_name = "none";
+    if (!$value$plusargs("corner=%s", corner_name)) corner_name = "zero delay";
+    if ($value$plusargs("width_tolerance=%d", tolerance)) begin
+    end
+    $display("occ_pulse: netlist %0s, database %0s, corner %0s, width tolerance %0t ps", netlist_name,
+             database_name, corner_name, tolerance);
+
     // Start with scan_clk idle and the scan-side select flops at 1
     $display("occ_pulse: functional start-up, scan_clk idle, scan-side select forced to 1");
     force `FORCE_CORE = `FORCE_CORE_LEVEL;
@@ -292,9 +413,11 @@ module occ_pulse_tb;
     mark = $time;
     started = $time;
     #100000;
-    expect_same(CORE, SOURCE_CORE, mark, $time, "start-up");
-    expect_same(TX, SOURCE_TX, mark, $time, "start-up");
-    expect_same(RING, SOURCE_RING, mark, $time, "start-up");
+    stop = $time;
+    #(LATENCY_LIMIT);
+    expect_same(CORE, SOURCE_CORE, mark, stop, "start-up");
+    expect_same(TX, SOURCE_TX, mark, stop, "start-up");
+    expect_same(RING, SOURCE_RING, mark, stop, "start-up");
     release `FORCE_CORE;
     release `FORCE_TX;
 
@@ -305,9 +428,11 @@ module occ_pulse_tb;
     #2500;
     mark = $time;
     scan_pulses(4);
-    expect_same(CORE, SOURCE_CORE, mark, $time, "with scan_clk running");
-    expect_same(TX, SOURCE_TX, mark, $time, "with scan_clk running");
-    expect_same(RING, SOURCE_RING, mark, $time, "with scan_clk running");
+    stop = $time;
+    #(LATENCY_LIMIT);
+    expect_same(CORE, SOURCE_CORE, mark, stop, "with scan_clk running");
+    expect_same(TX, SOURCE_TX, mark, stop, "with scan_clk running");
+    expect_same(RING, SOURCE_RING, mark, stop, "with scan_clk running");
 
     // Enter test mode while scan_clk and clk_ring are low
     $display("occ_pulse: test entry");
@@ -337,6 +462,7 @@ module occ_pulse_tb;
       scan_en = 1'b1;
       #2500;
       capture_stop = $time;
+      $display("occ_pulse: capture window %0t to %0t ps", capture_start, capture_stop);
       expect_no_scan_edge(CORE, scan_low_start, scan_low_stop, "scan_en low");
       expect_no_scan_edge(TX, scan_low_start, scan_low_stop, "scan_en low");
       expect_burst(CORE, SOURCE_CORE, capture_start, capture_stop, "capture");
@@ -358,15 +484,27 @@ module occ_pulse_tb;
     #20000;
     mark = $time;
     #100000;
-    expect_same(CORE, SOURCE_CORE, mark, $time, "after test exit");
-    expect_same(TX, SOURCE_TX, mark, $time, "after test exit");
-    expect_same(RING, SOURCE_RING, mark, $time, "after test exit");
-    mark = $time;
+    stop = $time;
+    #(LATENCY_LIMIT);
+    expect_same(CORE, SOURCE_CORE, mark, stop, "after test exit");
+    expect_same(TX, SOURCE_TX, mark, stop, "after test exit");
+    expect_same(RING, SOURCE_RING, mark, stop, "after test exit");
+    mark = stop;
 
     $display("occ_pulse: pulse widths");
-    expect_whole_pulses(CORE, started, mark, 556);
-    expect_whole_pulses(TX, started, mark, 500);
-    expect_whole_pulses(RING, started, mark, 5000);
+    expect_whole_pulses(CORE, started, mark, 556, 555);
+    expect_whole_pulses(TX, started, mark, 500, 500);
+    expect_whole_pulses(RING, started, mark, 5000, 5000);
+    for (int i = CORE; i <= TX; i++) begin
+      $display("  %0s capture pulses: high %0t to %0t ps, low %0t ps or more, latency %0t ps or less", names[i],
+               burst_high_min[i], burst_high_max[i], burst_low_min[i], burst_latency_max[i]);
+    end
+`ifdef SDF
+    if (latency_seen == 0) begin
+      $display("FAIL no annotated delay reached the probes");
+      errors = errors + 1;
+    end
+`endif
     if (rises[SOURCE_CORE] >= EDGES) begin
       $display("FAIL edge record full");
       errors = errors + 1;
