@@ -96,8 +96,12 @@ repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -max_iterations 200 -skip_last_gasp -skip_gate_cloning -verbose
 
-# Reaching the buffer limit ends hold repair with RSZ-0060, which is reported and passed over
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose} message]} {
+# Repair hold with the delay cells, as after the tree
+# The margin is zero here: the extracted figures above equal the sign-off command's, and on run 11 the flow's margin
+# of 10 ps made 2,799 endpoints at the fast corner, most of them already met, and 4,368 new cells for the route.
+# Reaching the buffer limit ends hold repair with RSZ-0060, which is reported and passed over.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
+if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 2 -verbose} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }
@@ -150,6 +154,30 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 391 "[dict size $changed_cells] cells and [llength $changed_nets] nets changed"
+
+# Add the nets of the route's last violations
+# The router can end its rounds on a marker that it repeats in every round (run 14: one M4 short at an RTT bank
+# RAM's pin from round 8 on), so those nets are routed again from scratch with the ECO's nets.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $drc_report]} {
+  utl::error FLW 395 "no detailed-routing report at $drc_report"
+}
+set stream [open $drc_report]
+set drc_nets [dict create]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+  dict set drc_nets [string map {\\ {}} $name] 1
+}
+close $stream
+foreach name [dict keys $drc_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 396 "net $name of the routing report is not in the database"
+  }
+  if {[lsearch -exact $changed_nets $net] < 0} {
+    lappend changed_nets $net
+  }
+}
+utl::info FLW 397 "[dict size $drc_nets] nets named in the route's violations rerouted as well"
 
 # Route the changed nets again
 foreach net $changed_nets {
