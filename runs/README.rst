@@ -5,7 +5,8 @@ Each run that decided something has a record beside this table. Timing is at the
 flow's constraints; a dash marks a figure the stage does not give. Run 07's routed row comes from the sign-off
 command (func mode, SS, extracted), and its DRC column is the router's count after its first round; run 08's likewise.
 Run 11's routed row comes from the sign-off command (func, SS, extracted) and its DRC column is the router's
-final count. Run 08's tree stage is not timed apart: the stage reports are skipped, and its figures come at global route. The
+final count, as do run 14's. Run 14e's WNS is the ECO's own figure after repair, with the changed nets on pin loads
+alone, and its DRC column the count after the stopped first round of its incremental route. Run 08's tree stage is not timed apart: the stage reports are skipped, and its figures come at global route. The
 trial row is the clock-gate sizing from run 07's placement (its tree database read with placement parasitics).
 
 =====  ========================  ==============  =========  ===========  =========  ========  ======  ============
@@ -36,6 +37,8 @@ Run    Stage reached             Commit          WNS (ps)   TNS (ps)     Hold (p
 13     global routing, repaired  1bf6917         -85.3      -458         -31.0      489       -       -
 13     detailed routing, 27 rds  1bf6917         -          -            -          -         1,403   -
 14     global routing, repaired  c1f002f         -40.2      -265         -43.7      463       -       -
+14     detailed routing, GDS     c1f002f         -117.0     -8,057       -29.7      -         1       -
+14e    ECO, route stopped        c1f002f + eco   -30.0 est  -          -          -         8.4 M   -
 =====  ========================  ==============  =========  ===========  =========  ========  ======  ============
 
 Records:
@@ -60,5 +63,7 @@ Records:
   its tree step with the FIFO words dropped in shift)
 * ``13_upper_clock_layers.rst``: balanced clk_core taps and double-width upper clock nets (map: congestion_14.png); detailed routing that did
   not converge on the rectangles-only rule, and run 14 with double spacing only through global routing
+* ``14_routed.rst``: run 14 rebuilt and routed to one router violation; its clock trees extracted, the sign-off
+  groups on its final database, and the ECO stage's second attempt (variant r14e)
 * ``ir_grid.rst``: static IR drop on run 08's database with the locked macro powers, where it builds up, and the M8 and
   M9 straps at 10.8 um
