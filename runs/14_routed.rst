@@ -120,4 +120,6 @@ FF          569 / 542, latency 220 ps       505 / 495, latency 100 ps       858 
 
 Each run gave exactly two full-period pulses for clk_core and clk_tx in each of the three capture windows, two
 scan_clk pulses for clk_ring, no scan_clk edge at core or tx while scan_en was low, and the start-up case with
-scan_clk idle, with no pulse cut or stretched. The four zero-delay broken inputs each failed on their fault.
+scan_clk idle, with no pulse cut or stretched. The four zero-delay broken inputs each failed on their fault, and ``make occ-pulse-sdf-bad`` on the final database
+failed both SDF cases as expected: OCC A's clock OR slowed by 200 ps on its rising edge (a clk_core pulse narrower than
+the PLL's) and a 1,200 ps setup limit on the burst gate's enable (setup reports in the capture windows).

@@ -95,9 +95,8 @@ Open (each with its figure in signoff/pending):
   block stays at zero delay, since Icarus needed over an hour to annotate every cell.
 * runs/signoff.csv still holds run 07's figures; no `--record` run has been made since.
 
-The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit 7adb9f3 with an empty HOME in 22 minutes. Later
-commits change the documents, the run records, signoff/pending, the ECO script and the netlist simulations, none of
-which the CI runs.
+The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit 15260a4 with an empty HOME in 24 minutes. Later
+commits change only the documents and the run records.
 
 ## Running it
 
