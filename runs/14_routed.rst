@@ -26,6 +26,11 @@ The one marker left is an M4 short between net36283 and the pin of ``u_rtt_unit.
 The router repeated it for about 50 rounds, which took most of the second hour. The ECO stage below routes the nets
 named in the final report again.
 
+The final database, without the supply nets (``make picture``); the congestion map of its global routing is
+``congestion_14.png`` (runs/13_upper_clock_layers.rst):
+
+.. image:: routed_14.png
+
 Clock trees, extracted
 ----------------------
 
