@@ -28,7 +28,7 @@ define flow_check
 	@test "$$(tail -n 1 $(FLOW_REPORTS)/$(1).txt)" = PASS || { echo "$(1): FAILED"; exit 1; }
 endef
 
-.PHONY: synth floorplan place cts route eco gds views flow-ci flow-checks ci-constraints ci-macros ci-supply
+.PHONY: synth floorplan place cts route eco eco-repair eco-route gds views flow-ci flow-checks ci-constraints ci-macros ci-supply
 .PHONY: check-floorplan check-floorplan-bad clean-flow
 
 synth:
@@ -57,12 +57,25 @@ route: cts
 	$(ORFS) do-5_2_route NUM_CORES=$(ROUTE_CORES)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The ECO stage on the routed database, kept out of route until it routes its changes: on run 11 its hold repair
-# added 4,368 buffers and its detailed route reported 2,855,057 violations in its first round at 33.7 GB
+# The ECO stage on the routed database: repairs on the extracted wires and global routing of the changed nets
+# (flow/scripts/eco.tcl), then detailed routing of every signal net from the kept guides in a session of its own
+# (flow/scripts/eco_route.tcl), which writes 5_route.odb. Both read only what route wrote, so they can run again.
+# The ECO's router runs at 6 threads, pinned like ROUTE_CORES, so that it can run beside the RTL-to-netlist check
+# (about 22 GB): run 14's stage route peaked at 22.3 GB with 8 threads.
+ECO_ROUTE_CORES ?= 6
+
 eco:
+	$(MAKE) --no-print-directory eco-repair
+	$(MAKE) --no-print-directory eco-route
+
+eco-repair:
 	$(ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES)
 
+eco-route:
+	$(ORFS) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route NUM_CORES=$(ECO_ROUTE_CORES)
+
 gds: route
+	$(MAKE) --no-print-directory eco
 	$(ORFS) do-finish do-gds
 
 # Hand-off views

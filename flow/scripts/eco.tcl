@@ -1,8 +1,12 @@
-# ECO on the routed database
+# ECO on the routed database, first part: repairs on the extracted wires and global routing of the changed nets
+#
+# It reads the routed and filled database (5_3_fillcell.odb), so that a second run starts from the same database,
+# and writes 5_4_eco_grt.odb with guides for every net and no signal wire; flow/scripts/eco_route.tcl routes that
+# in detail and writes 5_route.odb.
 
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 
 # Read the flow constraints
@@ -155,31 +159,8 @@ foreach net [$block getNets] {
 }
 utl::info FLW 391 "[dict size $changed_cells] cells and [llength $changed_nets] nets changed"
 
-# Add the nets of the route's last violations
-# The router can end its rounds on a marker that it repeats in every round (run 14: one M4 short at an RTT bank
-# RAM's pin from round 8 on), so those nets are routed again from scratch with the ECO's nets.
-set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
-if {![file exists $drc_report]} {
-  utl::error FLW 395 "no detailed-routing report at $drc_report"
-}
-set stream [open $drc_report]
-set drc_nets [dict create]
-foreach {match name} [regexp -all -inline {net:(\S+)} [read $stream]] {
-  dict set drc_nets [string map {\\ {}} $name] 1
-}
-close $stream
-foreach name [dict keys $drc_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    utl::error FLW 396 "net $name of the routing report is not in the database"
-  }
-  if {[lsearch -exact $changed_nets $net] < 0} {
-    lappend changed_nets $net
-  }
-}
-utl::info FLW 397 "[dict size $drc_nets] nets named in the route's violations rerouted as well"
-
-# Route the changed nets again
+# Route the changed nets globally
+# The nets that the repairs changed get new guides; every other net keeps the guides of the stage's global route.
 foreach net $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -189,44 +170,25 @@ foreach net $changed_nets {
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Route in detail
-# An ECO route can stop with DRT-1231 on a pin without an access point, also on nets that the ECO left alone. The
-# wires of those pins' nets are destroyed as well and the route is run again.
-set_thread_count $::env(NUM_CORES)
-set route_args [list detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_eco.log -drc_report_iter_step 5 -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -variable route_log $route_args} message]} {
-    break
+# Remove every signal wire and keep the guides
+# Run 14's incremental detailed route (only the changed nets' wires removed) ended its first round with 8,398,875
+# violations and 8,083 nets reported as broken ("checkConnectivity break"); its track assignment took the guides of
+# all nets (674,166 vertical wires, against 674,268 in the stage's full route). So every signal net is routed again
+# from its guides, which the stage's detailed route read too (1,622,254 guides in run 14).
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
   }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {[llength $pins] == 0 || $attempt == 3} {
-    utl::error FLW 392 "detailed routing failed: $message"
-  }
-  foreach {line pin} $pins {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 394 "no instance for pin $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    utl::info FLW 393 "pin $pin without access, net [$net getName] routed again"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-unset route_log
+utl::info FLW 398 "wires of $destroyed signal nets removed; guides kept"
 
-# Fill and connect the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+report_figures "after the repairs, changed nets on pin loads (ps)"
 
-extract_and_time $::env(RESULTS_DIR)/5_4_eco_after.spef
-report_figures "after the ECO (ps)"
-
-# Write the results over the stage's input, which a failed run leaves as it was
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_grt.sdc
