@@ -17,4 +17,20 @@ proc dfflibmap {args} {
   yosys dfflibmap {*}$args
 }
 
+# Map the RTL's arrays to flops word by word, ahead of ORFS's own synthesis
+# Left to synth's memory passes, an array written row by row (the connection table's acked, in_wheel, rto and the rest,
+# 96 rows each) is widened into words of 1,024 bits, and its flops come out named acked[k][j] for the RTL's
+# acked[32 k + j / 32][j mod 32]. The RTL-to-netlist check pairs registers by name, so on run 14 it paired them wrongly
+# and found 4,367 next states different and 10,722 registers without a partner. memory -nowiden keeps each row a word,
+# so that the flops keep the RTL's names (acked[r][b]); on a 96 x 32 test array the cell count was the same.
+set ::pompano_arrays_mapped 0
+proc synth {args} {
+  if {!$::pompano_arrays_mapped} {
+    yosys proc
+    yosys memory -nowiden
+    set ::pompano_arrays_mapped 1
+  }
+  yosys synth {*}$args
+}
+
 source $::env(SCRIPTS_DIR)/synth.tcl
