@@ -6,7 +6,9 @@ flow's constraints; a dash marks a figure the stage does not give. Run 07's rout
 command (func mode, SS, extracted), and its DRC column is the router's count after its first round; run 08's likewise.
 Run 11's routed row comes from the sign-off command (func, SS, extracted) and its DRC column is the router's
 final count, as do run 14's. Run 14e's WNS is the ECO's own figure after repair, with the changed nets on pin loads
-alone, and its DRC column the count after the stopped first round of its incremental route. Run 08's tree stage is not timed apart: the stage reports are skipped, and its figures come at global route. The
+alone, and its DRC column the count after the stopped first round of its incremental route. The second 14e row comes from the
+sign-off command on the database after the ECO's route from the kept guides (func, SS, extracted; hold at FF, the
+worst corner), with the router's final count. Run 08's tree stage is not timed apart: the stage reports are skipped, and its figures come at global route. The
 trial row is the clock-gate sizing from run 07's placement (its tree database read with placement parasitics).
 
 =====  ========================  ==============  =========  ===========  =========  ========  ======  ============
@@ -39,6 +41,7 @@ Run    Stage reached             Commit          WNS (ps)   TNS (ps)     Hold (p
 14     global routing, repaired  c1f002f         -40.2      -265         -43.7      463       -       -
 14     detailed routing, GDS     c1f002f         -117.0     -8,057       -29.7      -         1       -
 14e    ECO, route stopped        c1f002f + eco   -30.0 est  -          -          -         8.4 M   -
+14e    ECO routed from guides    2858dcc         -59.7      -913         +0.2       -         0       15,780 um2
 =====  ========================  ==============  =========  ===========  =========  ========  ======  ============
 
 Records:
@@ -65,5 +68,8 @@ Records:
   not converge on the rectangles-only rule, and run 14 with double spacing only through global routing
 * ``14_routed.rst``: run 14 rebuilt and routed to one router violation; its clock trees extracted, the sign-off
   groups on its final database, and the ECO stage's second attempt (variant r14e)
+* ``14e_eco_route.rst``: the ECO stage in two sessions, its route of every signal net from the kept guides converged
+  to zero violations on run 14's database; hold met, setup -59.7 ps; the first RTL-to-netlist result (run 14's netlist)
+  and the synthesis naming fault it showed
 * ``ir_grid.rst``: static IR drop on run 08's database with the locked macro powers, where it builds up, and the M8 and
   M9 straps at 10.8 um

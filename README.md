@@ -13,15 +13,17 @@ runs/08_make_signoff.rst): SIGNOFF FAIL, with every miss in signoff/pending. Sin
 two RTL paths, the power grid, the constraints and the flow have changed, and the new flow has been run stage by stage
 but not yet as one `make signoff`.
 
-The figures below come from run 14 (runs/14_routed.rst): the flow of commit c1f002f, rebuilt from synthesis on a clean
-clone of 147c33f with 8 threads and routed to one router violation. The sign-off command judged its final database in
-the layout, decks and timing groups (`signoff run signoff/pompano_rtx.toml -D variant=r14 --only
-layout,decks,timing,crossings,structure,size`); the function, RTL-to-netlist, equivalence and record checks did not run
-on it. The documents and scripts are those of this README's commit.
+The figures below come from run 14e (runs/14e_eco_route.rst): run 14 (runs/14_routed.rst, the flow of commit
+c1f002f rebuilt from synthesis on a clean clone of 147c33f with 8 threads) with the ECO stage of commit 2858dcc run
+on its routed database, whose route converged to zero violations. The sign-off command judged the final database in
+the layout, decks and timing groups (`signoff run signoff/pompano_rtx.toml -D variant=r14e --only
+layout,decks,timing,crossings,structure,size`); the RTL-to-netlist check ran on run 14's netlist before the ECO; the
+function, equivalence and record checks did not run on either. The documents and scripts are those of this README's
+commit.
 
-![Routed design](runs/routed_14.png)
+![Routed design](runs/routed_14e.png)
 
-The picture shows run 14's final database without the supply nets: the ring banks in the north and south rows of the
+The picture shows run 14e's final database without the supply nets: the ring banks in the north and south rows of the
 east part, the RTT macros in the north-west, the two slot-table macros one above the other at the east end of the
 centre band, and the clk_tx region at the south end of the west edge.
 
@@ -36,15 +38,16 @@ centre band, and the clk_tx region at the south end of the west edge.
 | Global routing overflow | none | 463 tracks, M4 195 and M6 181 (run 08: 582, run 11: 310) | run 14 |
 | Setup at SS at global route, after repair | met | -40.2 ps, TNS -0.26 ns (run 11: -105.9 ps) | run 14 |
 | Hold after the tree | met | +10.0 ps with 4,857 hold buffers, below the repair's limit | run 14 (same tree step as run 13) |
-| Detailed routing violations | none | 1 (an M4 short at an RTT bank RAM pin) after the router's own rounds, 1 h 44 min, 22.3 GB at 8 threads (run 08: 61,108 after one round; run 11: 0) | run 14 |
-| Setup, routed, extracted | met in every mode and corner | -117.0 ps in func and capture at SS, 365 endpoints, TNS -8.06 ns; met at TT and FF; tx outputs -36.6 ps, 6 of 88 (run 08: -221.4 ps; run 11: -129.5 ps, tx -66.1 ps) | sign-off groups, run 14 |
-| Hold, routed, extracted | met in every mode and corner | -29.7 ps (SS, one endpoint), -36.5 ps (TT), -42.3 ps (FF, 52 endpoints) in func, shift and capture; tx outputs in shift -5.1 ps (run 08: -232.0 ps; run 11: -39.1 ps at FF, 775 endpoints) | as above |
-| Clock-pin slew | at most 60 ps at TT | 94 pins over, worst 135.0 ps (run 08: 709, 310.7 ps; run 11: 180, 107.9 ps) | as above |
-| Slew, capacitance | at most 320 ps; Liberty | 185 pins over at SS, worst 429.7 ps (run 11: 918), at the far ends of the scan-enable nets; capacitance met | as above |
-| Insertion delay, OCC included | at most 350 ps a domain | 426.7 (clk_core), 204.4 (clk_tx), 291.1 (clk_ring), 97.2 (scan_clk) (run 08: 692.9, 397.7, 329.6, 641.1; run 11: 453.3 for clk_core) | check-clock-tree on run 14's final database, extracted |
-| Skew | at most 80 ps a domain | 96.8, 40.0, 9.7, 34.5 (run 08: 197.2, 281.4, 15.4, 62.2; run 11: 111.5 for clk_core) | as above |
+| Detailed routing violations | none | 0 after the ECO's route from the kept guides, 1 h 35 min, 22.1 GB at 6 threads (run 14's own route: 1, an M4 short at an RTT bank RAM, 1 h 44 min, 22.3 GB at 8 threads; run 08: 61,108 after one round; run 11: 0) | run 14e |
+| Setup, routed, extracted | met in every mode and corner | -59.7 ps in func and capture at SS, 65 endpoints, TNS -0.91 ns; met at TT and FF; tx outputs -34.1 ps, 4 of 88 (run 14: -117.0 ps, 365 endpoints; run 08: -221.4 ps; run 11: -129.5 ps) | sign-off groups, run 14e |
+| Hold, routed, extracted | met in every mode and corner | met in func, shift and capture at SS, TT and FF (+6.9, +7.0 and +0.2 ps), with 53 ECO hold buffers; tx outputs in shift -3.9 ps at SS and -0.4 ps at TT (run 14: -42.3 ps at FF, 52 endpoints; run 08: -232.0 ps) | as above |
+| Clock-pin slew | at most 60 ps at TT | 96 pins over, worst 137.6 ps (run 14: 94, 135.0 ps; run 08: 709, 310.7 ps) | as above |
+| Slew, capacitance | at most 320 ps; Liberty | 141 pins over at SS, worst 436.9 ps (run 14: 185; run 11: 918), the clock gates' SE pins at the far ends of the scan-enable nets; capacitance met | as above |
+| Insertion delay, OCC included | at most 350 ps a domain | 424.4 (clk_core), 204.4 (clk_tx), 291.0 (clk_ring), 96.3 (scan_clk) (run 14: 426.7 for clk_core; run 08: 692.9, 397.7, 329.6, 641.1) | check-clock-tree on run 14e's final database, extracted |
+| Skew | at most 80 ps a domain | 93.8, 40.0, 9.8, 33.7 (run 14: 96.8 for clk_core; run 08: 197.2, 281.4, 15.4, 62.2) | as above |
+| RTL to netlist | equal | no verdict: registers paired with the wrong rows of the connection table's arrays (4,367 of 6,578 differ, 10,722 without a partner), a naming fault of synthesis fixed in 2d095d5 but not yet run through a layout | rtl check on run 14's netlist, 2 h 11 min, 24.1 GB |
 | IR drop | at most 3% a rail | VDD 2.30%, VSS 2.14% on run 08's database with the new grid (estimates) | `make ir-standin`, runs/ir_grid.rst |
-| Routing, DRC, LVS | clean | DRC and LVS clean (the deck on 107 of 532 windows); routing fails on the router's one M4 short (run 08: 45,746 routing violations, 3,651 DRC markers, 2,511 shorts) | sign-off groups, run 14 |
+| Routing, DRC, LVS | clean | routing items clean (0 violations, 0 shorts, 0 opens; the group failed only on run 14's pending row, now removed), DRC (the deck on 107 of 532 windows) and LVS clean (run 14: the router's one M4 short; run 08: 45,746 routing violations, 3,651 DRC markers, 2,511 shorts) | sign-off groups, run 14e |
 | Power (workload) | - | 88.6 mW with the locked macro powers (estimate) | runs/ir_grid.rst |
 | SLVT share | at most 28% | 8.94% | check-slvt, run 08 |
 | Scan chains | at most 400 flops, one domain | 48 chains, at most 362 flops | check-scan-chains, run 08 |
@@ -70,29 +73,31 @@ the integration notes (doc/integration.rst); the OCC pulse simulation in zero de
 
 Open (each with its figure in signoff/pending):
 
-* `make signoff` has not run from a clean checkout since run 08; run 14's figures come from stage runs and a
-  partial sign-off run, and release 1.0 has not been made.
-* clk_core insertion is 426.7 ps and skew 96.8 ps after routing, over 350 and 80; the connection table's leaves
+* `make signoff` has not run from a clean checkout since run 08; run 14e's figures come from stage runs (the ECO
+  stage run by hand on a copy of run 14's routed database) and a partial sign-off run, and release 1.0 has not been
+  made.
+* clk_core insertion is 424.4 ps and skew 93.8 ps after routing, over 350 and 80; the connection table's leaves
   spread by 40 ps more after extraction than the placement estimate showed. The design review of the plan
   (doc/design_review.rst, R1 to R5) lists what the plan has not closed.
-* Setup misses by 117.0 ps at SS (the send unit's write-connection register into a clock gate's enable), and the tx
-  outputs by 36.6 ps, because the port flops share the clk_tx latency of about 204 ps against the 163 ps that the
-  output budget leaves. Detailed routing cost 77 ps against the figure after repair at global route.
-* Hold misses by up to 42.3 ps at FF on 52 endpoints, scan-in pins after extraction.
-* Slew is over 320 ps at 185 pins (SS), at the far ends of the scan-enable nets, and clock-pin slew over 60 ps at
-  94 pins (TT).
-* Global routing overflows by 463 tracks, at the clk_tx region's east edge and in a column of the connection table;
-  detailed routing absorbed all of it but one M4 short at an RTT bank RAM pin, which the router repeated in every
-  round from its 8th.
-* The ECO stage (flow/scripts/eco.tcl, `make eco`) is not part of `make signoff`. On run 14 it repaired with 53 hold
-  buffers and 344 changed nets, but its incremental detailed route again reported millions of violations in its first
-  round (8,398,875 at 34.9 GB) and was stopped (runs/14_routed.rst).
-* The power and ir checks stop on the locked limits' zero macro powers (a 'tool:' row, tried again on run 14);
+* Setup misses by 59.7 ps at SS on 65 endpoints (the send unit's read-connection register into the connection
+  table's send read word) after the ECO's repair, and the tx outputs by 34.1 ps, because the port flops share the
+  clk_tx latency of about 204 ps against the 163 ps that the output budget leaves; tx output hold in shift misses by
+  3.9 ps at SS and 0.4 ps at TT.
+* Slew is over 320 ps at 141 pins (SS), the clock gates' SE pins at the far ends of the scan-enable nets (one net
+  drives 68 of them from one buffer), and clock-pin slew over 60 ps at 96 pins (TT).
+* Global routing overflows by 463 tracks (run 14), at the clk_tx region's east edge and in a column of the connection
+  table; detailed routing absorbs it (0 violations after the ECO's route).
+* The ECO stage (flow/scripts/eco.tcl and eco_route.tcl) runs in `make gds` and so in `make signoff` since 2858dcc,
+  but has not run there from a clean checkout.
+* The power and ir checks stop on the locked limits' zero macro powers (a 'tool:' row, tried again on run 14e);
   `make ir-standin` runs them with those entries left out and stands in. Its figures are from run 08's database.
-* The RTL-to-netlist check has no result yet; it was not run on run 14's netlist. The mutants check's survivor proofs
+* The RTL-to-netlist check gave its first result on run 14's netlist, but no verdict: synthesis had named the
+  connection table's flops by widened words, so the check paired registers with the wrong rows (runs/14e_eco_route.rst).
+  Commit 2d095d5 keeps the RTL's names; the check has not run on a layout of it. The mutants check's survivor proofs
   were killed for memory in the CI run too.
 * The OCC pulse simulation with SDF delays annotates only the clock trees, the OCCs and their fan-in; the rest of the
-  block stays at zero delay, since Icarus needed over an hour to annotate every cell.
+  block stays at zero delay, since Icarus needed over an hour to annotate every cell. It has not run on run 14e.
+* The hand-off views and the integration notes quote run 11's views; they were not rebuilt from run 14e.
 * runs/signoff.csv still holds run 07's figures; no `--record` run has been made since.
 
 The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit 15260a4 with an empty HOME in 24 minutes. Later
@@ -104,7 +109,8 @@ commits change only the documents and the run records.
 |---|---|
 | `make model` | runs the Murphi models (needs rumur; outside CI) |
 | `make bench`, `make function` | lock, design and testbench checks, then coverage and mutants, through `signoff` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the flow stages, results in build/flow |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the flow stages, results in build/flow (`make gds` runs the ECO stage after route) |
+| `make eco` (`eco-repair`, `eco-route`) | the ECO stage alone on a routed database: repairs on the extracted wires, then a route of every signal net from the kept guides |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and constraints in build/views |
 | `make signoff` | the whole flow from a clean checkout, the RTL-to-netlist check alone, the sign-off command, the IR stand-in and the own checks |
 | `make ir-standin` | the power and ir checks with the locked zero macro powers left out |
