@@ -6,9 +6,9 @@ events from the transmit scheduler on its west edge, acknowledgments from the re
 the register ring, scan and the core clock on its south edge. You place it in the chip as a hard block with its own
 power grid up to M9. What the block does at its ports is given in the Pompano-RTX interface document.
 
-Every figure here comes from run 11, the current routed database (``build/flow/results/asap7/pompano_rtx/r11``),
-built from commit 77a4848 and judged by the sign-off command with the constraints of commit 2da7b38, unless another run
-is named. The block is not signed off. The figures that miss their limits are given as they stand, and they are
+Every figure here comes from run 14e, the current routed database (``build/flow/results/asap7/pompano_rtx/r14e``):
+run 14, built from the flow of commit c1f002f, with the ECO stage of commit 2858dcc run on its routed database, and
+judged by the sign-off command with the constraints of this document's commit, unless another run is named. The block is not signed off. The figures that miss their limits are given as they stand, and they are
 collected in the last section. Figures that rest on the SRAMs' typical-only views are marked as estimates.
 
 Outline and layers
@@ -19,13 +19,13 @@ Item                        Value
 ==========================  ===============================================================
 Die (outline)               274.104 x 184.14 um, 50,474 um2
 Core                        269.784 x 179.82 um, 2.16 um in from every edge of the die
-Standard cells, macros      100,111 placed cells, 15,330 um2 of cells, 22 macros of 13,202 um2
+Standard cells, macros      101,364 placed cells, 15,780 um2 of cells, 22 macros of 13,202 um2
 Signal routing              M2 to M7 (M1 only inside the cells)
 Power                       M1 and M2 rails, straps on M5, M6 and M7, and on M8 and M9
 Supply pins                 VDD and VSS, upright M9 straps over the whole core
 ==========================  ===============================================================
 
-The cell and area figures come from the sign-off command's placement check on run 11. The pin tables assume that you
+The cell and area figures come from the sign-off command's figures on run 14e. The pin tables assume that you
 place the block unrotated (R0). The tx ports leave 650 ps of each cycle outside the block, and the scheduler's own
 logic takes most of it, so place the scheduler against the west edge beside the tx pins.
 
@@ -38,10 +38,10 @@ SRAMs keep a halo of 2.16 um by 1.08 um, which you do not need to repeat.
 Pins
 ----
 
-The tables below were printed by ``scripts/pin_table.py`` from run 11's final database::
+The tables below were printed by ``scripts/pin_table.py`` from run 14e's final database::
 
     openroad -no_init -no_splash -exit -python scripts/pin_table.py \
-      build/flow/results/asap7/pompano_rtx/r11/6_final.odb
+      build/flow/results/asap7/pompano_rtx/r14e/6_final.odb
 
 Positions are pin centres along the edge, measured from the die's lower left corner. A bus is given as the range of
 its bits. The west edge carries its pins on M4, and the north and south edges on M5. The meaning of every port is given
@@ -53,12 +53,12 @@ Transmit interface
 =============  ===  =====  ====  =====  =================
 Pin            Dir  Width  Side  Layer  Position (um)
 =============  ===  =====  ====  =====  =================
-tx_send_valid  in   1      west  M4     y 8.652
-tx_send_data   in   40     west  M4     y 3.852 to 10.956
-tx_send_ready  out  1      west  M4     y 3.756
-tx_loss_valid  out  1      west  M4     y 5.580
-tx_loss_data   out  32     west  M4     y 3.948 to 10.860
-tx_loss_ready  in   1      west  M4     y 7.500
+tx_send_valid  in   1      west  M4     y 10.764
+tx_send_data   in   40     west  M4     y 4.140 to 10.476
+tx_send_ready  out  1      west  M4     y 7.980
+tx_loss_valid  out  1      west  M4     y 7.116
+tx_loss_data   out  32     west  M4     y 3.756 to 10.956
+tx_loss_ready  in   1      west  M4     y 10.188
 =============  ===  =====  ====  =====  =================
 
 Acknowledgment interface
@@ -89,10 +89,10 @@ Scan ports
 =========  ===  =====  =====  =====  ==================
 Pin        Dir  Width  Side   Layer  Position (um)
 =========  ===  =====  =====  =====  ==================
-scan_mode  in   1      south  M5     x 6.732
-scan_en    in   1      south  M5     x 3.084
-scan_in    in   48     south  M5     x 2.892 to 259.884
-scan_out   out  48     south  M5     x 3.564 to 260.172
+scan_mode  in   1      south  M5     x 7.884
+scan_en    in   1      south  M5     x 6.636
+scan_in    in   48     south  M5     x 6.540 to 260.172
+scan_out   out  48     south  M5     x 5.004 to 259.788
 =========  ===  =====  =====  =====  ==================
 
 Clocks and resets
@@ -103,8 +103,8 @@ Pin         Dir  Width  Side   Layer  Position (um)
 ==========  ===  =====  =====  =====  =============
 clk_core    in   1      south  M5     x 136.620
 clk_tx      in   1      west   M4     y 12.492
-clk_ring    in   1      south  M5     x 10.572
-scan_clk    in   1      south  M5     x 7.788
+clk_ring    in   1      south  M5     x 11.436
+scan_clk    in   1      south  M5     x 9.036
 rst_core_n  in   1      south  M5     x 39.180
 rst_tx_n    in   1      west   M4     y 3.660
 rst_ring_n  in   1      south  M5     x 133.356
@@ -152,28 +152,29 @@ setup uncertainty is 33 ps (30 ps on clk_tx in func and capture) and the hold un
 case analysis in every mode, so it has no budget. scan_in and scan_out carry no data outside shift, and the tester
 samples them only there.
 
-The mean arrivals that the references stand for are given below (sign-off command, run 11, func mode, extracted
+The mean arrivals that the references stand for are given below (sign-off command, run 14e, func mode, extracted
 parasitics). The tx figure is not a reference, but it shows how late the tx port flops are clocked.
 
 ==================================  ========  ========  ========
 Mean clock arrival at registers     SS        TT        FF
 ==================================  ========  ========  ========
-clk_core (ack port registers)       359.4 ps  285.7 ps  247.1 ps
-clk_tx (tx port registers)          183.7 ps  135.4 ps  109.9 ps
-clk_ring (ring port registers)      277.6 ps  219.3 ps  187.8 ps
-scan_clk in shift                   397.3 ps  318.8 ps  277.5 ps
-scan_clk in capture (ring)          287.3 ps  228.3 ps  195.8 ps
+clk_core (ack port registers)       334.4 ps  261.0 ps  222.4 ps
+clk_tx (tx port registers)          172.8 ps  127.4 ps  103.7 ps
+clk_ring (ring port registers)      265.2 ps  208.1 ps  177.4 ps
+scan_clk in shift                   371.8 ps  294.1 ps  252.9 ps
+scan_clk in capture (ring)          274.2 ps  216.5 ps  184.8 ps
 ==================================  ========  ========  ========
 
-Note that the tx outputs do not meet their budget in run 11. Setup at SS misses by 66.1 ps at 25 of the 88 tx
-output endpoints (worst ``tx_loss_data[10]``) in func and capture. Of the 320 ps that the cycle leaves inside the block
+Note that the tx outputs do not meet their budget in run 14e. Setup at SS misses by 34.1 ps at 4 of the 88 tx
+output endpoints (worst ``tx_loss_data[30]``) in func and capture. Of the 320 ps that the cycle leaves inside the block
 (1,000 - 650 - 30 ps), the register and output buffer take about 157 ps, so the launch clock may take about 163 ps,
-and the port flops are clocked about 205 ps after the pin edge (Pompano-RTX design review, row R3). In shift, up to 14
-tx outputs miss hold against the 100 ps minimum, worst tx_loss_valid by 11.2 ps (SS), 12.8 ps (TT) and 16.1 ps (FF).
-Until this is closed you must give the scheduler's capture of the tx outputs 66 ps less than its 650 ps at SS.
+and the port flops are clocked about 173 ps after the pin edge on average (Pompano-RTX design review, row R3). In
+shift, 3 tx outputs miss hold against the 100 ps minimum at SS, worst tx_loss_data[15] by 3.9 ps, and 1 by 0.4 ps at
+TT; hold is met at FF. Until this is closed you must give the scheduler's capture of the tx outputs 35 ps less than
+its 650 ps at SS.
 
-The skew among the port registers of each domain is within the sign-off limit in run 11 (20.1 ps on clk_core, 24.7 ps
-on clk_tx and 2.6 ps on clk_ring at SS).
+The skew among the port registers of each domain is within the sign-off limit in run 14e (20.1 ps on clk_core,
+20.4 ps on clk_tx and 2.3 ps on clk_ring at SS).
 
 Clocks
 ------
@@ -234,20 +235,20 @@ Clock-tree figures
 ~~~~~~~~~~~~~~~~~~
 
 The requirements allow 350 ps of insertion delay, OCC included, and 80 ps of skew in each domain. ``make
-check-clock-tree`` on run 11's final database (extracted parasitics, SS) reads:
+check-clock-tree`` on run 14e's final database (extracted parasitics, SS) reads:
 
 =========  ==============  ==========  ===========
 Domain     Insertion       Skew        Limits met
 =========  ==============  ==========  ===========
-clk_core   453.3 ps        111.5 ps    no
-clk_tx     224.0 ps        52.2 ps     yes
-clk_ring   301.3 ps        7.0 ps      yes
-scan_clk   95.5 ps         32.5 ps     yes
+clk_core   424.4 ps        93.8 ps     no
+clk_tx     204.4 ps        40.0 ps     yes
+clk_ring   291.0 ps        9.8 ps      yes
+scan_clk   96.3 ps         33.7 ps     yes
 =========  ==============  ==========  ===========
 
-clk_core misses its insertion limit by 103.3 ps and its skew limit by 31.5 ps. If you balance a chip tree to the block,
+clk_core misses its insertion limit by 74.4 ps and its skew limit by 13.8 ps. If you balance a chip tree to the block,
 take the mean arrivals in the port budget section, not the limit. Clock-pin slew at TT is over its 60 ps limit at
-180 of 17,205 clock pins in run 11, worst 107.9 ps at OCC A's scan-side select flop.
+96 of 17,205 clock pins in run 14e, worst 137.6 ps at ``u_conn_table.in_wheel[1][288]``.
 
 Resets
 ------
@@ -284,7 +285,7 @@ Scan
 ----
 
 Scan is full. Every flop outside the two OCCs is a scan flop on one of 48 chains, stitched by location within one clock
-domain each. The 23 OCC control flops are not scanned. ``scripts/check_scan_chains.py`` traced the chains of run 11's
+domain each. The 23 OCC control flops are not scanned. ``scripts/check_scan_chains.py`` traced the chains of run 14e's
 final database from each scan_in port to its scan_out port and passed (17,182 scan flops, all on chains):
 
 =================  ========  ======  ==========  ==================================================
@@ -337,18 +338,19 @@ them from the floorplan database: a 6 by 4 array of bumps at 40 um pitch, centre
 (``signoff/pompano_rtx.toml``). If your chip feeds the block through a grid of its own rather than bumps on these
 straps, the drop of that grid adds to the block's, and you must share out the 3% limit between the two levels.
 
-The power and IR figures of run 11 could not be obtained. The sign-off command's power and ir checks on run 11's
-database (``build/signoff/pwr_r11``) stopped on the locked limits' macro powers of 0.0 mW (``power.macro_mw:
-fakeregfile_128x64 must be a macro of the layout, with a power above zero``), as they did on run 08's. The figures
+The power and IR figures of run 14e could not be obtained. The sign-off command's power and ir checks on run 14e's
+database stopped on the locked limits' macro powers of 0.0 mW (``power.macro_mw: fakeregfile_128x64 must be a macro
+of the layout, with a power above zero``), as they did on the databases of runs 08, 11 and 14. The figures
 below come from ``signoff run --only power,ir`` with those two entries left out (the configuration of ``make
-ir-standin``) on run 08's final database, once with run 08's grid and once with the grid rebuilt as run 11 has it
+ir-standin``) on run 08's final database, once with run 08's grid and once with the grid rebuilt as runs 11 to 14e have it (the grid
+script is unchanged since commit 5b0a5e6)
 (Static IR drop and the M8/M9 feed, in the run records). They are estimates, because the SRAMs' power comes from their
 typical-only views, raised where needed to the requirements' figures for IR analysis (3 mW per 256x64 or 128x64 macro,
 2 mW per 256x32 macro).
 
 ===================  ===========================  ===========================  =======
 Static IR drop       Run 08 database and grid     Run 08 database, grid of     Limit
-                                                  run 11
+                                                  runs 11 to 14e
 ===================  ===========================  ===========================  =======
 VDD                  3.53% (24.7 mV)              2.30% (16.1 mV)              3%
 VSS                  3.40% (23.8 mV)              2.14% (15.0 mV)              3%
@@ -408,30 +410,33 @@ Every timing path that touches an SRAM is an estimate, because the SRAM views ar
 them by 10% early and late rather than the 5% of other cells. The power and IR figures above are estimates for the same
 reason.
 
-Run 11 misses these limits. The sign-off command gave its figures on run 11's final database with extracted
+Run 14e misses these limits. The sign-off command gave its figures on run 14e's final database with extracted
 parasitics, and the clock-tree figures come from ``make check-clock-tree``.
 
 ===================================  ==================  ====================================================
-Figure                               Limit               Run 11
+Figure                               Limit               Run 14e
 ===================================  ==================  ====================================================
-clk_core insertion delay             350 ps              453.3 ps
-clk_core skew                        80 ps               111.5 ps
-Setup, func and capture, SS          0                   -129.5 ps, 269 endpoints, TNS -8.36 ns (met at TT
-                                                         and FF, +34.9 and +89.4 ps)
-tx outputs, setup, SS                0                   -66.1 ps, 25 of 88 endpoints
-Hold, every mode                     0                   -21.4 ps (SS), -29.7 ps (TT), -39.1 ps (FF), on
-                                                         scan inputs in the connection table
-tx outputs, hold in shift            0                   -11.2 ps (SS), -16.1 ps (FF)
-Slew                                 320 ps              918 pins over at SS, worst 533.6 ps
-Clock-pin slew at TT                 60 ps               180 pins over, worst 107.9 ps
+clk_core insertion delay             350 ps              424.4 ps
+clk_core skew                        80 ps               93.8 ps
+Setup, func and capture, SS          0                   -59.7 ps, 65 endpoints, TNS -0.91 ns (met at TT
+                                                         and FF, +60.6 and +109.3 ps)
+tx outputs, setup, SS                0                   -34.1 ps, 4 of 88 endpoints
+tx outputs, hold in shift            0                   -3.9 ps (SS), -0.4 ps (TT); met at FF
+Slew                                 320 ps              141 pins over at SS, worst 436.9 ps, the clock
+                                                         gates' scan-enable pins
+Clock-pin slew at TT                 60 ps               96 pins over, worst 137.6 ps
 ===================================  ==================  ====================================================
 
-These were not checked on run 11:
+Hold is met in every mode at SS, TT and FF in run 14e.
 
-* the power and IR drop of run 11 itself (see Power),
-* the testbench, RTL-to-netlist and equivalence checks, and gate-level simulation of run 11's netlist,
-* the scan shift simulation on run 11's netlist (it passed on run 08's), and the OCC pulse simulation on a final
-  block netlist (it passed on the OCC's own netlist at 77a4848),
+These were not checked on run 14e:
+
+* the power and IR drop of run 14e itself (see Power),
+* the testbench, equivalence and RTL-to-netlist checks, and gate-level simulation of run 14e's netlist (the
+  RTL-to-netlist check ran on run 14's netlist before the ECO and gave no verdict, because synthesis had renamed the
+  connection table's flops; see the run 14e record),
+* the scan shift simulation on run 14e's netlist (it passed on run 08's), and the OCC pulse simulation on run 14e's
+  netlist (it passed on run 14's final netlist with zero delay and with SDF delays at SS and FF),
 * DRC beyond the 107 of 532 windows that the sign-off deck sampled, with the SRAMs taken as their LEF pins,
 * LVS with devices, because ASAP7 has no LVS deck and the check traced only metal and vias to the cells' pins,
 * flat timing of the block inside a chip, and current density, for which ASAP7 gives no limit.
