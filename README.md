@@ -100,8 +100,8 @@ Open (each with its figure in signoff/pending):
 * The hand-off views and the integration notes quote run 11's views; they were not rebuilt from run 14e.
 * runs/signoff.csv still holds run 07's figures; no `--record` run has been made since.
 
-The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit 15260a4 with an empty HOME in 24 minutes. Later
-commits change only the documents and the run records.
+The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit 89226e4 with an empty HOME in 25 minutes, with
+the synthesis of 2d095d5 (91,279 cells). Later commits change only the documents and the run records.
 
 ## Running it
 
