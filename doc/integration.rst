@@ -391,7 +391,8 @@ Read-back of the views
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``make views-check`` reads each view once with the tool that you would use for it, and fails on any view that does
-not load or does not match the block. On run 11's views (written by ``make views`` in 1,197 s) it passed in 201 s:
+not load or does not match the block. On run 14e's views (written by ``make views-final`` in 1,391 s) it passed in
+about 260 s:
 
 * the LEF and the DEF were read into OpenROAD over the kit's technology and cell LEFs,
 * each of the seven Liberty models was read into OpenSTA,

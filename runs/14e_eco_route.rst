@@ -106,11 +106,27 @@ named ``acked[r / 32][32 (r mod 32) + b]``. A 96 x 32 test array written the sam
 ``acked[2][0]`` with the wrong row and left the rest without partners; the differing outputs and macro inputs are in
 the fan-out of those registers. Whether anything else differs cannot be told from this run.
 
-Commit 2d095d5 runs ``memory -nowiden`` on the design ahead of ORFS's synthesis, so that each row stays a word. A
-synthesis of that commit (variant r15) names all 3,072 acked flops ``[0..95][0..31]``, and no flop of the five
-arrays (acked, in_wheel, next_seq, rto, una) has a second index of 256 or more, against 6,432 in run 14's netlist. It
-has 91,279 cells and 25,646.7 um2 against 90,016 and 25,526.0 um2. The RTL-to-netlist check has not run on a layout
-of that synthesis yet.
+The first fix, commit 2d095d5, ran ``memory -nowiden`` on the design ahead of ORFS's synthesis, so that each row
+stayed a word. Its synthesis (run 15) named all 3,072 acked flops ``[0..95][0..31]``, but mapped the arrays'
+read multiplexers differently, and cost more than the names are worth. Run 15 went on through placement, the tree
+and global routing at 8 threads (``make cts``, then the global-routing stage):
+
+==================================  ====================  ====================
+Figure                              Run 14                Run 15 (nowiden)
+==================================  ====================  ====================
+Cells after synthesis               90,016                91,279
+Cell area after synthesis           25,526.0 um2          25,646.7 um2
+Global-routing overflow             463 tracks            1,010 tracks
+Setup at global route, repaired     -40.2 ps              -132.8 ps
+==================================  ====================  ====================
+
+Commit 112d21c replaces it. Synthesis reads the row width of every array from its write ports before it starts, and
+as the netlist is written it renames the flops of each widened array to the RTL's rows (through temporary names,
+since old and new names overlap); an array whose index cannot be told apart fails synthesis. Renamed ahead of flop
+mapping, the names changed the cell count (90,484), so the rename runs after every optimization. A synthesis of
+112d21c (variant r16) renamed 10,928 flops of 13 arrays, and its netlist equals run 14's cell for cell and net for
+net (90,016 cells of the same types with the same connections, compared by a script that ignores instance names).
+No flop of an array keeps a widened index. The RTL-to-netlist check has not run on a layout of that synthesis yet.
 
 The final database after the ECO, without the supply nets (``make picture``):
 
@@ -167,6 +183,27 @@ scan_clk    97.2 / 34.5 ps        96.3 / 33.7 ps
 The ECO leaves the trees as they were; clk_core is still over both limits, with its latest and earliest pins in the
 connection table (``u_conn_table.rto[1][285]`` and ``u_conn_table.acked[2][674]``).
 
+OCC pulse simulation and views
+------------------------------
+
+``scripts/occ_pulse_sim.py`` on run 14e's final netlist, as ``make occ-pulse-netlist`` and ``make occ-pulse-sdf`` run
+it, with 6_final.spef for the SDF runs (the two corners side by side, 15 min 48 s and 15 min 15 s, 6.8 GB each)::
+
+    OCC PULSE PASS: 6_final.v from 6_final.odb in zero delay, capture windows with two PLL pulses: clk_core 3, clk_tx 3, ...
+    OCC PULSE PASS: 6_final.v from 6_final.odb at ss, ...
+      clk_core capture pulses: high 585 to 585 ps, low 526 ps or more, latency 339 ps or less
+      clk_tx capture pulses: high 509 to 509 ps, low 491 ps or more, latency 173 ps or less
+    OCC PULSE PASS: 6_final.v from 6_final.odb at ff, ...
+      clk_core capture pulses: high 568 to 568 ps, low 543 ps or more, latency 221 ps or less
+      clk_tx capture pulses: high 505 to 505 ps, low 495 ps or more, latency 100 ps or less
+
+At FF one hold report came at a synchronizer's first stage (``u_occ_tx.u_pll_select_sync.stage1``, allowed there).
+The broken inputs were not run again on this database; they failed as expected on run 14's.
+
+``make views-final FLOW_VARIANT=r14e`` wrote the hand-off views in 1,391 s of sessions, and ``make views-check`` read
+each back and passed (result=PASS, 0 failures). ``make check-scan-chains`` traced 48 chains with all 17,182 scan flops,
+the longest 368.
+
 What is open
 ------------
 
@@ -174,4 +211,4 @@ What is open
   of run 14.
 * Setup -59.7 ps at SS (65 endpoints), tx outputs -34.1 ps, output hold in shift -3.9 ps, slew on the scan-enable
   nets to the clock gates, clock-pin slew at TT and clk_core's tree, as in the table.
-* The RTL-to-netlist check on a layout of commit 2d095d5's synthesis.
+* The RTL-to-netlist check on a layout of commit 112d21c's synthesis.

@@ -45,14 +45,14 @@ centre band, and the clk_tx region at the south end of the west edge.
 | Slew, capacitance | at most 320 ps; Liberty | 141 pins over at SS, worst 436.9 ps (run 14: 185; run 11: 918), the clock gates' SE pins at the far ends of the scan-enable nets; capacitance met | as above |
 | Insertion delay, OCC included | at most 350 ps a domain | 424.4 (clk_core), 204.4 (clk_tx), 291.0 (clk_ring), 96.3 (scan_clk) (run 14: 426.7 for clk_core; run 08: 692.9, 397.7, 329.6, 641.1) | check-clock-tree on run 14e's final database, extracted |
 | Skew | at most 80 ps a domain | 93.8, 40.0, 9.8, 33.7 (run 14: 96.8 for clk_core; run 08: 197.2, 281.4, 15.4, 62.2) | as above |
-| RTL to netlist | equal | no verdict: registers paired with the wrong rows of the connection table's arrays (4,367 of 6,578 differ, 10,722 without a partner), a naming fault of synthesis fixed in 2d095d5 but not yet run through a layout | rtl check on run 14's netlist, 2 h 11 min, 24.1 GB |
+| RTL to netlist | equal | no verdict: registers paired with the wrong rows of the connection table's arrays (4,367 of 6,578 differ, 10,722 without a partner), a naming fault of synthesis fixed in 112d21c (the netlist otherwise equal) but not yet run through a layout | rtl check on run 14's netlist, 2 h 11 min, 24.1 GB |
 | IR drop | at most 3% a rail | VDD 2.30%, VSS 2.14% on run 08's database with the new grid (estimates) | `make ir-standin`, runs/ir_grid.rst |
 | Routing, DRC, LVS | clean | routing items clean (0 violations, 0 shorts, 0 opens; the group failed only on run 14's pending row, now removed), DRC (the deck on 107 of 532 windows) and LVS clean (run 14: the router's one M4 short; run 08: 45,746 routing violations, 3,651 DRC markers, 2,511 shorts) | sign-off groups, run 14e |
 | Power (workload) | - | 88.6 mW with the locked macro powers (estimate) | runs/ir_grid.rst |
 | SLVT share | at most 28% | 8.94% | check-slvt, run 08 |
 | Scan chains | at most 400 flops, one domain | 48 chains, at most 362 flops | check-scan-chains, run 08 |
 | Scan shift, reset | every chain; no unknown | passed | own checks, run 08 |
-| OCC pulses | two full pulses a capture window, none outside it | passed in zero delay and with SDF delays at SS and FF (clk_core 584/527 ps high/low at SS), and each broken input failed |  `make occ-pulse-sdf` on run 14's final database |
+| OCC pulses | two full pulses a capture window, none outside it | passed in zero delay and with SDF delays at SS and FF (clk_core 585/526 ps high/low at SS, 568/543 at FF); each broken input failed on run 14's final database | scripts/occ_pulse_sim.py (as `make occ-pulse-sdf`) on run 14e's final database |
 | Acknowledgment to RTT write | at most 11 core cycles | 9 | unit bench tb_send_ack, run 08 |
 
 ## RTL
@@ -67,7 +67,7 @@ Closed: the specification, interface and review tables; the Murphi models; the R
 top-level testbench with coverage and mutants in the CI; constraints for the three modes; crossing entries for the
 sign-off command; the flow from a clean checkout to a routed database, GDS and hand-off views with its own floorplan,
 pin, OCC and clk_tx region, power-grid, scan-replacement, stitching, clock-tree, clock-port buffer, global-routing and
-ECO scripts; the hand-off views (`make views`) with their read-back (`make views-check`, run on run 11's views) and
+ECO scripts; the hand-off views (`make views`) with their read-back (`make views-check`, run on run 14e's views) and
 the integration notes (doc/integration.rst); the OCC pulse simulation in zero delay and with SDF delays at SS and FF (`make occ-pulse-sdf`); the Murphi model of the send unit's fetch stage; the clock-tree plan in the clocking document and its scripts; the congestion maps
 (scripts/congestion_map.py); the project's own checks, each with a broken-input case.
 
@@ -93,15 +93,17 @@ Open (each with its figure in signoff/pending):
   `make ir-standin` runs them with those entries left out and stands in. Its figures are from run 08's database.
 * The RTL-to-netlist check gave its first result on run 14's netlist, but no verdict: synthesis had named the
   connection table's flops by widened words, so the check paired registers with the wrong rows (runs/14e_eco_route.rst).
-  Commit 2d095d5 keeps the RTL's names; the check has not run on a layout of it. The mutants check's survivor proofs
+  Commit 112d21c renames those flops to the RTL's rows as synthesis writes the netlist, which is otherwise equal to
+  run 14's; the check has not run on a layout of it. The mutants check's survivor proofs
   were killed for memory in the CI run too.
 * The OCC pulse simulation with SDF delays annotates only the clock trees, the OCCs and their fan-in; the rest of the
-  block stays at zero delay, since Icarus needed over an hour to annotate every cell. It has not run on run 14e.
-* The hand-off views and the integration notes quote run 11's views; they were not rebuilt from run 14e.
+  block stays at zero delay, since Icarus needed over an hour to annotate every cell. On run 14e's final netlist it passed in zero delay and at SS and FF.
+* The hand-off views were rebuilt from run 14e and read back (`make views-check`); the integration notes quote run 14e,
+  apart from power and IR (run 08's database).
 * runs/signoff.csv still holds run 07's figures; no `--record` run has been made since.
 
 The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit 89226e4 with an empty HOME in 25 minutes, with
-the synthesis of 2d095d5 (91,279 cells). Later commits change only the documents and the run records.
+the synthesis of 2d095d5 (91,279 cells, since replaced). Later commits change only the documents and the run records.
 
 ## Running it
 
