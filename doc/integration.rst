@@ -401,7 +401,7 @@ about 260 s:
 * the GDS was read into KLayout and its top cell's outline compared with the die.
 
 ``make views-check-bad`` gives the same check a LEF with one pin removed and a truncated SPEF, and both were
-rejected. The netlist with supplies is not among the views read above, and no view has been read
+rejected (on run 14e's views). The netlist with supplies is not among the views read above, and no view has been read
 into a chip-level session, since no chip exists here.
 
 Estimates and open items
