@@ -102,8 +102,8 @@ Open (each with its figure in signoff/pending):
   apart from power and IR (run 08's database).
 * runs/signoff.csv still holds run 07's figures; no `--record` run has been made since.
 
-The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit 89226e4 with an empty HOME in 25 minutes, with
-the synthesis of 2d095d5 (91,279 cells, since replaced). Later commits change only the documents and the run records.
+The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit 112d21c with an empty HOME in 20 minutes
+(synthesis 90,016 cells). Later commits change only the documents and the run records.
 
 ## Running it
 
