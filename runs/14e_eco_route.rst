@@ -212,3 +212,7 @@ What is open
 * Setup -59.7 ps at SS (65 endpoints), tx outputs -34.1 ps, output hold in shift -3.9 ps, slew on the scan-enable
   nets to the clock gates, clock-pin slew at TT and clk_core's tree, as in the table.
 * The RTL-to-netlist check on a layout of commit 112d21c's synthesis.
+* The ECO route's guards (FLW-0399, a signal net that still has a wire; FLW-0400, unrouted nets after the route) have
+  not been seen to fail on a bad input. The synthesis rename's guard was seen to fail during its development, on the
+  FIFOs' ``storage`` arrays, whose row widths differ (32 and 40 bits), before it learned to skip arrays that were not
+  widened.
