@@ -42,6 +42,7 @@ Run    Stage reached             Commit          WNS (ps)   TNS (ps)     Hold (p
 14     detailed routing, GDS     c1f002f         -117.0     -8,057       -29.7      -         1       -
 14e    ECO, route stopped        c1f002f + eco   -30.0 est  -          -          -         8.4 M   -
 14e    ECO routed from guides    2858dcc         -59.7      -913         +0.2       -         0       15,780 um2
+15     global routing, repaired  2d095d5         -132.8     -1,011       -31.4      1,010     -       -
 =====  ========================  ==============  =========  ===========  =========  ========  ======  ============
 
 Records:
@@ -71,5 +72,7 @@ Records:
 * ``14e_eco_route.rst``: the ECO stage in two sessions, its route of every signal net from the kept guides converged
   to zero violations on run 14's database; hold met, setup -59.7 ps; the first RTL-to-netlist result (run 14's netlist)
   and the synthesis naming fault it showed
+  (run 15, the synthesis trial with memory -nowiden, is recorded there too: its row is the flow's own report after
+  repair at global route)
 * ``ir_grid.rst``: static IR drop on run 08's database with the locked macro powers, where it builds up, and the M8 and
   M9 straps at 10.8 um
