@@ -44,29 +44,73 @@ place:
 cts:
 	$(ORFS) cts
 
+# Stage keys
+# Each stage from routing on records the content key of its inputs (scripts/stage_key.py) with its results, and runs
+# only when that key has changed, so that a clean checkout whose build folder holds an earlier run's results takes
+# them, and a change of an input's content, not of its date, runs the stage again. A stage's key includes the key
+# of the stage before it. The route key covers synthesis to detailed routing: the RTL, the design file, the flow
+# configuration, constraints and stage scripts, the settings passed on make's command line and the tools' versions.
+KEYS_DIR = $(FLOW_RESULTS)/keys
+STAGE_KEY = $(FLOW_PYTHON) scripts/stage_key.py
+FLOW_CHECK_SCRIPTS = $(wildcard flow/scripts/check_*.tcl) flow/scripts/sdc_session.tcl flow/scripts/synth_report.py
+ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_route.tcl
+VIEWS_SCRIPTS = $(wildcard flow/scripts/views_*.tcl)
+ROUTE_KEY_INPUTS = design.json rtl flow/config.mk flow/constraints \
+  $(filter-out $(FLOW_CHECK_SCRIPTS) $(ECO_SCRIPTS) $(VIEWS_SCRIPTS),$(wildcard flow/scripts/*))
+ROUTE_KEY = $(STAGE_KEY) --manifest $(KEYS_DIR)/route.inputs --var "DONT_USE=$(FLOW_DONT_USE)" \
+  --var NUM_CORES=$(NUM_CORES) --var ROUTE_CORES=$(ROUTE_CORES) --var "CORE_SIZE_UM=$(CORE_SIZE_UM)" \
+  --var "openroad=$$(openroad -version 2>&1 | head -n 1)" --var "yosys=$$(yosys -V 2>&1 | head -n 1)" \
+  --var FLOW_HOME=$(FLOW_HOME) $(ROUTE_KEY_INPUTS)
+ECO_KEY = $(STAGE_KEY) --previous $(KEYS_DIR)/route.key --manifest $(KEYS_DIR)/eco.inputs \
+  --var ROUTE_CORES=$(ROUTE_CORES) --var ECO_ROUTE_CORES=$(ECO_ROUTE_CORES) $(ECO_SCRIPTS)
+GDS_KEY = $(STAGE_KEY) --previous $(KEYS_DIR)/eco.key --manifest $(KEYS_DIR)/gds.inputs flow/config.mk
+VIEWS_KEY = $(STAGE_KEY) --previous $(KEYS_DIR)/gds.key --manifest $(KEYS_DIR)/views.inputs \
+  --var VIEWS_CORES=$(VIEWS_CORES) --var "VIEWS_MODELS=$(VIEWS_MODELS)" --var "VIEWS_MODES=$(VIEWS_MODES)" \
+  $(VIEWS_SCRIPTS) flow/constraints
+LATER_route = eco gds views
+LATER_eco = gds views
+LATER_gds = views
+
+# Run a stage unless its results and its recorded key are there: $(1) stage, $(2) key command, $(3) result files,
+# $(4) the stage's commands. Running it removes its key and the later stages' keys first, and records its key only
+# when the commands pass.
+define keyed_stage
+	@mkdir -p $(KEYS_DIR)
+	@key=$$($(2)) || { echo "$(1): no stage key"; exit 1; }; \
+	if [ -f $(KEYS_DIR)/$(1).key ] && [ "$$(cat $(KEYS_DIR)/$(1).key)" = "$$key" ] && \
+	    ( for file in $(3); do test -s $$file || exit 1; done ); then \
+	  echo "$(1): results of stage key $$key are in $(FLOW_RESULTS); the stage does not run"; \
+	else \
+	  echo "$(1): stage key $$key, running the stage"; \
+	  rm -f $(addprefix $(KEYS_DIR)/,$(addsuffix .key,$(1) $(LATER_$(1)))); \
+	  $(4) && echo $$key > $(KEYS_DIR)/$(1).key; \
+	fi
+endef
+
 # Global routing runs the project's stage (flow/scripts/global_route_stage.tcl), which lets detailed routing take
-# the overflow that is left; the stock stage stops on it after power recovery. The later stages run without make's
-# date checks, so route and gds redo their stages each time.
+# the overflow that is left; the stock stage stops on it after power recovery. Synthesis to the tree keep the
+# stock flow's date checks when the route key has changed.
 # The router's memory grows with its threads: run 08's first round peaked at 40.5 GB with 14 threads, and run 10's
 # was killed for memory at 28.9 GB with 10 threads beside other jobs. Its thread count is pinned, so that its peak
 # leaves room on a 48 GB machine and the runs repeat exactly.
 ROUTE_CORES ?= 8
+ROUTE_RESULTS = $(addprefix $(FLOW_RESULTS)/,5_3_fillcell.odb 5_route.sdc)
 
-route: cts
-	$(ORFS) run RUN_SCRIPT=flow/scripts/global_route_stage.tcl RUN_LOG_NAME_STEM=5_1_grt
-	$(ORFS) do-5_2_route NUM_CORES=$(ROUTE_CORES)
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+route:
+	$(call keyed_stage,route,$(ROUTE_KEY),$(ROUTE_RESULTS),$(MAKE) --no-print-directory cts && \
+	  $(ORFS) run RUN_SCRIPT=flow/scripts/global_route_stage.tcl RUN_LOG_NAME_STEM=5_1_grt && \
+	  $(ORFS) do-5_2_route NUM_CORES=$(ROUTE_CORES) && $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The ECO stage on the routed database: repairs on the extracted wires and global routing of the changed nets
 # (flow/scripts/eco.tcl), then detailed routing of every signal net from the kept guides in a session of its own
 # (flow/scripts/eco_route.tcl), which writes 5_route.odb. Both read only what route wrote, so they can run again.
-# The ECO's router runs at 6 threads, pinned like ROUTE_CORES, so that it can run beside the RTL-to-netlist check
-# (about 22 GB): run 14's stage route peaked at 22.3 GB with 8 threads.
-ECO_ROUTE_CORES ?= 6
+# The ECO's router is pinned at 8 threads like ROUTE_CORES: run 14's stage route peaked at 22.3 GB with 8 threads,
+# and run 14e's ECO route at 22.1 GB with 6. make signoff runs the RTL-to-netlist check after the views, alone.
+ECO_ROUTE_CORES ?= 8
 
-eco:
-	$(MAKE) --no-print-directory eco-repair
-	$(MAKE) --no-print-directory eco-route
+eco: route
+	$(call keyed_stage,eco,$(ECO_KEY),$(FLOW_RESULTS)/5_route.odb,$(MAKE) --no-print-directory eco-repair && \
+	  $(MAKE) --no-print-directory eco-route)
 
 eco-repair:
 	$(ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES)
@@ -74,9 +118,43 @@ eco-repair:
 eco-route:
 	$(ORFS) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route NUM_CORES=$(ECO_ROUTE_CORES)
 
-gds: route
-	$(MAKE) --no-print-directory eco
-	$(ORFS) do-finish do-gds
+# The ECO route must refuse a database that still has signal wires (FLW-0399), since track assignment over existing
+# wires broke run 14's incremental route: it is given the routed database itself in a scratch variant, and must
+# stop with that message. Its other guard, FLW-0400 (unrouted nets after the route), has no broken input here.
+ECO_BAD_VARIANT = $(FLOW_VARIANT)_eco_bad
+ECO_BAD_RESULTS = $(FLOW_WORK_HOME)/results/asap7/pompano_rtx/$(ECO_BAD_VARIANT)
+ECO_BAD_LOG = $(FLOW_WORK_HOME)/logs/asap7/pompano_rtx/$(ECO_BAD_VARIANT)/5_5_eco_route.log
+
+.PHONY: eco-route-bad
+eco-route-bad:
+	@test -s $(FLOW_RESULTS)/5_3_fillcell.odb || { echo "eco-route-bad: no routed database $(FLOW_RESULTS)/5_3_fillcell.odb"; exit 1; }
+	rm -rf $(ECO_BAD_RESULTS) $(dir $(ECO_BAD_LOG))
+	mkdir -p $(ECO_BAD_RESULTS)
+	ln -s $(abspath $(FLOW_RESULTS)/5_3_fillcell.odb) $(ECO_BAD_RESULTS)/5_4_eco_grt.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_BAD_RESULTS)/5_4_eco_grt.sdc
+	@status=0; $(ORFS) FLOW_VARIANT=$(ECO_BAD_VARIANT) run RUN_SCRIPT=flow/scripts/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco_route NUM_CORES=4 > /dev/null 2>&1 || status=$$?; \
+	  test $$status -ne 0 || { echo "eco-route-bad: the ECO route took a database with wires"; exit 1; }; \
+	  grep -q 'FLW-0399.*signal nets still have wires' $(ECO_BAD_LOG) || \
+	    { echo "eco-route-bad: no FLW-0399 in $(ECO_BAD_LOG)"; exit 1; }; \
+	  test ! -e $(ECO_BAD_RESULTS)/5_route.odb || { echo "eco-route-bad: a database was written"; exit 1; }
+	@grep -o 'FLW-0399.*' $(ECO_BAD_LOG)
+	@echo "eco-route-bad: the ECO route refused the routed database as expected"
+	rm -rf $(ECO_BAD_RESULTS)
+
+GDS_RESULTS = $(addprefix $(FLOW_RESULTS)/,6_final.odb 6_final.gds 6_final.sdc 6_final.v)
+
+gds: eco
+	$(call keyed_stage,gds,$(GDS_KEY),$(GDS_RESULTS),$(ORFS) do-finish do-gds)
+
+# Record the keys of stages that ran before their keys were recorded, from the inputs as they stand: only for
+# results made from exactly the committed inputs, named in the run's record.
+.PHONY: record-stage-key
+record-stage-key:
+	@case "$(STAGE)" in route|eco|gds) ;; *) echo "record-stage-key: STAGE=route, eco or gds"; exit 1;; esac
+	@mkdir -p $(KEYS_DIR)
+	key=$$($(if $(filter route,$(STAGE)),$(ROUTE_KEY),$(if $(filter eco,$(STAGE)),$(ECO_KEY),$(GDS_KEY)))) && \
+	  echo $$key > $(KEYS_DIR)/$(STAGE).key && echo "$(STAGE): key $$key recorded"
 
 # Hand-off views
 # Every view is written afresh from the final database. Each openroad session holds the routed block, so they run
@@ -108,12 +186,16 @@ endef
 
 .PHONY: views views-final views-check views-check-bad
 
+VIEWS_RESULTS = $(VIEWS_DIR)/db/pompano_rtx.odb $(VIEWS_DIR)/lef/pompano_rtx.lef $(VIEWS_DIR)/gds/pompano_rtx.gds
+
 views: gds
-	$(MAKE) --no-print-directory views-final
+	$(call keyed_stage,views,$(VIEWS_KEY),$(VIEWS_RESULTS),$(MAKE) --no-print-directory views-final)
 
 # Views of the final database as it stands, without rebuilding it
+# The views folder is shared by the variants, so writing it removes every variant's views key.
 views-final:
 	@test -f $(VIEWS_ODB) || { echo "views: no final database $(VIEWS_ODB)"; exit 1; }
+	rm -f $(wildcard $(FLOW_WORK_HOME)/results/asap7/pompano_rtx/*/keys/views.key)
 	rm -rf $(addprefix $(VIEWS_DIR)/,$(VIEWS_SUBDIRS) views_check.txt)
 	mkdir -p $(addprefix $(VIEWS_DIR)/,$(VIEWS_SUBDIRS) sdc/source)
 	cp $(VIEWS_ODB) $(VIEWS_DIR)/db/pompano_rtx.odb
