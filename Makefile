@@ -54,11 +54,12 @@ check-floorplan-final:
 # the target fails if either does.
 # The RTL-to-netlist check needs about 22 GB and the mutants' proofs 24 GB. In the full run both start at once and the
 # first was killed for memory in run 08, so it runs first on its own, with nothing beside it.
+# The full run writes its figures to runs/signoff.csv (--record), to be committed with the run's record.
 signoff: views
 	status=0; \
 	$(MAKE) views-check views-check-bad || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --only rtl --out build/signoff/rtl -j 1 || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out build/signoff/full -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --record --out build/signoff/full -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) ir-standin || status=1; \
 	$(MAKE) -k own-checks ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	exit $$status

@@ -95,9 +95,210 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
+# Split the nets whose extracted load slews are high
+# repair_design judges a net by its own wire estimate, which the ECO lacks (EST-0027): on run 14's database it found
+# 25 slew violations where the extracted wires gave 263, and left the worst, the scan-enable nets to the clock gates'
+# SE pins (net36311: 67 SE pins over 39 by 28 um behind a BUFx24, 436.9 ps at the farthest against 320, from 145.6
+# ps of wire delay). So each signal net with a load pin over 300 ps on the extracted wires, at either corner, gets a
+# buffer at the centre of each group of its loads, at most 16 pins and 30 um across, and repair_design then sizes the
+# new drivers. A first setting of 250 ps, 12 pins and 15 um split 319 nets with 1,687 buffers on run 14's database,
+# most of them nets of 4 to 9 loads under the limit. Clock nets are left to the tree.
+source $::env(POMPANO_FLOW_DIR)/scripts/clock_lib.tcl
+set split_slew 300.0
+set split_loads 16
+set split_diameter 30.0
+
+proc pompano::is_clock_net {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    set pin_name [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && ($pin_name eq "CLK" || ([string match ICG* $master_name] && $pin_name eq "CLK"))} {
+      return 1
+    }
+    if {[$iterm isOutputSignal] && [string match ICG* $master_name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc pompano::split_slow_nets {threshold max_loads max_diameter master_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 392 "no cell $master_name"
+  }
+  set slow {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 4} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm $loads {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "NULL" || $pin eq ""} {
+        utl::error FLW 393 "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $threshold && ![pompano::is_clock_net $net]} {
+      lappend slow [list $net $loads $worst]
+    }
+  }
+  set split 0
+  set added 0
+  foreach item $slow {
+    lassign $item net loads worst
+    set groups [pompano::cluster [pompano::points $loads] $max_loads [expr {round($max_diameter * $dbu)}]]
+    set name [$net getName]
+    if {[llength $groups] <= 1} {
+      utl::info FLW 394 [format "%s: %d loads, worst slew %.1f ps, in one group; left to repair_design" \
+        $name [llength $loads] $worst]
+      continue
+    }
+    foreach group $groups {
+      lassign [pompano::centre $group] x y
+      set buffer_name eco_split_[incr added]
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      set group_net [odb::dbNet_create $block ${buffer_name}_net]
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $group_net
+      pompano::connect_supply $buffer
+      pompano::place_at $buffer $x $y
+    }
+    incr split
+    utl::info FLW 395 [format "%s: %d loads, worst slew %.1f ps, split into %d groups" $name [llength $loads] \
+      $worst [llength $groups]]
+  }
+  utl::info FLW 396 "$split nets with a load slew over $threshold ps split, $added buffers ($master_name) added"
+  return $added
+}
+
+
+# Split the clock nets whose sink slews are high
+# Sign-off holds the registers' and macros' clock pins to 60 ps at TT (96 pins over on run 14e). Counting the clock
+# gates' clock pins too, 107 pins on 23 nets were over: leaves of ICGx4 with 8 to 20 registers over up to 32 um and
+# one BUFx6f leaf, most of them in the connection table's crowded area, where their routed wires detour, three taps
+# (BUFx16f, up to 47 um) at their clock gates, and the scan_clk port buffer's net. The ECO times the slow and fast
+# corners only; there the same pins read 1.03 to 1.33 times their TT slew, so each clock net with a sink over
+# 62 ps gets copies of its driver (a clock gate's copies keep its enable and test enable), one for each 62 ps of its
+# worst slew and four drivers at most, and each driver takes one group of the sinks, from the group's centre. Only
+# leaves are split: a net whose loads include a clock gate or a buffer is left as built, and so is a net whose
+# driver hangs on a port net (the scan_clk port buffer), which keeps its driver beside the pin.
+set clock_split_slew 62.0
+
+proc pompano::split_clock_nets {threshold} {
+  set block [ord::get_db_block]
+  set split 0
+  set copies 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 4} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![regexp {^(ICG|BUF)} [$master getName]]} {
+      continue
+    }
+    set clock_in [$inst findITerm [expr {[string match ICG* [$master getName]] ? "CLK" : "A"}]]
+    set clock_in_net [$clock_in getNet]
+    if {$clock_in_net eq "NULL" || [llength [$clock_in_net getBTerms]] > 0} {
+      continue
+    }
+    # A leaf: every load is the clock pin of a register or a macro. Taps and the levels above them are left as built,
+    # since a copy there would shift a whole balanced branch (a first version also split 12 tap and level nets).
+    set worst 0.0
+    set is_clock 1
+    foreach iterm $loads {
+      set pin_name [[$iterm getMTerm] getName]
+      set load_master [[[$iterm getInst] getMaster] getName]
+      if {!(($pin_name eq "CLK" && [regexp {^(SDF|DFF)} $load_master]) || [[[$iterm getInst] getMaster] isBlock])} {
+        set is_clock 0
+        break
+      }
+      set pin [sta::find_pin [[$iterm getInst] getName]/$pin_name]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {!$is_clock || $worst <= $threshold} {
+      continue
+    }
+    set count [expr {min(4, int(ceil($worst / $threshold)))}]
+    set groups [pompano::bisect [pompano::points $loads] $count]
+    set name [$inst getName]
+    lassign [pompano::centre [lindex $groups 0]] x y
+    pompano::place_at $inst $x $y
+    foreach group [lrange $groups 1 end] {
+      set copy [odb::dbInst_create $block $master ${name}_eco_copy[incr copies]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set copy_net [odb::dbNet_create $block [$copy getName]_clock]
+      $copy_net setSigType CLOCK
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      foreach iterm [$copy getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm connect $copy_net
+        }
+      }
+      pompano::connect_supply $copy
+      lassign [pompano::centre $group] x y
+      pompano::place_at $copy $x $y
+    }
+    incr split
+    utl::info FLW 397 [format "%s (%s): %d clock pins, worst slew %.1f ps, %d drivers" [$net getName] \
+      [$master getName] [llength $loads] $worst [llength $groups]]
+  }
+  utl::info FLW 389 "$split clock nets with a sink slew over $threshold ps split, $copies driver copies added"
+}
+
+pompano::split_clock_nets $clock_split_slew
+pompano::split_slow_nets $split_slew $split_loads $split_diameter BUFx6f_ASAP7_75t_L
+
 repair_design -verbose
 
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+# Setup is repaired to a margin of 30 ps: the changed nets are timed on their pin loads here, and on run 14's
+# database the repair ended at -30.0 ps while the same database, routed and extracted, read -59.7 ps at sign-off.
+set eco_setup_margin [expr {max($::env(SETUP_SLACK_MARGIN), 30)}]
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $::env(TNS_END_PERCENT) \
   -max_iterations 200 -skip_last_gasp -skip_gate_cloning -verbose
 
 # Repair hold with the delay cells, as after the tree

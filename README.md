@@ -113,12 +113,19 @@ The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit 112d21c wit
 | `make bench`, `make function` | lock, design and testbench checks, then coverage and mutants, through `signoff` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the flow stages, results in build/flow (`make gds` runs the ECO stage after route) |
 | `make eco` (`eco-repair`, `eco-route`) | the ECO stage alone on a routed database: repairs on the extracted wires, then a route of every signal net from the kept guides |
+| `make record-stage-key STAGE=route` | records the key of a stage whose results were made from the committed inputs before keys existed |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and constraints in build/views |
 | `make signoff` | the whole flow from a clean checkout, the RTL-to-netlist check alone, the sign-off command, the IR stand-in and the own checks |
 | `make ir-standin` | the power and ir checks with the locked zero macro powers left out |
 | `make own-checks ODB=...` | unit benches, netlist simulations and physical checks on one database |
 | `make picture PICTURE_ODB=... PICTURE_PNG=...` | a picture of a database for the run records |
 | `make -j 2 ci` | the CI: function checks, and the flow through global placement with its checks and `signoff --early` |
+
+Stages from routing on are keyed: `make route`, `make eco`, `make gds` and `make views` record a content key of their
+inputs (scripts/stage_key.py: the files' contents, the settings on make's command line, the tools' versions and the key
+of the stage before) beside their results, and run only when that key or a result is missing. A clean checkout whose
+build folder holds an earlier run's results therefore takes them, and `make signoff` redoes only the stages whose
+inputs changed. The build folder is best a link to a folder outside the checkout.
 
 ## Tools
 
