@@ -104,9 +104,10 @@ route:
 # The ECO stage on the routed database: repairs on the extracted wires and global routing of the changed nets
 # (flow/scripts/eco.tcl), then detailed routing of every signal net from the kept guides in a session of its own
 # (flow/scripts/eco_route.tcl), which writes 5_route.odb. Both read only what route wrote, so they can run again.
-# The ECO's router is pinned at 8 threads like ROUTE_CORES: run 14's stage route peaked at 22.3 GB with 8 threads,
-# and run 14e's ECO route at 22.1 GB with 6. make signoff runs the RTL-to-netlist check after the views, alone.
-ECO_ROUTE_CORES ?= 8
+# The ECO's router is pinned at 12 threads: it runs alone inside make gds, and its memory grew little with threads
+# (run 14e's ECO route peaked at 22.1 GB with 6, run 14's stage route at 22.3 GB with 8; run 08's first round, with
+# 61,108 violations, at 40.5 GB with 14). make signoff runs the RTL-to-netlist check after the views, alone.
+ECO_ROUTE_CORES ?= 12
 
 eco: route
 	$(call keyed_stage,eco,$(ECO_KEY),$(FLOW_RESULTS)/5_route.odb,$(MAKE) --no-print-directory eco-repair && \
