@@ -43,7 +43,7 @@ unit-benches:
 
 # The project's own checks of the final layout, each with its broken-input twin
 # The floorplan checks are a prerequisite too, so that make -k runs them when an earlier check fails.
-own-checks: unit-benches netlist-sims check-slvt check-slvt-bad check-clock-tree check-clock-tree-bad eco-route-bad \
+own-checks: unit-benches netlist-sims check-slvt check-slvt-bad check-clock-tree check-clock-tree-bad eco-route-bad eco-rename-bad \
   check-scan-chains check-scan-chains-bad check-floorplan-final
 
 .PHONY: check-floorplan-final

@@ -53,7 +53,7 @@ cts:
 KEYS_DIR = $(FLOW_RESULTS)/keys
 STAGE_KEY = $(FLOW_PYTHON) scripts/stage_key.py
 FLOW_CHECK_SCRIPTS = $(wildcard flow/scripts/check_*.tcl) flow/scripts/sdc_session.tcl flow/scripts/synth_report.py
-ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_route.tcl
+ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_rename.tcl flow/scripts/eco_route.tcl
 VIEWS_SCRIPTS = $(wildcard flow/scripts/views_*.tcl)
 ROUTE_KEY_INPUTS = design.json rtl flow/config.mk flow/constraints \
   $(filter-out $(FLOW_CHECK_SCRIPTS) $(ECO_SCRIPTS) $(VIEWS_SCRIPTS),$(wildcard flow/scripts/*))
@@ -142,6 +142,17 @@ eco-route-bad:
 	@grep -o 'FLW-0399.*' $(ECO_BAD_LOG)
 	@echo "eco-route-bad: the ECO route refused the routed database as expected"
 	rm -rf $(ECO_BAD_RESULTS)
+
+# The ECO's rename of the loss FIFO's storage flops must refuse a database in which one flop of a bit takes another
+# write data bit (FLW-0388). $(ODB) is any database of the flow from the tree on.
+.PHONY: eco-rename-bad
+eco-rename-bad:
+	@test -s "$(ODB)" || { echo "eco-rename-bad: no database ODB=$(ODB)"; exit 1; }
+	@out=$$(ODB=$(abspath $(ODB)) POMPANO_FLOW_DIR=$(abspath flow) timeout 600 openroad -no_init -no_splash -exit \
+	    tests/cases/eco_rename/broken_data_bit.tcl 2>&1); status=$$?; echo "$$out" | grep 'eco-rename-bad\|FLW-038'; \
+	  test $$status -eq 0 || { echo "eco-rename-bad: exit status $$status"; exit 1; }; \
+	  echo "$$out" | grep -q 'ERROR FLW-0388' || { echo "eco-rename-bad: no FLW-0388"; exit 1; }
+	@echo "eco-rename-bad: the rename refused the broken database as expected"
 
 GDS_RESULTS = $(addprefix $(FLOW_RESULTS)/,6_final.odb 6_final.gds 6_final.sdc 6_final.v)
 

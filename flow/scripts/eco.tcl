@@ -391,5 +391,18 @@ utl::info FLW 398 "wires of $destroyed signal nets removed; guides kept"
 
 report_figures "after the repairs, changed nets on pin loads (ps)"
 
+# The loss FIFO's storage flops under the RTL's bit numbers
+# The three reserved bits of a loss request are zero (specification, Formats), so synthesis narrowed the FIFO's
+# 32-bit words to 29 bits and numbered the bits it kept from 0: the flop that holds the RTL's storage[k][j] came out
+# named storage[k][j-3] (its D pin on loss_data[j]). The RTL-to-netlist check pairs registers by name, and on run 17's
+# synthesized netlist it found 464 storage flops and 52 tx port registers different from the RTL, and the three
+# reserved outputs. Each flop is named here from the write data bit that reaches its D pin through buffers: the 16
+# rows' flops of a bit must share one data net, and the bits whose data nets keep the name loss_data (17 of 29 on run
+# 17's tree database; the others carry another name of the same signal, drain_wr_slot[4] for loss_data[13]) must
+# give one offset. Synthesis is an input of the route, which was under way when this was found, so the names are set
+# here on the routed database and synthesis keeps the narrowed names.
+source $::env(POMPANO_FLOW_DIR)/scripts/eco_rename.tcl
+pompano::rename_from_write_data {^(u_loss_fifo\.storage)\\\[([0-9]+)\\\]\\\[([0-9]+)\\\](\$.*)$} loss_data
+
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_grt.sdc
