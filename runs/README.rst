@@ -43,6 +43,7 @@ Run    Stage reached             Commit          WNS (ps)   TNS (ps)     Hold (p
 14e    ECO, route stopped        c1f002f + eco   -30.0 est  -          -          -         8.4 M   -
 14e    ECO routed from guides    2858dcc         -59.7      -913         +0.2       -         0       15,780 um2
 15     global routing, repaired  2d095d5         -132.8     -1,011       -31.4      1,010     -       -
+17     global routing, repaired  e9970f9         -25.1      -171         -76.9      402       -       -
 =====  ========================  ==============  =========  ===========  =========  ========  ======  ============
 
 Records:
@@ -74,5 +75,8 @@ Records:
   and the synthesis naming fault it showed
   (run 15, the synthesis trial with memory -nowiden, is recorded there too: its row is the flow's own report after
   repair at global route)
+* ``17_clean_rebuild.rst``: the flow rebuilt on an empty build folder with stage keys (run 17); the RTL-to-netlist
+  check on its synthesized netlist (93.5 min) and the loss FIFO's narrowed storage names that it found, renamed in the
+  ECO stage; global routing, detailed routing and the ECO stage with its clock-leaf and slow-net splits
 * ``ir_grid.rst``: static IR drop on run 08's database with the locked macro powers, where it builds up, and the M8 and
   M9 straps at 10.8 um
