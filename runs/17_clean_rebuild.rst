@@ -64,6 +64,16 @@ Its final report::
     M7             1083288        175734           16.22%             1 /  0 /  1
     Total          5848349       2592603           44.33%            11 /  0 / 402
 
+The congestion map (``runs/congestion_17.png``, ``scripts/congestion_map.py`` on the global-routing database and
+its guides, 5.4 um bins; panels as in runs/10_slot_rams_east.rst: routing demand with overflowed gcells white, cell
+density, pin density, modules) puts the overflow where run 14 had it. Of the map's 206 overflowed tracks, 109 lie in
+the five bins at x 32.4 um, y 0 to 27 um, at the clk_tx region's east edge, where most cells are the send FIFO's,
+and most of the rest in a column of the connection table at x 37.8 to 70 um, y 86 to 135 um. Of the cell area in
+overflowed bins, 563 um2 is the connection table's and 98 um2 the send FIFO's. The map counts overflow per bin from
+the guides, so its total differs from the router's 402.
+
+.. image:: congestion_17.png
+
 Repair on the global-routing parasitics (the project's global-routing stage) took setup from -170.8 to -25.1 ps,
 TNS -0.17 ns (run 14: -40.2 ps, -0.26 ns), with 848 buffers in 496 nets; hold stood at -76.9 ps (run 14: -43.7),
 which the stage does not repair::
@@ -75,6 +85,28 @@ which the stage does not repair::
     worst slack max -25.07
     worst slack min -76.93
     tns max -171.24
+
+Detailed routing
+----------------
+
+Detailed routing converged to zero violations in the router's own iteration count, at its pinned 8 threads, in 2 h
+9 min with a peak of 22.2 GB (run 14: one M4 short left after 1 h 44 min, 22.3 GB)::
+
+    [INFO DRT-0199]   Number of violations = 64195.     (round 0, 34 min 15 s)
+    [INFO DRT-0199]   Number of violations = 19532.     (round 1, 35 min 59 s)
+    [INFO DRT-0199]   Number of violations = 18500.     (round 2, 29 min 4 s)
+    [INFO DRT-0199]   Number of violations = 1102.
+    [INFO DRT-0199]   Number of violations = 226.
+    [INFO DRT-0199]   Number of violations = 59.
+    [INFO DRT-0199]   Number of violations = 32.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 15:23:24, elapsed time = 02:09:05, memory = 19310.14 (MB), peak = 22182.09 (MB)
+
+The routed database before the ECO (``runs/routed_17.png``, without the supply nets):
+
+.. image:: routed_17.png
 
 The RTL-to-netlist check on the synthesized netlist
 ----------------------------------------------------
@@ -134,3 +166,73 @@ database it did::
 Whether the three reserved outputs then match is not known: after the rename the RTL's storage bits 0 to 2 have no
 flop in the netlist, and how the check treats the RTL's registers without a partner that drive the outputs was not
 read. The check has not run on a netlist with the rename.
+
+The ECO stage's changes and their trials
+-----------------------------------------
+
+Commit 195f17f adds two splits to the ECO stage ahead of its repairs, and commit b398bf5 the rename above:
+
+* Clock leaves: sign-off holds the registers' and macros' clock pins to 60 ps at TT, and run 14e had 96 pins over
+  (137.6 ps at worst), on ICGx4 and buffer leaves of 8 to 20 registers over up to 32 um. Each leaf net (all loads a
+  register's or macro's clock pin) with a sink over 62 ps at SS or FF gets copies of its driver, one for each 62 ps
+  of its worst slew and four drivers at most, each at the centre of its group of sinks. On run 14e's database the
+  TT slew of those pins was 1.03 to 1.33 times lower than at SS, which sets 62 ps against the bar's 60.
+* Slow signal nets: a net of four or more loads with a load over 300 ps on the extracted wires gets a buffer at the
+  centre of each group of loads (at most 16 pins and 30 um), since repair_design, which lacks the wires' estimate
+  on a routed database (EST-0027), found 25 of the 263 slew violations there. The worst on run 14e, net36311, drives
+  67 clock-gate SE pins over 39 x 28 um from one BUFx24, 436.9 ps at the farthest from 145.6 ps of wire delay.
+* Setup is repaired to a margin of 30 ps, the gap between run 14e's ECO figure (-30.0 ps) and its extracted
+  sign-off figure (-59.7 ps).
+
+The splits were tried in an earlier session on copies of run 14's routed database (variant r14t), with the ECO's
+repair session only, and no route:
+
+=====  ===================================================  ========================================================
+Trial  Setting                                              Outcome
+=====  ===================================================  ========================================================
+1      signal nets over 250 ps, 12 pins, 15 um               319 nets split with 1,687 buffers, most of them nets of
+                                                             4 to 9 loads under the limit: the setting was raised
+2      estimate_parasitics -placement before read_spef      repair_design stopped with EST-0104: removed
+3      clock nets split at taps and levels too              169 clock nets split (171 copies), 51 signal nets split
+                                                             (179 buffers); repair_design found 5 slew violations;
+                                                             setup repair ended at -29.4 ps; 366 hold buffers on 358
+                                                             endpoints; the incremental global route took the wide
+                                                             rule off clk_core's root and level nets (GRT-0273).
+                                                             Stopped: a copy above the leaves moves a whole balanced
+                                                             branch, so only leaves are split
+4      leaves only (the committed form)                     not finished: the session ended with the trial running
+=====  ===================================================  ========================================================
+
+The committed form has therefore not run to an end on any database before run 17's ECO stage.
+
+Run 17's ECO stage
+------------------
+
+``make gds`` started the keyed ECO stage (commit b398bf5) on run 17's routed database at 11:52. Its repair session
+ended after about 19 minutes with these lines::
+
+    ECO figures before the ECO (ps)
+      corner    setup WNS    setup TNS     hold WNS     hold TNS
+      slow         -132.1     -15594.0        -32.6       -253.1
+      fast          122.6          0.0        -51.8      -4998.7
+      slew violations 220, capacitance violations 0
+    [INFO FLW-0389] 151 clock nets with a sink slew over 62.0 ps split, 152 driver copies added
+    [INFO FLW-0396] 49 nets with a load slew over 300.0 ps split, 173 buffers (BUFx6f_ASAP7_75t_L) added
+    [INFO RSZ-0051] Resized 1674 instances: 147 up, 0 up match, 0 down, 1527 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0032] Inserted 464 hold buffers.
+    [INFO FLW-0391] 1081 cells and 2048 nets changed
+    [INFO FLW-0398] wires of 97699 signal nets removed; guides kept
+    ECO figures after the repairs, changed nets on pin loads (ps)
+      slow          -13.7        -47.8          1.8          0.0
+      fast          125.0          0.0          0.0          0.0
+      slew violations 0, capacitance violations 0
+    [INFO FLW-0385] 464 flops renamed by an offset of 3 bits, from 17 of 29 bits whose data nets keep the name loss_data
+
+Routed run 17 read -132.1 ps at SS before the ECO, against run 14's -117.0 ps. The figures after the repairs take
+the changed nets on pin loads alone. The ECO's route from the kept guides (12 threads) was running when this
+record was written, and was ended with the session, so run 17 has no final database yet: its ECO key is not
+recorded, and the next ``make gds`` runs the ECO stage again from the routed database, whose route key is recorded.
+Each clock split took one copy for most leaves (152 copies on 151 nets); the 464 hold buffers against run 14e's 53
+follow from run 17's routed hold (-51.8 ps at FF, 4,999 ps in all, against -42.3 ps and 348.5 ps on run 14) and from
+the changed clock leaves, which are timed without wires here. None of these is a sign-off figure.

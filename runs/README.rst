@@ -44,6 +44,7 @@ Run    Stage reached             Commit          WNS (ps)   TNS (ps)     Hold (p
 14e    ECO routed from guides    2858dcc         -59.7      -913         +0.2       -         0       15,780 um2
 15     global routing, repaired  2d095d5         -132.8     -1,011       -31.4      1,010     -       -
 17     global routing, repaired  e9970f9         -25.1      -171         -76.9      402       -       -
+17     detailed routing          e9970f9         -          -            -          -         0       -
 =====  ========================  ==============  =========  ===========  =========  ========  ======  ============
 
 Records:

@@ -13,7 +13,13 @@ runs/08_make_signoff.rst): SIGNOFF FAIL, with every miss in signoff/pending. Sin
 two RTL paths, the power grid, the constraints and the flow have changed, and the new flow has been run stage by stage
 but not yet as one `make signoff`.
 
-The figures below come from run 14e (runs/14e_eco_route.rst): run 14 (runs/14_routed.rst, the flow of commit
+Run 17 (runs/17_clean_rebuild.rst) rebuilt the flow on an empty build folder from the route inputs of commit e9970f9,
+through detailed routing (0 violations), and ran the RTL-to-netlist check on its synthesized netlist; its ECO stage,
+with the clock leaf and slow-net splits and the loss FIFO rename of commit b398bf5, ran its repairs (setup -132.1 ps
+routed, -13.7 ps on pin loads after them) but its route was ended with the session, so run 17 has no final database. Rows that name run 17 come from
+it; the others stand from run 14e.
+
+The other figures below come from run 14e (runs/14e_eco_route.rst): run 14 (runs/14_routed.rst, the flow of commit
 c1f002f rebuilt from synthesis on a clean clone of 147c33f with 8 threads) with the ECO stage of commit 2858dcc run
 on its routed database, whose route converged to zero violations. The sign-off command judged the final database in
 the layout, decks and timing groups (`signoff run signoff/pompano_rtx.toml -D variant=r14e --only
@@ -35,17 +41,17 @@ centre band, and the clk_tx region at the south end of the west edge.
 | RTL coverage, mutants | 90%; 26 of 30 and 14 of 20 | passed | as above (the survivors' proofs were killed for memory) |
 | Cells | about 50,000 planned, ceiling 100,000 | 90,228 after synthesis | run 11 (the specification's Planned size explains the miss) |
 | Die area | at most 50,500 um2 | 50,474 um2 (274.104 x 184.14 um) | flow configuration |
-| Global routing overflow | none | 463 tracks, M4 195 and M6 181 (run 08: 582, run 11: 310) | run 14 |
-| Setup at SS at global route, after repair | met | -40.2 ps, TNS -0.26 ns (run 11: -105.9 ps) | run 14 |
-| Hold after the tree | met | +10.0 ps with 4,857 hold buffers, below the repair's limit | run 14 (same tree step as run 13) |
-| Detailed routing violations | none | 0 after the ECO's route from the kept guides, 1 h 35 min, 22.1 GB at 6 threads (run 14's own route: 1, an M4 short at an RTT bank RAM, 1 h 44 min, 22.3 GB at 8 threads; run 08: 61,108 after one round; run 11: 0) | run 14e |
+| Global routing overflow | none | 402 tracks, M6 218, M4 118, M2 59 (run 14: 463; run 08: 582, run 11: 310) | run 17 |
+| Setup at SS at global route, after repair | met | -25.1 ps, TNS -0.17 ns (run 14: -40.2 ps; run 11: -105.9 ps) | run 17 |
+| Hold after the tree | met | +10.0 ps with 4,939 hold buffers, below the repair's limit (run 14: 4,857) | run 17 |
+| Detailed routing violations | none | 0 after the router's own 10 rounds, 2 h 9 min, 22.2 GB at 8 threads (run 14: 1, an M4 short at an RTT bank RAM, 1 h 44 min; run 14e's ECO route from the kept guides: 0, 1 h 35 min, 22.1 GB at 6 threads; run 08: 61,108 after one round) | run 17 |
 | Setup, routed, extracted | met in every mode and corner | -59.7 ps in func and capture at SS, 65 endpoints, TNS -0.91 ns; met at TT and FF; tx outputs -34.1 ps, 4 of 88 (run 14: -117.0 ps, 365 endpoints; run 08: -221.4 ps; run 11: -129.5 ps) | sign-off groups, run 14e |
 | Hold, routed, extracted | met in every mode and corner | met in func, shift and capture at SS, TT and FF (+6.9, +7.0 and +0.2 ps), with 53 ECO hold buffers; tx outputs in shift -3.9 ps at SS and -0.4 ps at TT (run 14: -42.3 ps at FF, 52 endpoints; run 08: -232.0 ps) | as above |
 | Clock-pin slew | at most 60 ps at TT | 96 pins over, worst 137.6 ps (run 14: 94, 135.0 ps; run 08: 709, 310.7 ps) | as above |
 | Slew, capacitance | at most 320 ps; Liberty | 141 pins over at SS, worst 436.9 ps (run 14: 185; run 11: 918), the clock gates' SE pins at the far ends of the scan-enable nets; capacitance met | as above |
 | Insertion delay, OCC included | at most 350 ps a domain | 424.4 (clk_core), 204.4 (clk_tx), 291.0 (clk_ring), 96.3 (scan_clk) (run 14: 426.7 for clk_core; run 08: 692.9, 397.7, 329.6, 641.1) | check-clock-tree on run 14e's final database, extracted |
 | Skew | at most 80 ps a domain | 93.8, 40.0, 9.8, 33.7 (run 14: 96.8 for clk_core; run 08: 197.2, 281.4, 15.4, 62.2) | as above |
-| RTL to netlist | equal | no verdict: registers paired with the wrong rows of the connection table's arrays (4,367 of 6,578 differ, 10,722 without a partner), a naming fault of synthesis fixed in 112d21c (the netlist otherwise equal) but not yet run through a layout | rtl check on run 14's netlist, 2 h 11 min, 24.1 GB |
+| RTL to netlist | equal | not equal on run 17's synthesized netlist: 516 of 17,288 registers and 3 of 43 outputs differ, all from the loss FIFO's storage flops, which synthesis numbered 3 bits low when it dropped the reserved bits; 4 of 6 items passed, 24 registers rest on random runs. The ECO stage renames those flops (b398bf5), not yet run through the check | rtl check alone, 93.5 min, 22.4 GB, run 17 |
 | IR drop | at most 3% a rail | VDD 2.30%, VSS 2.14% on run 08's database with the new grid (estimates) | `make ir-standin`, runs/ir_grid.rst |
 | Routing, DRC, LVS | clean | routing items clean (0 violations, 0 shorts, 0 opens; the group failed only on run 14's pending row, now removed), DRC (the deck on 107 of 532 windows) and LVS clean (run 14: the router's one M4 short; run 08: 45,746 routing violations, 3,651 DRC markers, 2,511 shorts) | sign-off groups, run 14e |
 | Power (workload) | - | 88.6 mW with the locked macro powers (estimate) | runs/ir_grid.rst |
@@ -85,17 +91,24 @@ Open (each with its figure in signoff/pending):
   3.9 ps at SS and 0.4 ps at TT.
 * Slew is over 320 ps at 141 pins (SS), the clock gates' SE pins at the far ends of the scan-enable nets (one net
   drives 68 of them from one buffer), and clock-pin slew over 60 ps at 96 pins (TT).
-* Global routing overflows by 463 tracks (run 14), at the clk_tx region's east edge and in a column of the connection
-  table; detailed routing absorbs it (0 violations after the ECO's route).
+* Global routing overflows by 402 tracks (run 17; run 14: 463), at the clk_tx region's east edge and in a column of
+  the connection table (runs/congestion_17.png); detailed routing absorbed run 14's (0 violations after the ECO's
+  route).
 * The ECO stage (flow/scripts/eco.tcl and eco_route.tcl) runs in `make gds` and so in `make signoff` since 2858dcc,
   but has not run there from a clean checkout.
 * The power and ir checks stop on the locked limits' zero macro powers (a 'tool:' row, tried again on run 14e);
   `make ir-standin` runs them with those entries left out and stands in. Its figures are from run 08's database.
-* The RTL-to-netlist check gave its first result on run 14's netlist, but no verdict: synthesis had named the
-  connection table's flops by widened words, so the check paired registers with the wrong rows (runs/14e_eco_route.rst).
-  Commit 112d21c renames those flops to the RTL's rows as synthesis writes the netlist, which is otherwise equal to
-  run 14's; the check has not run on a layout of it. The mutants check's survivor proofs
-  were killed for memory in the CI run too.
+* The RTL-to-netlist check gives a result in 93.5 minutes now that synthesis names the connection table's flops by
+  the RTL's rows (run 17's synthesized netlist), but not equal: the loss FIFO's storage flops are numbered 3 bits low,
+  because synthesis dropped the constant reserved bits and renumbered the rest, and 516 registers and the three
+  reserved outputs follow from that. The ECO stage renames them from their data nets (commit b398bf5); no netlist
+  with that rename has been through the check, and whether the reserved outputs then match is not known. The
+  mutants check's survivor proofs (two Yosys sessions of about 21.5 GB each) were seen in a CI run on this machine
+  and were stopped there to protect the flow run beside it.
+* Run 17's ECO stage (the splits of clock leaves over 62 ps and of signal nets with a load over 300 ps, the 30 ps
+  setup margin and the rename) has run its repair session only (151 clock leaves and 49 signal nets split, 464 hold
+  buffers); its route was not finished, so none of its figures has been extracted; its trials on a copy of run 14's routed
+  database are in runs/17_clean_rebuild.rst.
 * The OCC pulse simulation with SDF delays annotates only the clock trees, the OCCs and their fan-in; the rest of the
   block stays at zero delay, since Icarus needed over an hour to annotate every cell. On run 14e's final netlist it passed in zero delay and at SS and FF.
 * The hand-off views were rebuilt from run 14e and read back (`make views-check`); the integration notes quote run 14e,
@@ -103,7 +116,10 @@ Open (each with its figure in signoff/pending):
 * runs/signoff.csv still holds run 07's figures; no `--record` run has been made since.
 
 The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit 112d21c with an empty HOME in 20 minutes
-(synthesis 90,016 cells). Later commits change only the documents and the run records.
+(synthesis 90,016 cells). Later commits change the flow's make file (stage keys, and targets outside the CI), the
+Makefile's signoff and own-checks targets, the ECO scripts and the documents; `make -n ci` was read through on a
+clean clone of e9970f9, and a CI run there was stopped after 11 minutes, since its mutant proofs (43 GB together)
+left no memory for run 17 beside it.
 
 ## Running it
 
