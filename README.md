@@ -98,6 +98,7 @@ Open (each with its figure in signoff/pending):
   but has not run there from a clean checkout.
 * The power and ir checks stop on the locked limits' zero macro powers (a 'tool:' row, tried again on run 14e);
   `make ir-standin` runs them with those entries left out and stands in. Its figures are from run 08's database.
+* Run 17's ECO route was ended unfinished with its session; nothing else was left running.
 * The RTL-to-netlist check gives a result in 93.5 minutes now that synthesis names the connection table's flops by
   the RTL's rows (run 17's synthesized netlist), but not equal: the loss FIFO's storage flops are numbered 3 bits low,
   because synthesis dropped the constant reserved bits and renumbered the rest, and 516 registers and the three
@@ -115,11 +116,10 @@ Open (each with its figure in signoff/pending):
   apart from power and IR (run 08's database).
 * runs/signoff.csv still holds run 07's figures; no `--record` run has been made since.
 
-The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit 112d21c with an empty HOME in 20 minutes
-(synthesis 90,016 cells). Later commits change the flow's make file (stage keys, and targets outside the CI), the
-Makefile's signoff and own-checks targets, the ECO scripts and the documents; `make -n ci` was read through on a
-clean clone of e9970f9, and a CI run there was stopped after 11 minutes, since its mutant proofs (43 GB together)
-left no memory for run 17 beside it.
+The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit ac2de14 with an empty HOME in 39 minutes (2,332
+s) on a machine with nothing else running: design, bench, coverage and mutants passed (mutants in 1,314 s, with seven
+survivors named in its notes), the flow through global placement and its checks passed, each broken-input twin was
+rejected, and `signoff --early` passed its four checks. Later commits change only this README.
 
 ## Running it
 
