@@ -32,7 +32,8 @@ before a rising edge.
 The core step plays the network and the receiver. Each packet is delivered after its path's round trip, with jitter
 or a second round trip chosen at random, or dropped. The receiver keeps the cumulative sequence and a 64-bit window
 per connection and answers with the cumulative sequence, the 32-bit selective bitmap and the path of the newest
-delivered packet. Acknowledgments leave the port at most every second core cycle. The register ring is driven by
+delivered packet. Acknowledgments leave the port at most every second core cycle, or every third where a run asks
+for it. The register ring is driven by
 tasks that send a 6-byte request and wait for the 6-byte response, one access at a time.
 
 Reference model
@@ -132,8 +133,8 @@ Register ring                          response header with bit 7, the request's
 Runs
 ----
 
-Each run is named by its plusargs (``+test=NAME``). All runs together took 13.0 s of Verilator time on the full
-design in the last coverage run, the longest being long_timeout.
+Each run is named by its plusargs (``+test=NAME``). All runs together took 15.0 s of Verilator time on the full
+design in the last bench run, the longest being long_timeout (3.8 s).
 
 =============  =============================================================================  ======================
 Run            What it does and checks                                                        Review cases
@@ -146,7 +147,11 @@ workload       96 connections in round robin from sequence 0, tx_send_valid held
 drain          CYCLES_PER_US 128, INITIAL_RTO 1, 8 packets on every connection, none          O2, B2, B3
                acknowledged. The loss port is held off until every entry is due (each
                loss doubles rto), then drained with tx_loss_ready high;
-               drain_interval_milli is taken over requests 65 to 761 of 768.
+               drain_interval_milli is taken over requests 65 to 761 of 768. Every
+               row is then left at rto 256 with backoff set by the drain. A sample on
+               path 5 (about 11 slots) must replace that rto, a smaller one on path 6
+               (about 2.5 slots) must leave it, and a probe on each row must be
+               reported once at the path 5 timeout (about 34 slots).
 reset_core     rst_core_n asserted in mid-traffic with one send held offered and no           L1
                other; an acknowledgment while in reset (ignored), one in the first
                cycle after (either way), three during initialization (dropped and
@@ -222,9 +227,13 @@ collisions     Collisions of the interface's table reachable from the ports: a  
                packets left out must be reported and the acknowledged ones never. Slots
                holding 1, 3, 5 and 7 entries of conns 14 to 18 fall due while
                tx_loss_ready is low for about 20 slots and are drained once it rises.
-               Last, conn 74, whose seq 0 is outstanding, sends seq 1 to 32 and is
+               Then conn 74, whose seq 0 is outstanding, sends seq 1 to 32 and is
                acknowledged to 5 and then to 20, with sends up to one past each limit.
-               Exactly seq 32, 37 and 52 are past a full window.
+               Exactly seq 32, 37 and 52 are past a full window. Last, eight unlearned
+               connections are acknowledged three cycles apart after 60 slots, so that
+               each RTT write but the last waits behind the next sample's read, and
+               again on the same pairs after 6 slots. Each probe must fall due at about
+               197 slots, the timeout of both samples together.
 =============  =============================================================================  ======================
 
 S1 is checked only as far as every run starts with scan_clk idle; the OCC pulse simulation covers it.
@@ -360,9 +369,63 @@ many entries as list 1 or one more, and the two lists of a record start together
 never runs dry while list 1 still has two entries to read. No port sequence was found that reaches the mutant's
 difference, but this has not been proved.
 
-The control draw's survivors are the backoff flag on the RTT read port stuck at 0 or 1 (three mutants) and the RTT
-write-pending flag cleared when the write gives way to a read. A sample from another path that must replace a
-backed-off rto, and a sample whose update waits one cycle behind the next sample's read, would catch them.
+The last run of the check left seven survivors. The two in the main draw are the OCC and drain list survivors above.
+Each of the five in the control draw got a directed check or the reason why none can see it:
+
+==============================================  ===============================================  =================
+Survivor                                        Check added                                      Result
+==============================================  ===============================================  =================
+conn_table: one row's backoff bit stuck at 1    drain: on every row, a path 6 sample smaller     caught by drain
+on the RTT read port (96)                       than the path 5 rto must leave it, so the probe
+                                                falls due at about 34 slots
+conn_table: one row's backoff term stuck at 0   drain: on every row, a path 5 sample smaller     caught by drain
+on the RTT read port (101 and 109)              than the backed-off rto of 256 slots must
+                                                replace it
+rtt_unit: write_pending cleared when the write  collisions: samples three cycles apart on        caught by
+gives way to a read (100)                       eight pairs, then a second sample on each pair,  collisions
+                                                so the probe falls due at about 197 slots
+send_unit: state_at_next cleared while the      none                                             survives
+classify stage holds (103)
+==============================================  ===============================================  =================
+
+The mutant check has not been run again with these checks. Instead each mutant was written by hand as a patch in
+tests/cases/mutants, applied to a scratch checkout and run with ``signoff run signoff/pompano_rtx.toml --only
+design,bench``. The same command passes all 17 items on the unchanged RTL.
+
+=============================  ========================================================================================
+Patch                          What the bench reported
+=============================  ========================================================================================
+rto_backoff_stuck_1            drain failed with one mismatch: the probe of conn 57 came 8.2 slots after its send,
+                               ``before its timeout, earliest 30011.6 ns (sent 25466.5 ns, rto 32..35)``
+rto_backoff_stuck_0            drain failed with two mismatches: ``conn 57 probe seq 10 reported 0 times within 60
+                               slots, expected once at rto 32..35``, and the same packet missing at the end
+rtt_write_pending_lost         collisions failed with seven mismatches: seven probes came 20.9 to 22.2 slots after
+                               their sends, ``before its timeout`` against a model rto of 191 to 207 slots. The eighth,
+                               whose write had no read behind it, came at 202.7 slots
+state_at_next_hold_0           all 17 items passed
+=============================  ========================================================================================
+
+The backoff mutants sit in one row's term of the read multiplexer, and the log does not say which row, so the check
+runs on all 96 rows. The two patches take row 57, and you can change the row in the patch. A scratch copy whose row
+was chosen by a plusarg was run with drain for every row: each of the 96 rows failed, for stuck at 1 and for stuck at
+0. In drain every row reaches the check with backoff set by its losses and rto_path still 0 from the reset, so the
+path 5 sample is judged on the backoff bit alone. Each row's backlog is acknowledged first, while its newest packet is
+a retransmission, so that acknowledgment gives no sample.
+
+The write-pending mutant loses a macro write only when the next sample arrives exactly three cycles later, because
+that sample's read takes the single port in the cycle the write needs. The rto of the lost sample is still right,
+because the timeout stage reads the write register. The loss shows at the next sample of the same pair, once another
+pair's update has replaced the write register. That sample then finds an empty pair and restarts from itself. In
+collisions it gives about 18 slots instead of 197.
+
+The state_at_next mutant changes the flop only in cycles where the classify stage neither takes an event nor
+refreshes its state. class_fresh is set in exactly the cycles after a take or a refresh, and every use of
+state_at_next (the new-packet and retransmission cases, and through them accept, drop, the commit, the bypass and
+the merge's retransmit flag) is qualified by class_fresh. send_wr_new also carries it when nothing commits, but
+conn_table reads it only together with send_wr_en. The cleared value is therefore never read, and no port sequence was
+found that shows it. A Yosys SAT comparison of send_unit with and without the mutant, with send_wr_new masked by the
+commit, found no difference within 9 cycles of an all-zero start, and its induction did not close. It stays listed as
+a survivor. The drain list survivor was not tried again.
 
 Window limits on conn 74
 ~~~~~~~~~~~~~~~~~~~~~~~~

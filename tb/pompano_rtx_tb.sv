@@ -164,6 +164,7 @@ module pompano_rtx_tb;
   // Acknowledgment port state
   bit ack_suspend = 1'b0;
   int since_ack = 10;
+  int ack_spacing = 2;
   int ack_budget = -1;
   bit ack_fill = 1'b0;
   int fill_ptr = 0;
@@ -594,7 +595,7 @@ module pompano_rtx_tb;
     ack_valid = 1'b0;
     process_deliveries(t);
     since_ack++;
-    if (since_ack < 2) return;
+    if (since_ack < ack_spacing) return;
 
     if (ack_now_request) begin
       ack_now_request = 1'b0;
@@ -1110,7 +1111,93 @@ module pompano_rtx_tb;
                $time, from + 1, to + 1, losses_taken, cycles_per_us);
     end
     $display("FIGURE drain_interval_milli %0d", milli);
+    run_backed_off_rows();
     finish_run();
+  endtask
+
+  // The backlog leaves every row with rto 256, backoff set by the drain and rto_path 0. A sample on path 5 must
+  // replace that rto although it is smaller, and a later, smaller one on path 6 must leave it, so each row's probe
+  // falls due at the path 5 timeout, about 34 slots. A row that ignores its backoff keeps 256 slots, and one that
+  // always sees it set takes the path 6 timeout of about 8 slots.
+  task automatic run_backed_off_rows();
+    int ticket;
+    int first;
+    int rto_lo;
+    int rto_hi;
+    int reported;
+    real probe_t[NUM_CONN];
+    real offset;
+    real earliest;
+    real latest;
+    real stop;
+
+    // Retire the backlog without a sample, since the newest packet of each row is a retransmission
+    for (int c = 0; c < NUM_CONN; c++) ticket = queue_send(c, 7, c % 8);
+    wait_ticket(ticket);
+    wait_core(200);
+    for (int c = 0; c < NUM_CONN; c++) queue_ack(c, 8, '0, c % 8);
+    wait_acks_sent();
+    wait_core(100);
+    $display("[%0t] drain: backlog acknowledged, every row backed off to rto %0d..%0d", $time, model.rto_lo[0],
+             model.rto_hi[0]);
+
+    // Sample on path 5, about 11 slots
+    for (int c = 0; c < NUM_CONN; c++) ticket = queue_send(c, 8, c % 8);
+    wait_ticket(ticket);
+    wait_until(ticket_time[ticket] + 10.0 * slot_ns());
+    for (int c = 0; c < NUM_CONN; c++) queue_ack(c, 9, '0, 5);
+    wait_acks_sent();
+    wait_core(100);
+
+    // Smaller sample on path 6, about 2.5 slots
+    for (int c = 0; c < NUM_CONN; c++) ticket = queue_send(c, 9, c % 8);
+    wait_ticket(ticket);
+    wait_until(ticket_time[ticket] + 1.0 * slot_ns());
+    for (int c = 0; c < NUM_CONN; c++) queue_ack(c, 10, '0, 6);
+    wait_acks_sent();
+    wait_core(100);
+
+    // Probe every row
+    first = next_ticket;
+    for (int c = 0; c < NUM_CONN; c++) ticket = queue_send(c, 10, c % 8);
+    wait_ticket(ticket);
+    rto_lo = RTO_MAX;
+    rto_hi = 0;
+    for (int c = 0; c < NUM_CONN; c++) begin
+      probe_t[c] = ticket_time[first + c];
+      if (model.rto_lo[c] < rto_lo) rto_lo = model.rto_lo[c];
+      if (model.rto_hi[c] > rto_hi) rto_hi = model.rto_hi[c];
+    end
+    $display("[%0t] drain: %0d probes sent after samples on paths 5 and 6, model rto %0d..%0d slots", $time, NUM_CONN,
+             rto_lo, rto_hi);
+
+    stop = $realtime + 60.0 * slot_ns();
+    do begin
+      wait_core(200);
+      reported = 0;
+      for (int c = 0; c < NUM_CONN; c++) reported += (model.reports_of(c, 10) > 0) ? 1 : 0;
+    end while (reported < NUM_CONN && $realtime < stop);
+
+    // Each probe once, at the path 5 timeout
+    earliest = 1.0e9;
+    latest = -1.0e9;
+    foreach (loss_log_conn[j]) begin
+      if (loss_log_seq[j] == 10 && loss_log_conn[j] < NUM_CONN) begin
+        offset = (loss_log_time[j] - probe_t[loss_log_conn[j]]) / slot_ns();
+        if (offset < earliest) earliest = offset;
+        if (offset > latest) latest = offset;
+      end
+    end
+    if (reported > 0) begin
+      $display("[%0t] drain: %0d of %0d probes reported, %0.1f to %0.1f slots after their sends", $time, reported,
+               NUM_CONN, earliest, latest);
+    end
+    for (int c = 0; c < NUM_CONN; c++) begin
+      if (model.reports_of(c, 10) != 1) begin
+        fail($sformatf("conn %0d probe seq 10 reported %0d times within 60 slots, expected once at rto %0d..%0d",
+                       c, model.reports_of(c, 10), model.rto_lo[c], model.rto_hi[c]));
+      end
+    end
   endtask
 
   function automatic void start_mixed_traffic(int first, int last, real rtt_us, real alt_us, int drops);
@@ -2117,7 +2204,76 @@ module pompano_rtx_tb;
     run_slot_28();
     run_odd_slots();
     run_window_limits();
+    run_rtt_write_wait();
     finish_run();
+  endtask
+
+  // RTT writes that wait for a read. Acknowledgments three core cycles apart on eight connections put each sample's
+  // read in the cycle in which the sample before it writes its pair, so every write but the last waits one cycle.
+  // A second sample on each pair, long after, must start from the first. Samples of 60 and then 6 slots give a
+  // timeout of about 197 slots, where a pair that lost its first update would give about 18.
+  task automatic run_rtt_write_wait();
+    int conns[$];
+    int ticket;
+    int first;
+    int reported;
+    real probe_t[8];
+    real offset;
+    real stop;
+
+    set_initial_rto(100);
+    for (int c = 0; c < NUM_CONN && conns.size() < 8; c++) begin
+      if (!model.conn_valid[c]) conns.push_back(c);
+    end
+
+    // First sample of each pair, acknowledgments three cycles apart
+    foreach (conns[i]) ticket = queue_send(conns[i], 0, 3);
+    wait_ticket(ticket);
+    wait_until(ticket_time[ticket] + 60.0 * slot_ns());
+    ack_spacing = 3;
+    foreach (conns[i]) queue_ack(conns[i], 1, '0, 3);
+    wait_acks_sent();
+    ack_spacing = 2;
+    wait_core(100);
+    $display("[%0t] collisions: first samples on path 3 of conns %0d to %0d, three cycles apart", $time, conns[0],
+             conns[conns.size() - 1]);
+
+    // Second sample of the same pairs
+    foreach (conns[i]) ticket = queue_send(conns[i], 1, 3);
+    wait_ticket(ticket);
+    wait_until(ticket_time[ticket] + 6.0 * slot_ns());
+    foreach (conns[i]) queue_ack(conns[i], 2, '0, 3);
+    wait_acks_sent();
+    wait_core(200);
+
+    // Probe each connection
+    first = next_ticket;
+    foreach (conns[i]) ticket = queue_send(conns[i], 2, 3);
+    wait_ticket(ticket);
+    foreach (conns[i]) begin
+      probe_t[i] = ticket_time[first + i];
+      $display("[%0t] collisions: conn %0d probe sent, model rto %0d..%0d slots", $time, conns[i],
+               model.rto_lo[conns[i]], model.rto_hi[conns[i]]);
+    end
+
+    stop = $realtime + 260.0 * slot_ns();
+    do begin
+      wait_core(500);
+      reported = 0;
+      foreach (conns[i]) reported += (model.reports_of(conns[i], 2) > 0) ? 1 : 0;
+    end while (reported < conns.size() && $realtime < stop);
+    foreach (conns[i]) begin
+      foreach (loss_log_conn[j]) begin
+        if (loss_log_conn[j] == conns[i] && loss_log_seq[j] == 2) begin
+          offset = (loss_log_time[j] - probe_t[i]) / slot_ns();
+          $display("[%0t] collisions: conn %0d probe reported %0.1f slots after its send", $time, conns[i], offset);
+        end
+      end
+      if (model.reports_of(conns[i], 2) != 1) begin
+        fail($sformatf("conn %0d probe after the waiting RTT write reported %0d times, expected once",
+                       conns[i], model.reports_of(conns[i], 2)));
+      end
+    end
   endtask
 
   // Ring slot 28 under acknowledgments. Each connection has seq 0..31 outstanding, then one acknowledgment:
