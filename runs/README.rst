@@ -8,7 +8,8 @@ Run 11's routed row comes from the sign-off command (func, SS, extracted) and it
 final count, as do run 14's. Run 14e's WNS is the ECO's own figure after repair, with the changed nets on pin loads
 alone, and its DRC column the count after the stopped first round of its incremental route. The second 14e row comes from the
 sign-off command on the database after the ECO's route from the kept guides (func, SS, extracted; hold at FF, the
-worst corner), with the router's final count. Run 08's tree stage is not timed apart: the stage reports are skipped, and its figures come at global route. The
+worst corner), with the router's final count. Run 17e's row is read likewise from the sign-off command's func
+reports (its TNS was not read), and its area is the final report's instance area less fill and macros. Run 08's tree stage is not timed apart: the stage reports are skipped, and its figures come at global route. The
 trial row is the clock-gate sizing from run 07's placement (its tree database read with placement parasitics).
 
 =====  ========================  ==============  =========  ===========  =========  ========  ======  ============
@@ -45,6 +46,7 @@ Run    Stage reached             Commit          WNS (ps)   TNS (ps)     Hold (p
 15     global routing, repaired  2d095d5         -132.8     -1,011       -31.4      1,010     -       -
 17     global routing, repaired  e9970f9         -25.1      -171         -76.9      402       -       -
 17     detailed routing          e9970f9         -          -            -          -         0       -
+17e    ECO routed from guides    e7281e7         -43.3      -            -40.3      -         0       15,997 um2
 =====  ========================  ==============  =========  ===========  =========  ========  ======  ============
 
 Records:
@@ -79,5 +81,8 @@ Records:
 * ``17_clean_rebuild.rst``: the flow rebuilt on an empty build folder with stage keys (run 17); the RTL-to-netlist
   check on its synthesized netlist (93.5 min) and the loss FIFO's narrowed storage names that it found, renamed in the
   ECO stage; global routing, detailed routing and the ECO stage with its clock-leaf and slow-net splits
+* ``17e_eco_signoff.rst``: the keyed ECO stage on run 17 (its route from guides converged in 2 h 19 min at 12
+  threads), the final database's views, the RTL-to-netlist check passing on it, and func timing, slew and the clock
+  trees from the sign-off command's reports
 * ``ir_grid.rst``: static IR drop on run 08's database with the locked macro powers, where it builds up, and the M8 and
   M9 straps at 10.8 um

@@ -14,22 +14,18 @@ two RTL paths, the power grid, the constraints and the flow have changed, and th
 but not yet as one `make signoff`.
 
 Run 17 (runs/17_clean_rebuild.rst) rebuilt the flow on an empty build folder from the route inputs of commit e9970f9,
-through detailed routing (0 violations), and ran the RTL-to-netlist check on its synthesized netlist; its ECO stage,
-with the clock leaf and slow-net splits and the loss FIFO rename of commit b398bf5, ran its repairs (setup -132.1 ps
-routed, -13.7 ps on pin loads after them) but its route was ended with the session, so run 17 has no final database. Rows that name run 17 come from
-it; the others stand from run 14e.
+through detailed routing (0 violations). Run 17e (runs/17e_eco_signoff.rst) is `make gds` on the checkout of commit
+e7281e7 with run 17's routed database and route key in the build folder: the keyed ECO stage of commit b398bf5 ran on
+it, its route from the kept guides converged to zero violations, and the final database, GDS and views followed. On
+that database the RTL-to-netlist check ran alone and passed its items, and the views' read-back passed. The other
+checks of the sign-off command ran in a run of their own at three jobs beside it; rows that quote that run read its
+reports for func mode, since it had not finished when this README was written. Rows that name run 17e come from it;
+rows that name run 14e (runs/14e_eco_route.rst, the sign-off groups on run 14's final database) or earlier runs stand
+from those runs. The documents and scripts are those of this README's commit.
 
-The other figures below come from run 14e (runs/14e_eco_route.rst): run 14 (runs/14_routed.rst, the flow of commit
-c1f002f rebuilt from synthesis on a clean clone of 147c33f with 8 threads) with the ECO stage of commit 2858dcc run
-on its routed database, whose route converged to zero violations. The sign-off command judged the final database in
-the layout, decks and timing groups (`signoff run signoff/pompano_rtx.toml -D variant=r14e --only
-layout,decks,timing,crossings,structure,size`); the RTL-to-netlist check ran on run 14's netlist before the ECO; the
-function, equivalence and record checks did not run on either. The documents and scripts are those of this README's
-commit.
+![Routed design](runs/routed_17e.png)
 
-![Routed design](runs/routed_14e.png)
-
-The picture shows run 14e's final database without the supply nets: the ring banks in the north and south rows of the
+The picture shows run 17e's final database without the supply nets: the ring banks in the north and south rows of the
 east part, the RTT macros in the north-west, the two slot-table macros one above the other at the east end of the
 centre band, and the clk_tx region at the south end of the west edge.
 
@@ -38,22 +34,22 @@ centre band, and the clk_tx region at the south end of the west edge.
 | send_interval_milli | at most 2,000 | 1,349 | `make function` in the CI on 2da7b38 |
 | ack_interval_milli | at most 2,000 | 2,000 | as above |
 | drain_interval_milli | at most 1,000 | 997 | as above |
-| RTL coverage, mutants | 90%; 26 of 30 and 14 of 20 | passed | as above (the survivors' proofs were killed for memory) |
+| RTL coverage, mutants | 90%; 26 of 30 and 14 of 20 | passed, seven survivors named; four of them caught since by new bench checks (doc/verification.rst, Mutants), the mutant check not run again | CI on ac2de14 |
 | Cells | about 50,000 planned, ceiling 100,000 | 90,228 after synthesis | run 11 (the specification's Planned size explains the miss) |
 | Die area | at most 50,500 um2 | 50,474 um2 (274.104 x 184.14 um) | flow configuration |
 | Global routing overflow | none | 402 tracks, M6 218, M4 118, M2 59 (run 14: 463; run 08: 582, run 11: 310) | run 17 |
 | Setup at SS at global route, after repair | met | -25.1 ps, TNS -0.17 ns (run 14: -40.2 ps; run 11: -105.9 ps) | run 17 |
 | Hold after the tree | met | +10.0 ps with 4,939 hold buffers, below the repair's limit (run 14: 4,857) | run 17 |
-| Detailed routing violations | none | 0 after the router's own 10 rounds, 2 h 9 min, 22.2 GB at 8 threads (run 14: 1, an M4 short at an RTT bank RAM, 1 h 44 min; run 14e's ECO route from the kept guides: 0, 1 h 35 min, 22.1 GB at 6 threads; run 08: 61,108 after one round) | run 17 |
-| Setup, routed, extracted | met in every mode and corner | -59.7 ps in func and capture at SS, 65 endpoints, TNS -0.91 ns; met at TT and FF; tx outputs -34.1 ps, 4 of 88 (run 14: -117.0 ps, 365 endpoints; run 08: -221.4 ps; run 11: -129.5 ps) | sign-off groups, run 14e |
-| Hold, routed, extracted | met in every mode and corner | met in func, shift and capture at SS, TT and FF (+6.9, +7.0 and +0.2 ps), with 53 ECO hold buffers; tx outputs in shift -3.9 ps at SS and -0.4 ps at TT (run 14: -42.3 ps at FF, 52 endpoints; run 08: -232.0 ps) | as above |
-| Clock-pin slew | at most 60 ps at TT | 96 pins over, worst 137.6 ps (run 14: 94, 135.0 ps; run 08: 709, 310.7 ps) | as above |
-| Slew, capacitance | at most 320 ps; Liberty | 141 pins over at SS, worst 436.9 ps (run 14: 185; run 11: 918), the clock gates' SE pins at the far ends of the scan-enable nets; capacitance met | as above |
-| Insertion delay, OCC included | at most 350 ps a domain | 424.4 (clk_core), 204.4 (clk_tx), 291.0 (clk_ring), 96.3 (scan_clk) (run 14: 426.7 for clk_core; run 08: 692.9, 397.7, 329.6, 641.1) | check-clock-tree on run 14e's final database, extracted |
-| Skew | at most 80 ps a domain | 93.8, 40.0, 9.8, 33.7 (run 14: 96.8 for clk_core; run 08: 197.2, 281.4, 15.4, 62.2) | as above |
-| RTL to netlist | equal | not equal on run 17's synthesized netlist: 516 of 17,288 registers and 3 of 43 outputs differ, all from the loss FIFO's storage flops, which synthesis numbered 3 bits low when it dropped the reserved bits; 4 of 6 items passed, 24 registers rest on random runs. The ECO stage renames those flops (b398bf5), not yet run through the check | rtl check alone, 93.5 min, 22.4 GB, run 17 |
+| Detailed routing violations | none | 0 after the router's own 10 rounds, 2 h 9 min, 22.2 GB at 8 threads (run 17); the ECO route from the kept guides 0 after 2 h 19 min, 23.2 GB at 12 threads (run 17e; run 14e: 1 h 35 min at 6 threads; run 08: 61,108 after one round) | runs 17 and 17e |
+| Setup, routed, extracted | met in every mode and corner | func: -43.3 ps at SS (the send unit's read-connection register into the connection table's send read word), met at TT and FF; tx outputs -17.5 ps at SS (run 14e: -59.7 and -34.1 ps; run 14: -117.0 ps; run 08: -221.4 ps); shift and capture not read | sign-off command's func reports, run 17e |
+| Hold, routed, extracted | met in every mode and corner | func: -19.1, -30.2 and -40.3 ps at SS, TT and FF, conn table rows into acked[84]; shift at TT the same paths on scan_clk (run 14e: met, +0.2 ps at FF; run 08: -232.0 ps) | as above |
+| Clock-pin slew | at most 60 ps at TT | not judged on run 17e (run 14e: 96 pins over, worst 137.6 ps; run 08: 709, 310.7 ps) | sign-off groups, run 14e |
+| Slew, capacitance | at most 320 ps; Liberty | func: 235 pins over at SS, 148 at TT, 158 at FF, worst 600.1 ps at a clock gate's ENA pin; 196 of those at SS are clock gates' ENA and SE pins (run 14e: 141 at SS, worst 436.9 ps); capacitance met | sign-off command's func reports, run 17e |
+| Insertion delay, OCC included | at most 350 ps a domain | 448.9 (clk_core), 195.8 (clk_tx), 290.1 (clk_ring), 97.6 (scan_clk) (run 14e: 424.4 for clk_core; run 08: 692.9, 397.7, 329.6, 641.1) | check-clock-tree on run 17e's final database, extracted |
+| Skew | at most 80 ps a domain | 116.6, 28.1, 10.4, 35.3 (run 14e: 93.8 for clk_core; run 08: 197.2, 281.4, 15.4, 62.2) | as above |
+| RTL to netlist | equal | equal: every register and output matches, 5 of 53,419 points rest on 20,000 random cycles (u_rtt_unit.write_word); run 17's synthesized netlist had 516 registers differing from the loss FIFO's narrowed names, which the ECO stage now renames | rtl check alone, 61 min, 23.5 GB, run 17e |
 | IR drop | at most 3% a rail | VDD 2.30%, VSS 2.14% on run 08's database with the new grid (estimates) | `make ir-standin`, runs/ir_grid.rst |
-| Routing, DRC, LVS | clean | routing items clean (0 violations, 0 shorts, 0 opens; the group failed only on run 14's pending row, now removed), DRC (the deck on 107 of 532 windows) and LVS clean (run 14: the router's one M4 short; run 08: 45,746 routing violations, 3,651 DRC markers, 2,511 shorts) | sign-off groups, run 14e |
+| Routing, DRC, LVS | clean | run 17e: LVS 7 of 7 items passed, routing and DRC not finished when this was written; run 14e: routing items clean (0 violations, 0 shorts, 0 opens; the group failed only on run 14's pending row, now removed), DRC (the deck on 107 of 532 windows) and LVS clean (run 14: the router's one M4 short; run 08: 45,746 routing violations, 3,651 DRC markers, 2,511 shorts) | sign-off command, runs 17e and 14e |
 | Power (workload) | - | 88.6 mW with the locked macro powers (estimate) | runs/ir_grid.rst |
 | SLVT share | at most 28% | 8.94% | check-slvt, run 08 |
 | Scan chains | at most 400 flops, one domain | 48 chains, at most 362 flops | check-scan-chains, run 08 |
@@ -79,47 +75,38 @@ the integration notes (doc/integration.rst); the OCC pulse simulation in zero de
 
 Open (each with its figure in signoff/pending):
 
-* `make signoff` has not run from a clean checkout since run 08; run 14e's figures come from stage runs (the ECO
-  stage run by hand on a copy of run 14's routed database) and a partial sign-off run, and release 1.0 has not been
-  made.
-* clk_core insertion is 424.4 ps and skew 93.8 ps after routing, over 350 and 80; the connection table's leaves
-  spread by 40 ps more after extraction than the placement estimate showed. The design review of the plan
-  (doc/design_review.rst, R1 to R5) lists what the plan has not closed.
-* Setup misses by 59.7 ps at SS on 65 endpoints (the send unit's read-connection register into the connection
-  table's send read word) after the ECO's repair, and the tx outputs by 34.1 ps, because the port flops share the
-  clk_tx latency of about 204 ps against the 163 ps that the output budget leaves; tx output hold in shift misses by
-  3.9 ps at SS and 0.4 ps at TT.
-* Slew is over 320 ps at 141 pins (SS), the clock gates' SE pins at the far ends of the scan-enable nets (one net
-  drives 68 of them from one buffer), and clock-pin slew over 60 ps at 96 pins (TT).
+* `make signoff` has not run from a clean checkout since run 08; run 17e's figures come from `make gds` and `make
+  views` on the main checkout and from sign-off runs of chosen checks, and release 1.0 has not been made. The rtl
+  check alone took 61 minutes and the other checks more than 75 minutes at three jobs, after the 2 h 19 min ECO route.
+* clk_core insertion is 448.9 ps and skew 116.6 ps after routing (run 17e), over 350 and 80; run 14e read 424.4 and
+  93.8 with the same scripts on another placement. The design review of the plan (doc/design_review.rst, R1 to R5)
+  lists what the plan has not closed.
+* Hold misses in func by 19.1, 30.2 and 40.3 ps at SS, TT and FF (run 17e), in connection-table rows, after the ECO
+  split 151 clock leaves and repaired hold with the changed leaves on pin loads.
+* Setup misses by 43.3 ps at SS in func (the send unit's read-connection register into the connection table's send
+  read word) and the tx outputs by 17.5 ps, because the port flops share the clk_tx latency of about 196 ps against
+  the 163 ps that the output budget leaves; shift and capture were not read on run 17e.
+* Slew is over 320 ps at 235 pins at SS in func (run 17e), 196 of them clock gates' ENA and SE pins: the ECO copies
+  clock gates to split their leaves and so adds loads to enable nets that it has already judged. Clock-pin slew was
+  not judged on run 17e (run 14e: 96 pins over 60 ps at TT).
 * Global routing overflows by 402 tracks (run 17; run 14: 463), at the clk_tx region's east edge and in a column of
-  the connection table (runs/congestion_17.png); detailed routing absorbed run 14's (0 violations after the ECO's
-  route).
-* The ECO stage (flow/scripts/eco.tcl and eco_route.tcl) runs in `make gds` and so in `make signoff` since 2858dcc,
-  but has not run there from a clean checkout.
-* The power and ir checks stop on the locked limits' zero macro powers (a 'tool:' row, tried again on run 14e);
-  `make ir-standin` runs them with those entries left out and stands in. Its figures are from run 08's database.
-* Run 17's ECO route was ended unfinished with its session; nothing else was left running.
-* The RTL-to-netlist check gives a result in 93.5 minutes now that synthesis names the connection table's flops by
-  the RTL's rows (run 17's synthesized netlist), but not equal: the loss FIFO's storage flops are numbered 3 bits low,
-  because synthesis dropped the constant reserved bits and renumbered the rest, and 516 registers and the three
-  reserved outputs follow from that. The ECO stage renames them from their data nets (commit b398bf5); no netlist
-  with that rename has been through the check, and whether the reserved outputs then match is not known. The
-  mutants check's survivor proofs (two Yosys sessions of about 21.5 GB each) were seen in a CI run on this machine
-  and were stopped there to protect the flow run beside it.
-* Run 17's ECO stage (the splits of clock leaves over 62 ps and of signal nets with a load over 300 ps, the 30 ps
-  setup margin and the rename) has run its repair session only (151 clock leaves and 49 signal nets split, 464 hold
-  buffers); its route was not finished, so none of its figures has been extracted; its trials on a copy of run 14's routed
-  database are in runs/17_clean_rebuild.rst.
+  the connection table (runs/congestion_17.png); detailed routing absorbs it.
+* The power and ir checks stop on the locked limits' zero macro powers (a 'tool:' row); `make ir-standin` runs them
+  with those entries left out and stands in. Its figures are from run 08's database.
+* The mutant check has not run again since four survivors got new bench checks; its survivor proofs need about 43 GB
+  and could not run beside the layout jobs.
 * The OCC pulse simulation with SDF delays annotates only the clock trees, the OCCs and their fan-in; the rest of the
-  block stays at zero delay, since Icarus needed over an hour to annotate every cell. On run 14e's final netlist it passed in zero delay and at SS and FF.
-* The hand-off views were rebuilt from run 14e and read back (`make views-check`); the integration notes quote run 14e,
-  apart from power and IR (run 08's database).
+  block stays at zero delay, since Icarus needed over an hour to annotate every cell. It passed on run 14e's final
+  netlist and was not run on run 17e's.
+* The hand-off views were rebuilt from run 17e and read back (`make views-check`); the integration notes still quote
+  run 14e, apart from power and IR (run 08's database).
 * runs/signoff.csv still holds run 07's figures; no `--record` run has been made since.
 
 The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit ac2de14 with an empty HOME in 39 minutes (2,332
 s) on a machine with nothing else running: design, bench, coverage and mutants passed (mutants in 1,314 s, with seven
 survivors named in its notes), the flow through global placement and its checks passed, each broken-input twin was
-rejected, and `signoff --early` passed its four checks. Later commits change only this README.
+rejected, and `signoff --early` passed its four checks. Later commits changed the README, records, pending list,
+the testbench and the verification plan.
 
 ## Running it
 
