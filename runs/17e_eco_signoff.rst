@@ -96,7 +96,16 @@ missed (clocking document, Clock-tree plan).
 What was not run
 ----------------
 
-The other checks' run (three jobs) had finished size, design, structure, lvs (7 of 7), coverage, grid, bench (17 of
-17, with the new drain and collisions checks) and placement when this record was written, and was still running
-drc, equivalence, gate-level simulation, crossings, power and the shift and capture timing. The mutant check was not
+The other checks' run (three jobs) had passed size, design, structure, lvs (7 of 7), coverage, grid, bench (17 of
+17, with the new drain and collisions checks), placement, gate-level simulation (22 of 22 items, the bench on the
+synthesized and the final netlist, 5,708 s), crossings (17 of 17), macros (15 of 15) and drc (3 of 3, the deck on 107
+of the die's 532 windows, 7,391 s) when this record was written, and was still running equivalence, power and the
+shift and capture timing. It was ended with the session.
+
+The OCC pulse simulation (``make occ-pulse-netlist occ-pulse-sdf``) passed on run 17e's final netlist in zero delay
+and with SS delays from its SPEF (clk_core pulses 584 ps high and 527 ps low, clk_tx 509 and 491 ps, in 1,842 s)::
+
+    OCC PULSE PASS: 6_final.v from 6_final.odb at ss, capture windows with two PLL pulses: clk_core 3, clk_tx 3, with two scan_clk pulses: clk_ring 3; clk_core 279 pulses (0 cut), clk_tx 306 pulses (0 cut), clk_ring 63 pulses (0 cut), 1842 s
+
+Its FF run was still going and was ended with the session. The mutant check was not
 run again (it needs about 43 GB). None of this is ``make signoff`` from a clean checkout.

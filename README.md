@@ -49,7 +49,8 @@ centre band, and the clk_tx region at the south end of the west edge.
 | Skew | at most 80 ps a domain | 116.6, 28.1, 10.4, 35.3 (run 14e: 93.8 for clk_core; run 08: 197.2, 281.4, 15.4, 62.2) | as above |
 | RTL to netlist | equal | equal: every register and output matches, 5 of 53,419 points rest on 20,000 random cycles (u_rtt_unit.write_word); run 17's synthesized netlist had 516 registers differing from the loss FIFO's narrowed names, which the ECO stage now renames | rtl check alone, 61 min, 23.5 GB, run 17e |
 | IR drop | at most 3% a rail | VDD 2.30%, VSS 2.14% on run 08's database with the new grid (estimates) | `make ir-standin`, runs/ir_grid.rst |
-| Routing, DRC, LVS | clean | run 17e: LVS 7 of 7 items passed, routing and DRC not finished when this was written; run 14e: routing items clean (0 violations, 0 shorts, 0 opens; the group failed only on run 14's pending row, now removed), DRC (the deck on 107 of 532 windows) and LVS clean (run 14: the router's one M4 short; run 08: 45,746 routing violations, 3,651 DRC markers, 2,511 shorts) | sign-off command, runs 17e and 14e |
+| Gate-level simulation, crossings | pass | gatesim 22 of 22 items (the bench on the synthesized and final netlists), crossings 17 of 17 | sign-off command, run 17e |
+| Routing, DRC, LVS | clean | run 17e: LVS 7 of 7 and DRC 3 of 3 items passed (the deck on 107 of 532 windows), the routing check not finished when this was written; run 14e: routing items clean (0 violations, 0 shorts, 0 opens; the group failed only on run 14's pending row, now removed), DRC (the deck on 107 of 532 windows) and LVS clean (run 14: the router's one M4 short; run 08: 45,746 routing violations, 3,651 DRC markers, 2,511 shorts) | sign-off command, runs 17e and 14e |
 | Power (workload) | - | 88.6 mW with the locked macro powers (estimate) | runs/ir_grid.rst |
 | SLVT share | at most 28% | 8.94% | check-slvt, run 08 |
 | Scan chains | at most 400 flops, one domain | 48 chains, at most 362 flops | check-scan-chains, run 08 |
@@ -96,8 +97,8 @@ Open (each with its figure in signoff/pending):
 * The mutant check has not run again since four survivors got new bench checks; its survivor proofs need about 43 GB
   and could not run beside the layout jobs.
 * The OCC pulse simulation with SDF delays annotates only the clock trees, the OCCs and their fan-in; the rest of the
-  block stays at zero delay, since Icarus needed over an hour to annotate every cell. It passed on run 14e's final
-  netlist and was not run on run 17e's.
+  block stays at zero delay, since Icarus needed over an hour to annotate every cell. On run 17e's final netlist it passed
+  in zero delay and at SS; its FF run was ended unfinished (run 14e passed at both).
 * The hand-off views were rebuilt from run 17e and read back (`make views-check`); the integration notes still quote
   run 14e, apart from power and IR (run 08's database).
 * runs/signoff.csv still holds run 07's figures; no `--record` run has been made since.
