@@ -34,7 +34,7 @@ centre band, and the clk_tx region at the south end of the west edge.
 | send_interval_milli | at most 2,000 | 1,349 | `make function` in the CI on 2da7b38 |
 | ack_interval_milli | at most 2,000 | 2,000 | as above |
 | drain_interval_milli | at most 1,000 | 997 | as above |
-| RTL coverage, mutants | 90%; 26 of 30 and 14 of 20 | passed, seven survivors named; four of them caught since by new bench checks (doc/verification.rst, Mutants), the mutant check not run again | CI on ac2de14 |
+| RTL coverage, mutants | 90%; 26 of 30 and 14 of 20 | passed, three survivors named (seven on ac2de14; new bench checks caught four), the survivors' proofs killed for memory | CI on 9ede698 |
 | Cells | about 50,000 planned, ceiling 100,000 | 90,228 after synthesis | run 11 (the specification's Planned size explains the miss) |
 | Die area | at most 50,500 um2 | 50,474 um2 (274.104 x 184.14 um) | flow configuration |
 | Global routing overflow | none | 402 tracks, M6 218, M4 118, M2 59 (run 14: 463; run 08: 582, run 11: 310) | run 17 |
@@ -94,8 +94,8 @@ Open (each with its figure in signoff/pending):
   the connection table (runs/congestion_17.png); detailed routing absorbs it.
 * The power and ir checks stop on the locked limits' zero macro powers (a 'tool:' row); `make ir-standin` runs them
   with those entries left out and stands in. Its figures are from run 08's database.
-* The mutant check has not run again since four survivors got new bench checks; its survivor proofs need about 43 GB
-  and could not run beside the layout jobs.
+* The mutant check's survivor proofs were killed for memory in the CI run on 9ede698 (beside the flow's placement);
+  the check passed there with three survivors, each listed with its reason in doc/verification.rst.
 * The OCC pulse simulation with SDF delays annotates only the clock trees, the OCCs and their fan-in; the rest of the
   block stays at zero delay, since Icarus needed over an hour to annotate every cell. On run 17e's final netlist it passed
   in zero delay and at SS; its FF run was ended unfinished (run 14e passed at both).
@@ -103,11 +103,13 @@ Open (each with its figure in signoff/pending):
   run 14e, apart from power and IR (run 08's database).
 * runs/signoff.csv still holds run 07's figures; no `--record` run has been made since.
 
-The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit ac2de14 with an empty HOME in 39 minutes (2,332
-s) on a machine with nothing else running: design, bench, coverage and mutants passed (mutants in 1,314 s, with seven
-survivors named in its notes), the flow through global placement and its checks passed, each broken-input twin was
-rejected, and `signoff --early` passed its four checks. Later commits changed the README, records, pending list,
-the testbench and the verification plan.
+The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit 9ede698 with an empty HOME in 41 minutes (2,440
+s), with nothing else running: design, bench, coverage and mutants passed (mutants in 1,086 s, with three survivors
+named in its notes, the occ, drain list and classify-stage mutants of doc/verification.rst; the new bench checks
+caught the other four of the last run's seven), the flow through global placement and its checks passed, each
+broken-input twin was rejected, and `signoff --early` passed its four checks. The mutant check's equivalence proofs
+of its survivors were killed for memory (Yosys exit -9) beside the flow's placement, so its note says they were not
+tried. Later commits change only this README.
 
 ## Running it
 
