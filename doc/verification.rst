@@ -388,7 +388,9 @@ send_unit: state_at_next cleared while the      none                            
 classify stage holds (103)
 ==============================================  ===============================================  =================
 
-The mutant check has not been run again with these checks. Instead each mutant was written by hand as a patch in
+Run again with these checks (the CI on a clean clone), the mutant check passed with three survivors: the occ, drain
+list and classify-stage mutants. Its equivalence proofs of the survivors were killed for memory beside the flow's
+placement there. Each mutant was also written by hand as a patch in
 tests/cases/mutants, applied to a scratch checkout and run with ``signoff run signoff/pompano_rtx.toml --only
 design,bench``. The same command passes all 17 items on the unchanged RTL.
 
