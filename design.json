@@ -44,7 +44,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -86,7 +86,8 @@
       "+test=two_path",
       "+test=range",
       "+test=loss_ready",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=occ_capture"
     ]
   },
   "spec": "doc/specification.rst",

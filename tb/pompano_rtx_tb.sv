@@ -213,6 +213,23 @@ module pompano_rtx_tb;
   logic [7:0] ring_rx[$];
   int ring_rst_low = 0;
 
+  // OCC capture run
+  localparam int PROBE_CONN = 127;
+  localparam int ACK_PROBE_OFF = 0;
+  localparam int ACK_PROBE_SHIFT = 1;
+  localparam int ACK_PROBE_CAPTURE = 2;
+  bit tx_ports_held = 1'b0;
+  bit send_watch = 1'b0;
+  bit send_ready_low = 1'b0;
+  int send_transfers = 0;
+  int ack_probe = ACK_PROBE_OFF;
+  int ack_parity = 0;
+  bit ack_offered = 1'b0;
+  bit trigger_seen = 1'b0;
+  longint trigger_core_cycles = 0;
+  bit trigger_core_high = 1'b0;
+  longint edge_ps = 0;
+
   // Random numbers, independent of the simulator's generator
   function automatic int rand_below(int n);
     rng_state ^= rng_state << 13;
@@ -248,7 +265,8 @@ module pompano_rtx_tb;
 
   // Clock generator. One process makes all three clocks and runs each domain's bench step at its falling edge,
   // so that the run's own thread, which waits on the same edges, always acts after the steps of that edge and the
-  // order of events does not depend on how the simulator schedules processes. scan_clk stays low in every run.
+  // order of events does not depend on how the simulator schedules processes. scan_clk stays low in every run but
+  // occ_capture, whose own thread drives it.
   initial begin
     longint now_ps;
     longint core_next;
@@ -277,6 +295,7 @@ module pompano_rtx_tb;
       if (ring_next < next_ps) next_ps = ring_next;
       #(real'(next_ps - now_ps) / 1000.0);
       now_ps = next_ps;
+      edge_ps = now_ps;
       core_fell = 1'b0;
       tx_fell = 1'b0;
       ring_fell = 1'b0;
@@ -467,6 +486,12 @@ module pompano_rtx_tb;
     tx_cycles++;
     if (offer_valid) tx_valid_cycles++;
 
+    // Ports driven by the OCC run
+    if (tx_ports_held) begin
+      if (send_watch && tx_send_ready !== 1'b1) send_ready_low = 1'b1;
+      return;
+    end
+
     // Transfers at the rising edge just passed
     if (offer_valid && send_ready_seen) begin
       send_accepted(t);
@@ -582,6 +607,26 @@ module pompano_rtx_tb;
     emit_ack(c, rx_base[c], bitmap, rx_path[c], 1'b0, t);
   endfunction
 
+  // Offer an out-of-range acknowledgment for the OCC run, never in two cycles running. In shift an offer ends at
+  // least 100 ps before the next scan_clk rise (2.5 ns after a clk_ring fall), so that no shift edge takes it. In
+  // capture it goes to every second clk_core rise from the trigger, odd or even ones as ack_parity says.
+  function automatic void probe_ack_step();
+    longint phase;
+    longint rises;
+    bit offer;
+    offer = 1'b0;
+    if (ack_probe == ACK_PROBE_SHIFT) begin
+      phase = (edge_ps - 2500) % 10000;
+      offer = !ack_offered && phase > 100 && phase + longint'(core_ns * 1000.0) < 9900;
+    end else if (trigger_seen) begin
+      rises = (core_cycles - trigger_core_cycles) - (trigger_core_high ? 1 : 0);
+      offer = ((rises + 1) % 2) == ack_parity;
+    end
+    ack_valid = offer;
+    ack_data = {7'(PROBE_CONN), 57'd0};
+    ack_offered = offer;
+  endfunction
+
   function automatic void core_step();
     real t;
     int c;
@@ -590,6 +635,10 @@ module pompano_rtx_tb;
     if (core_reset_state == 2) begin
       core_release_cycles++;
       if (core_release_cycles > 4) core_reset_state = 0;
+    end
+    if (ack_probe != ACK_PROBE_OFF) begin
+      probe_ack_step();
+      return;
     end
     if (ack_suspend) return;
     ack_valid = 1'b0;
@@ -2124,6 +2173,152 @@ module pompano_rtx_tb;
     finish_run();
   endtask
 
+  // One 10 ns tester cycle. The controls change at its start, 1 ns after a clk_ring fall, so that scan_mode changes
+  // while clk_ring and scan_clk are low. In shift a scan_clk rise takes the held send if tx_send_ready is high.
+  task automatic scan_cycle();
+    #1.5;
+    if (scan_en && tx_ports_held && tx_send_valid && tx_send_ready === 1'b1) send_transfers++;
+    if (!scan_en && !trigger_seen) begin
+      trigger_seen = 1'b1;
+      trigger_core_cycles = core_cycles;
+      trigger_core_high = clk_core;
+    end
+    scan_clk = 1'b1;
+    #5.0;
+    scan_clk = 1'b0;
+    #3.5;
+  endtask
+
+  // Test session with one capture window. Exactly two consecutive clk_core pulses take exactly one of the
+  // acknowledgments offered every second cycle, and two clk_tx pulses take the held send twice. A PLL pulse in shift
+  // would take an acknowledgment offered between scan_clk edges, or the send once more.
+  task automatic occ_session(input int session, inout logic [31:0] ack_drops, inout logic [31:0] send_drops);
+    logic [31:0] value;
+    int taken;
+    int send_expected;
+    string parity_name;
+
+    // Run scan_clk in func mode
+    @(negedge clk_ring);
+    #1.0;
+    repeat (3) scan_cycle();
+
+    // Enter test mode
+    tx_ports_held = 1'b1;
+    tx_send_valid = 1'b0;
+    tx_loss_ready = 1'b0;
+    scan_en = 1'b1;
+    scan_mode = 1'b1;
+    repeat (4) scan_cycle();
+
+    // Shift with the send held and acknowledgments between scan_clk edges
+    send_transfers = 0;
+    tx_send_valid = 1'b1;
+    tx_send_data = {7'(PROBE_CONN), 16'(session), 3'd0, 14'd64};
+    ack_probe = ACK_PROBE_SHIFT;
+    repeat (6) scan_cycle();
+
+    // Capture window
+    ack_valid = 1'b0;
+    ack_offered = 1'b0;
+    ack_parity = (session + 1) % 2;
+    if (ack_parity == 1) parity_name = "odd";
+    else parity_name = "even";
+    ack_probe = ACK_PROBE_CAPTURE;
+    trigger_seen = 1'b0;
+    send_ready_low = 1'b0;
+    send_watch = 1'b1;
+    scan_en = 1'b0;
+    repeat (2) scan_cycle();
+    send_watch = 1'b0;
+    ack_valid = 1'b0;
+    ack_offered = 1'b0;
+    ack_probe = ACK_PROBE_SHIFT;
+    scan_en = 1'b1;
+
+    // Shift until the held send is taken
+    taken = send_transfers;
+    for (int i = 0; i < 4 && tx_send_valid; i++) begin
+      scan_cycle();
+      if (send_transfers != taken) tx_send_valid = 1'b0;
+    end
+    repeat (2) scan_cycle();
+    ack_probe = ACK_PROBE_OFF;
+    ack_valid = 1'b0;
+
+    // Leave test mode
+    scan_en = 1'b0;
+    #10.0;
+    scan_mode = 1'b0;
+    #30.0;
+    tx_ports_held = 1'b0;
+    if (tx_send_valid) begin
+      fail($sformatf("session %0d: the held send was not taken in shift after the capture window", session));
+      tx_send_valid = 1'b0;
+    end
+    if (send_ready_low) begin
+      fail($sformatf("session %0d: tx_send_ready fell in the capture window, so its clk_tx pulses cannot be counted",
+                     session));
+    end
+
+    // Read the drop counters
+    send_expected = send_transfers + 2;
+    void'(model.ack(PROBE_CONN, 0, '0, 0, $realtime));
+    for (int i = 0; i < send_expected; i++) void'(model.send(PROBE_CONN, session, 0, $realtime));
+    wait_core(50);
+    reg_read(REG_ACK_DROP_COUNT, value);
+    $display("[%0t] occ_capture: session %0d, acknowledgments on %s rises from the trigger: ACK_DROP_COUNT +%0d", $time,
+             session, parity_name, value - ack_drops);
+    if (value - ack_drops != 1) begin
+      fail($sformatf("clk_core capture window %0d: ACK_DROP_COUNT rose by %0d, expected 1 from two consecutive pulses",
+                     session, value - ack_drops));
+    end
+    ack_drops = value;
+    reg_read(REG_SEND_DROP_COUNT, value);
+    $display("[%0t] occ_capture: session %0d, held send taken at %0d scan_clk edges: SEND_DROP_COUNT +%0d", $time,
+             session, send_transfers, value - send_drops);
+    if (value - send_drops != send_expected) begin
+      fail($sformatf("clk_tx capture window %0d: SEND_DROP_COUNT rose by %0d, expected %0d (2 in the window)", session,
+                     value - send_drops, send_expected));
+    end
+    send_drops = value;
+  endtask
+
+  // OCC capture. No port shows the domain clocks, so the run counts their pulses by the transfers that they clock,
+  // read back as ACK_DROP_COUNT and SEND_DROP_COUNT.
+  task automatic run_occ_capture();
+    logic [31:0] ack_drops;
+    logic [31:0] send_drops;
+
+    watchdog_us = 60.0;
+    start_run();
+
+    // Func traffic with scan_clk running
+    for (int i = 0; i < 16; i++) begin
+      queue_ack(PROBE_CONN, i, '0, 0);
+      void'(queue_send(PROBE_CONN, i, 0));
+    end
+    @(negedge clk_ring);
+    #1.0;
+    repeat (40) scan_cycle();
+    wait_acks_sent();
+    check_counters("after func traffic with scan_clk running");
+
+    // Test sessions, acknowledgments on odd and even rises from the trigger
+    reg_read(REG_ACK_DROP_COUNT, ack_drops);
+    reg_read(REG_SEND_DROP_COUNT, send_drops);
+    for (int session = 0; session < 4; session++) begin
+      occ_session(session, ack_drops, send_drops);
+    end
+
+    // Func traffic after test exit, scan_clk idle
+    for (int i = 0; i < 16; i++) begin
+      queue_ack(PROBE_CONN, i, '0, 0);
+      void'(queue_send(PROBE_CONN, i, 0));
+    end
+    finish_run();
+  endtask
+
   // Collisions of the interface's table that the ports can reach
 
   task automatic run_collisions();
@@ -2484,6 +2679,7 @@ module pompano_rtx_tb;
   endtask
 
   initial begin
+    string scan_note;
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2494,6 +2690,8 @@ module pompano_rtx_tb;
     if (rng_state == 0) rng_state = 32'h1;
     model = new(core_ns, NUM_CONN);
     model.name = test_name;
+    scan_note = "held low";
+    if (test_name == "occ_capture") scan_note = "10 ns in test sessions";
     for (int c = 0; c < MAX_CONN; c++) begin
       setup_conn(c, 0, c % 8, 0.0);
       retx_on_loss[c] = 1'b0;
@@ -2502,8 +2700,8 @@ module pompano_rtx_tb;
       rx_newest[c] = 0;
       rx_path[c] = 0;
     end
-    $display("[%0t] run %s, seed %0d, clk_core %0.3f ns, clk_tx %0.3f ns, clk_ring %0.3f ns, scan_clk held low",
-             $time, test_name, seed, core_ns, tx_ns, ring_ns);
+    $display("[%0t] run %s, seed %0d, clk_core %0.3f ns, clk_tx %0.3f ns, clk_ring %0.3f ns, scan_clk %s", $time,
+             test_name, seed, core_ns, tx_ns, ring_ns, scan_note);
     case (test_name)
       "workload": run_workload();
       "drain": run_drain();
@@ -2516,6 +2714,7 @@ module pompano_rtx_tb;
       "range": run_range();
       "loss_ready": run_loss_ready();
       "collisions": run_collisions();
+      "occ_capture": run_occ_capture();
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL unknown test");
