@@ -14,8 +14,8 @@ Testbench
 One process generates all three functional clocks (clk_core from ``+period_ns``, 1.111 ns by default, clk_tx 1.000 ns,
 clk_ring 10 ns) and runs each domain's bench step at that clock's falling edge. The run's own thread waits on the same
 edges and always acts after the steps, so the order of events does not depend on the simulator's scheduling, and a
-run repeats exactly for a given seed. scan_clk is held low and scan_mode, scan_en and scan_in are 0 in every run, so
-every run also starts the functional clocks through both OCCs with scan_clk idle.
+run repeats exactly for a given seed. scan_in is 0 in every run. Every run starts the functional clocks through both
+OCCs with scan_clk idle and scan_mode and scan_en at 0, and every run but occ_capture keeps them so.
 
 The bench's localparam ``NUM_CONN`` is 96, the specification's number of resident connections at the top's default.
 Connection numbers 96 to 127 still fit the 7-bit field, so the bench can send and acknowledge them, and every
@@ -128,13 +128,16 @@ Reset rules                            tx_send_ready and tx_loss_valid low while
 Register ring                          response header with bit 7, the request's op and register; no byte
                                        without a request; a forwarded upstream response leaves unchanged and
                                        whole, before or after the node's own response, never inside it
+Capture pulses                         over each test session of occ_capture, ACK_DROP_COUNT rises by exactly
+                                       1, and SEND_DROP_COUNT by exactly 2 more than the held send's transfers
+                                       at scan_clk edges
 =====================================  ==========================================================================
 
 Runs
 ----
 
-Each run is named by its plusargs (``+test=NAME``). All runs together took 15.0 s of Verilator time on the full
-design in the last bench run, the longest being long_timeout (3.8 s).
+Each run is named by its plusargs (``+test=NAME``). In the last bench run all twelve runs together took 8.2 s of
+Verilator time on the full design, the longest being long_timeout (2.1 s) and the shortest occ_capture (0.24 s).
 
 =============  =============================================================================  ======================
 Run            What it does and checks                                                        Review cases
@@ -234,6 +237,24 @@ collisions     Collisions of the interface's table reachable from the ports: a  
                each RTT write but the last waits behind the next sample's read, and
                again on the same pairs after 6 slots. Each probe must fall due at about
                197 slots, the timeout of both samples together.
+occ_capture    16 acknowledgments and 16 sends to conn 127 with scan_clk running in func      none
+               mode, counters read. Then four test sessions, each as Clocking and resets
+               (Test entry and exit, Shift and capture) describes them: three scan_clk
+               pulses at scan_mode 0, scan_en and scan_mode raised while scan_clk and
+               clk_ring are low, four pulses to settle, six shift pulses, a capture
+               window of two pulses 10 ns apart with scan_en low, shift until a held
+               send is taken and two pulses more, then test exit with scan_clk low. No
+               port shows the domain clocks, so the run counts their pulses by the
+               transfers that they clock. In the window an acknowledgment to conn 127
+               is offered on every second clk_core rise from the trigger (odd rises in
+               sessions 0 and 2, even ones in 1 and 3), so exactly two consecutive
+               pulses take exactly one, and a send to conn 127 is held valid with
+               tx_send_ready high, so two clk_tx pulses take it twice. In shift the
+               acknowledgments are offered only between scan_clk edges and the send is
+               counted at every scan_clk edge that finds tx_send_ready high, so a PLL
+               pulse outside the window raises a drop counter. ACK_DROP_COUNT and
+               SEND_DROP_COUNT are read in func mode after each session. The same
+               traffic with scan_clk idle ends the run.
 =============  =============================================================================  ======================
 
 S1 is checked only as far as every run starts with scan_clk idle; the OCC pulse simulation covers it.
@@ -281,7 +302,13 @@ What is not checked
 * A send that depends on an acknowledgment less than 40 core cycles old is never offered, because the interface does
   not say when an acknowledgment takes effect for send classification.
 * The ring's error bit is checked to be clear for valid accesses only. The interface does not say when it is set.
-* Scan shift, capture and the OCC pulses are covered by their own simulations, not by this bench.
+* Scan shift is covered by its own simulation. occ_capture sees the capture pulses of clk_core and clk_tx only
+  through the transfers that they clock, so pulse widths, glitches and the clk_ring domain are left to the OCC pulse
+  simulation. A single PLL pulse of clk_core in shift shows only if it meets an acknowledgment offer, and these cover
+  about four of the nine clk_core cycles of each tester cycle.
+* In the RTL and the synthesized netlist a shift pulse clocks the logic as a functional cycle. On the final netlist
+  it moves the scan chains instead, through the drop counters among other flops, so occ_capture is not expected to
+  pass gate-level simulation there. The gatesim check has not been run with it.
 * The acknowledgment-to-RTT latency (B4) cannot be seen from the ports. Only its outcome is checked, in collisions.
 * Sends accepted in the 60 core cycles before a transmit reset, and the connections they belong to, are checked only
   for fields and counter ranges.
@@ -303,7 +330,7 @@ reads only one record ahead. At the default CYCLES_PER_US of 128 it gives 997. T
 Coverage
 --------
 
-You measure line and branch coverage of the RTL over all eleven runs with
+You measure line and branch coverage of the RTL over all runs of the bench with
 ``signoff run signoff/pompano_rtx.toml --only lock,design,bench,coverage``. The bar is 90% of lines and 90% of
 branches, counting each module once however many instances it has. The last run gave these figures, with no
 exclusion in signoff/pompano_rtx.toml:
@@ -316,7 +343,8 @@ Branches  465 of 466       99.8%    reg_ring, the ring side waiting in NODE_PEND
                                     is still high
 ========  ===============  =======  ==================================================================================
 
-The occ lines run only on scan_clk edges, which no functional run gives (see Mutants below). The reg_ring branch needs
+The occ lines run only on scan_clk edges, which no run gave when coverage was last measured. occ_capture now gives
+them, but coverage has not been measured with it. The reg_ring branch needs
 a request frame that ends while the ring still sees the acknowledge of an abandoned access. After a ring reset the
 core side drops that acknowledge within a few core cycles and the ring sees it low about three ring cycles after the
 reset, while a request frame takes six, so no port sequence was found that reaches it. Neither is excluded, because
@@ -345,8 +373,8 @@ bank_merge_engine: the drain hold-back of bank  two_path: three rounds of 24 due
 conn_table: row 74's acknowledgment write       range: on every witness connection, an           caught by
 enable inverted                                 acknowledgment beyond next_seq, followed by a    range
                                                 new packet that needs an unchanged una
-occ: the arming flop's input stuck at 1 in      none                                             survives
-OCC A
+occ: the arming flop's input stuck at 1 in      none in that run. occ_capture was added          survives
+OCC A                                           later, and its patch fails it (see below)
 drain_engine: list 0's candidate stuck at 1 in  none                                             survives
 the list select
 ==============================================  ===============================================  ===========
@@ -358,10 +386,14 @@ own reads keep bank 11 busy, so the merges of the retransmissions wait. Two of t
 and 10 cycles after the retransmissions are queued) catch it. Tried alone, the first round caught it with the loss
 port opened at any of 0, 5, 15, 25, 30 and 40 cycles.
 
-The OCC survivor changes the clock only after scan_clk has toggled. Every functional run holds scan_clk low, because
-design.json gives scan_clk no period and because a shift pulse on the final netlist would move the scan chains under
-the bench. The OCC pulse simulation catches it instead. Run once with ``arm_q <= 1'b1`` applied as a patch, it reported
-``OCC PULSE FAIL``, because no capture window of clk_core or clk_tx got its two PLL pulses.
+The OCC survivor changes the clock only after scan_clk has toggled, and every run held scan_clk low. With the arming
+flop stuck at 1, OCC A fires one burst at the first scan_clk edge and never again, so no capture window of clk_core
+gets a pulse. The OCC pulse simulation catches it: run once with ``arm_q <= 1'b1`` applied as a
+patch, it reported ``OCC PULSE FAIL``, because no capture window of clk_core or clk_tx got its two PLL pulses. Because
+that simulation is not one of the benches, the survivor got the occ_capture run, which drives test entry, shift,
+capture and exit through the ports and counts the capture pulses by the transfers that they clock (see Runs). In every
+capture window exactly one acknowledgment to conn 127 must be taken, so ACK_DROP_COUNT rises by 1. The bench may not
+reach inside the design, so the OCC outputs are not probed directly.
 
 The drain list survivor changes a read only when list 1 offers an entry while list 0 offers none, right after a grant
 to list 1. Inserts alternate between the lists and an empty record starts at list 0, so list 0 of every slot holds as
@@ -392,7 +424,10 @@ Run again with these checks (the CI on a clean clone), the mutant check passed w
 list and classify-stage mutants. Its equivalence proofs of the survivors were killed for memory beside the flow's
 placement there. Each mutant was also written by hand as a patch in
 tests/cases/mutants, applied to a scratch checkout and run with ``signoff run signoff/pompano_rtx.toml --only
-design,bench``. The same command passes all 17 items on the unchanged RTL.
+design,bench``. The OCC survivor's patch was added with occ_capture, applied to a copy of the tree and run with
+``signoff run signoff/pompano_rtx.toml --only design,bench --out build/signoff/bench -j 4``. The mutant check has not
+been run with occ_capture. With occ_capture in the bench, the same command passes all 18 items on the unchanged RTL
+(design 14 of 14 in 6 s, bench 18 of 18 in 44 s).
 
 =============================  ========================================================================================
 Patch                          What the bench reported
@@ -405,7 +440,17 @@ rtt_write_pending_lost         collisions failed with seven mismatches: seven pr
                                their sends, ``before its timeout`` against a model rto of 191 to 207 slots. The eighth,
                                whose write had no read behind it, came at 202.7 slots
 state_at_next_hold_0           all 17 items passed
+occ_arm_stuck_1                occ_capture failed with five mismatches, the other 11 runs passed. ACK_DROP_COUNT rose by
+                               0 in each of the four sessions, ``clk_core capture window 0: ACK_DROP_COUNT rose by 0,
+                               expected 1 from two consecutive pulses``, and read 32 at the end against the model's 36.
+                               SEND_DROP_COUNT rose by the expected 9 in each session
 =============================  ========================================================================================
+
+The OCC patch gives occ a parameter that holds the arming flop's input at 1 and sets it on ``u_occ_core`` alone, so
+OCC B stays as designed, as in the mutant. The OCC pulse simulation's three-pulse patch
+(tests/cases/occ_three_pulses.patch) was run through the bench the same way. occ_capture failed with eight mismatches.
+ACK_DROP_COUNT rose by 2 in the two sessions with acknowledgments on odd rises and by 1 in the other two, and
+SEND_DROP_COUNT rose by 10 against 9 in all four.
 
 The backoff mutants sit in one row's term of the read multiplexer, and the log does not say which row, so the check
 runs on all 96 rows. The two patches take row 57, and you can change the row in the patch. A scratch copy whose row
