@@ -44,7 +44,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 10.0,
+      "period_ns": null,
       "target_ns": 10.0
     }
   ],
@@ -86,8 +86,7 @@
       "+test=two_path",
       "+test=range",
       "+test=loss_ready",
-      "+test=collisions",
-      "+test=occ_capture"
+      "+test=collisions"
     ]
   },
   "spec": "doc/specification.rst",

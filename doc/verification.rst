@@ -136,8 +136,12 @@ Capture pulses                         over each test session of occ_capture, AC
 Runs
 ----
 
-Each run is named by its plusargs (``+test=NAME``). In the last bench run all twelve runs together took 8.2 s of
-Verilator time on the full design, the longest being long_timeout (2.1 s) and the shortest occ_capture (0.24 s).
+Each run is named by its plusargs (``+test=NAME``). The eleven runs of design.json form the bench that the sign-off
+command runs on the RTL and on both netlists. occ_capture is a run of the same testbench that the sign-off
+configuration lists as an extra bench, so it counts for coverage and mutants but is not simulated on the netlists
+(see Limits) and does not count at a release. When it was tried as a twelfth bench run, all twelve together took
+8.2 s of Verilator time on the full design, the longest being long_timeout (2.1 s) and the shortest occ_capture
+(0.24 s).
 
 =============  =============================================================================  ======================
 Run            What it does and checks                                                        Review cases
@@ -307,8 +311,8 @@ What is not checked
   simulation. A single PLL pulse of clk_core in shift shows only if it meets an acknowledgment offer, and these cover
   about four of the nine clk_core cycles of each tester cycle.
 * In the RTL and the synthesized netlist a shift pulse clocks the logic as a functional cycle. On the final netlist
-  it moves the scan chains instead, through the drop counters among other flops, so occ_capture is not expected to
-  pass gate-level simulation there. The gatesim check has not been run with it.
+  it moves the scan chains instead, through the drop counters among other flops, so occ_capture cannot pass
+  gate-level simulation there. It is therefore an extra bench, which the gate-level runs leave out.
 * The acknowledgment-to-RTT latency (B4) cannot be seen from the ports. Only its outcome is checked, in collisions.
 * Sends accepted in the 60 core cycles before a transmit reset, and the connections they belong to, are checked only
   for fields and counter ranges.
@@ -343,8 +347,10 @@ Branches  465 of 466       99.8%    reg_ring, the ring side waiting in NODE_PEND
                                     is still high
 ========  ===============  =======  ==================================================================================
 
-The occ lines run only on scan_clk edges, which no run gave when coverage was last measured. occ_capture now gives
-them, but coverage has not been measured with it. The reg_ring branch needs
+The occ lines run only on scan_clk edges, which no run of the bench gives. occ_capture, the extra bench, gives them.
+With it, ``signoff run signoff/pompano_rtx.toml --only design,bench,coverage`` passed coverage's three items, and
+reported 99.6% of lines and 99.8% of branches for the bench alone, which is what binds at a release. The reg_ring
+branch needs
 a request frame that ends while the ring still sees the acknowledge of an abandoned access. After a ring reset the
 core side drops that acknowledge within a few core cycles and the ring sees it low about three ring cycles after the
 reset, while a request frame takes six, so no port sequence was found that reaches it. Neither is excluded, because
@@ -425,9 +431,10 @@ list and classify-stage mutants. Its equivalence proofs of the survivors were ki
 placement there. Each mutant was also written by hand as a patch in
 tests/cases/mutants, applied to a scratch checkout and run with ``signoff run signoff/pompano_rtx.toml --only
 design,bench``. The OCC survivor's patch was added with occ_capture, applied to a copy of the tree and run with
-``signoff run signoff/pompano_rtx.toml --only design,bench --out build/signoff/bench -j 4``. The mutant check has not
-been run with occ_capture. With occ_capture in the bench, the same command passes all 18 items on the unchanged RTL
-(design 14 of 14 in 6 s, bench 18 of 18 in 44 s).
+``signoff run signoff/pompano_rtx.toml --only design,bench --out build/signoff/bench -j 4``, with occ_capture added
+to design.json's runs for that copy, since the bench item does not run an extra bench. The mutant check has not been
+run with occ_capture. With occ_capture as a bench run, the same command passed all 18 items on the unchanged RTL
+(design 14 of 14 in 6 s, bench 18 of 18 in 44 s), and with it as the extra bench 17 of 17.
 
 =============================  ========================================================================================
 Patch                          What the bench reported

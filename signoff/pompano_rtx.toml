@@ -25,6 +25,14 @@ sdc = ["flow/constraints/shift.sdc"]
 name = "capture"
 sdc = ["flow/constraints/capture.sdc"]
 
+# OCC capture pulses, on the RTL only
+# A shift pulse moves the scan chains of the final netlist and so the counters that this run reads, so it stays out
+# of the gate-level runs. It counts for coverage and mutants.
+[[extra_bench]]
+top = "pompano_rtx_tb"
+files = ["model/pompano_rtx_model.sv", "tb/pompano_rtx_tb.sv"]
+plusargs = ["+test=occ_capture"]
+
 # SRAM models: the kit's fakeram models OR their writes and the fakeregfile model has other ports
 [[macro]]
 name = "fakeram_256x64"
