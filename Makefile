@@ -41,6 +41,11 @@ unit-benches:
 	sh tests/units/core_units.sh
 	sh tests/units/xbar_wheel_units.sh
 
+# Proofs of the mutant survivors that no port sequence reaches, each with a broken input that must fail
+.PHONY: mutant-proofs
+mutant-proofs:
+	sh tests/formal/run_proofs.sh
+
 # The project's own checks of the final layout, each with its broken-input twin
 # The floorplan checks are a prerequisite too, so that make -k runs them when an earlier check fails.
 own-checks: unit-benches netlist-sims check-slvt check-slvt-bad check-clock-tree check-clock-tree-bad eco-route-bad eco-rename-bad \
