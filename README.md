@@ -95,7 +95,9 @@ Open (each with its figure in signoff/pending):
 * The power and ir checks stop on the locked limits' zero macro powers (a 'tool:' row); `make ir-standin` runs them
   with those entries left out and stands in. Its figures are from run 08's database.
 * The mutant check's survivor proofs were killed for memory in the CI run on 9ede698 (beside the flow's placement);
-  the check passed there with three survivors, each listed with its reason in doc/verification.rst.
+  the check passed there with three survivors, each listed with its reason in doc/verification.rst. The drain list and
+  classify-stage survivors are proved unreachable on their own units by `make mutant-proofs`. The check has not been
+  run again since, so it still lists them.
 * The OCC pulse simulation with SDF delays annotates only the clock trees, the OCCs and their fan-in; the rest of the
   block stays at zero delay, since Icarus needed over an hour to annotate every cell. On run 17e's final netlist it passed
   in zero delay and at SS; its FF run was ended unfinished (run 14e passed at both).
@@ -116,6 +118,7 @@ tried. Later commits change only this README.
 | Command | What it does |
 |---|---|
 | `make model` | runs the Murphi models (needs rumur; outside CI) |
+| `make mutant-proofs` | SymbiYosys proofs that two mutant survivors change nothing, and their broken inputs |
 | `make bench`, `make function` | lock, design and testbench checks, then coverage and mutants, through `signoff` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the flow stages, results in build/flow (`make gds` runs the ECO stage after route) |
 | `make eco` (`eco-repair`, `eco-route`) | the ECO stage alone on a routed database: repairs on the extracted wires, then a route of every signal net from the kept guides |
@@ -137,7 +140,7 @@ inputs changed. The build folder is best a link to a folder outside the checkout
 
 The project needs the `signoff` command, which is its sign-off. It also uses OpenROAD-flow-scripts with OpenROAD and
 Yosys (read_slang built in), Verilator, Icarus Verilog and KLayout's Python module as installed on the build machine,
-rumur for `make model`, and ImageMagick's `convert` for `make picture`.
+rumur for `make model`, SymbiYosys with Yices for `make mutant-proofs`, and ImageMagick's `convert` for `make picture`.
 
 ## Test command
 
