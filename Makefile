@@ -25,7 +25,7 @@ function:
 # Continuous integration: the function checks and the layout checks run side by side
 ci: ci-function ci-layout
 
-ci-function: function
+ci-function: function mutant-proofs
 
 ci-layout:
 	$(MAKE) flow-ci
