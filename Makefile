@@ -55,16 +55,25 @@ own-checks: unit-benches netlist-sims check-slvt check-slvt-bad check-clock-tree
 check-floorplan-final:
 	$(MAKE) check-floorplan check-floorplan-bad FLOORPLAN_CHECK_ODB=$(ODB)
 
-# Full rebuild to GDS and the hand-off views, their read-back, then sign-off and the own checks (outside CI). Both parts run, and
-# the target fails if either does.
-# The RTL-to-netlist check needs about 22 GB and the mutants' proofs 24 GB. In the full run both start at once and the
-# first was killed for memory in run 08, so it runs first on its own, with nothing beside it.
-# The full run writes its figures to runs/signoff.csv (--record), to be committed with the run's record.
+# Full rebuild to GDS and the hand-off views, their read-back, then sign-off and the own checks (outside CI). Every
+# part runs, and the target fails if any does.
+# The RTL-to-netlist check needs about 23.5 GB, and each equivalence proof of a surviving mutant about 21.5 GB. In one
+# run they start side by side, and in run 08 the first was killed for memory, so the sign-off command runs three times:
+# the RTL-to-netlist check alone, then the mutant check alone, then every other check, whose figures go to
+# runs/signoff.csv (--record) to be committed with the run's record. The last run's line "not run:" must name only
+# rtl and mutants.
+SIGNOFF_REST = lock,design,bench,coverage,gatesim,size,equiv,structure,crossings,frozen,placement,macros,grid,routing,\
+antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,\
+faults,record
+
 signoff: views
 	status=0; \
 	$(MAKE) views-check views-check-bad || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --only rtl --out build/signoff/rtl -j 1 || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --record --out build/signoff/full -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --only lock,design,bench,mutants --out build/signoff/mutants \
+	  -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --only $(SIGNOFF_REST) --record --out build/signoff/full \
+	  -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) ir-standin || status=1; \
 	$(MAKE) -k own-checks ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	exit $$status

@@ -74,9 +74,11 @@ LATER_gds = views
 # Run a stage unless its results and its recorded key are there: $(1) stage, $(2) key command, $(3) result files,
 # $(4) the stage's commands. Running it removes its key and the later stages' keys first, and records its key only
 # when the commands pass.
+# A recipe line that holds $(MAKE) runs under make -n too, so a dry run stops here before it writes a key.
 define keyed_stage
 	@mkdir -p $(KEYS_DIR)
-	@key=$$($(2)) || { echo "$(1): no stage key"; exit 1; }; \
+	@if [ -n "$(findstring n,$(firstword -$(MAKEFLAGS)))" ]; then echo "$(1): dry run, no stage runs"; exit 0; fi; \
+	key=$$($(2)) || { echo "$(1): no stage key"; exit 1; }; \
 	if [ -f $(KEYS_DIR)/$(1).key ] && [ "$$(cat $(KEYS_DIR)/$(1).key)" = "$$key" ] && \
 	    ( for file in $(3); do test -s $$file || exit 1; done ); then \
 	  echo "$(1): results of stage key $$key are in $(FLOW_RESULTS); the stage does not run"; \
