@@ -67,6 +67,7 @@ antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrai
 faults,record
 
 signoff: views
+	@if [ -n "$(findstring n,$(firstword -$(MAKEFLAGS)))" ]; then echo "signoff: dry run, no check runs"; exit 0; fi; \
 	status=0; \
 	$(MAKE) views-check views-check-bad || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --only rtl --out build/signoff/rtl -j 1 || status=1; \
