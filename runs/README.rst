@@ -47,6 +47,9 @@ Run    Stage reached             Commit          WNS (ps)   TNS (ps)     Hold (p
 17     global routing, repaired  e9970f9         -25.1      -171         -76.9      402       -       -
 17     detailed routing          e9970f9         -          -            -          -         0       -
 17e    ECO routed from guides    e7281e7         -43.3      -            -40.3      -         0       15,997 um2
+19     global routing, repaired  e9970f9         -25.1      -171         -76.9      402       -       -
+19     detailed routing          e9970f9         -          -            -          -         0       -
+19e    ECO on estimates, routed  this record     not read   -            -30.8      -         0       -
 =====  ========================  ==============  =========  ===========  =========  ========  ======  ============
 
 Records:
@@ -84,5 +87,8 @@ Records:
 * ``17e_eco_signoff.rst``: the keyed ECO stage on run 17 (its route from guides converged in 2 h 19 min at 12
   threads), the final database's views, the RTL-to-netlist check passing on it, and func timing, slew and the clock
   trees from the sign-off command's reports
+* ``19_rebuild_eco_estimates.rst``: the flow rebuilt on a replaced build machine with run 17's route key and
+  figures; the ECO's repairs with changed nets estimated from their Steiner trees (hold -40.3 to -30.8 ps at FF),
+  and the slew and clock-tree figures of its final database
 * ``ir_grid.rst``: static IR drop on run 08's database with the locked macro powers, where it builds up, and the M8 and
   M9 straps at 10.8 um

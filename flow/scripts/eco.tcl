@@ -88,9 +88,13 @@ foreach net [$block getNets] {
 }
 
 # Repair on the extracted parasitics
-# Nets that the repairs change have no extracted wire until the route below, so their load is the pins alone
-# (EST-0027). The figures after the route are extracted again.
+# Nets that the repairs change have no extracted wire until the route below. Read from SPEF alone, their load was
+# the pins alone (EST-0027), so run 17e's hold repair took the split clock leaves without their wires and missed by
+# 40 ps at FF once they were routed, and the copied clock gates' enable nets reached 600 ps of slew. With placement
+# as the parasitics source, each net that a split or a repair changes is estimated from its Steiner tree when the
+# next repair runs, and every other net keeps its extracted wires. The figures after the route are extracted again.
 global_route -start_incremental
+est::set_parasitics_src placement
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -295,8 +299,9 @@ pompano::split_slow_nets $split_slew $split_loads $split_diameter BUFx6f_ASAP7_7
 
 repair_design -verbose
 
-# Setup is repaired to a margin of 30 ps: the changed nets are timed on their pin loads here, and on run 14's
-# database the repair ended at -30.0 ps while the same database, routed and extracted, read -59.7 ps at sign-off.
+# Setup is repaired to a margin of 30 ps, since the changed nets are estimated here and extracted only after the
+# route: on run 14's database the repair ended at -30.0 ps on pin loads, and the same database, routed and
+# extracted, read -59.7 ps at sign-off.
 set eco_setup_margin [expr {max($::env(SETUP_SLACK_MARGIN), 30)}]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $::env(TNS_END_PERCENT) \
   -max_iterations 200 -skip_last_gasp -skip_gate_cloning -verbose
@@ -389,7 +394,7 @@ foreach net [$block getNets] {
 }
 utl::info FLW 398 "wires of $destroyed signal nets removed; guides kept"
 
-report_figures "after the repairs, changed nets on pin loads (ps)"
+report_figures "after the repairs, changed nets on placement estimates (ps)"
 
 # The loss FIFO's storage flops under the RTL's bit numbers
 # The three reserved bits of a loss request are zero (specification, Formats), so synthesis narrowed the FIFO's
