@@ -19,13 +19,19 @@ e7281e7 with run 17's routed database and route key in the build folder: the key
 it, its route from the kept guides converged to zero violations, and the final database, GDS and views followed. On
 that database the RTL-to-netlist check ran alone and passed its items, and the views' read-back passed. The other
 checks of the sign-off command ran in a run of their own at three jobs beside it; rows that quote that run read its
-reports for func mode, since it had not finished when this README was written. Rows that name run 17e come from it;
-rows that name run 14e (runs/14e_eco_route.rst, the sign-off groups on run 14's final database) or earlier runs stand
-from those runs. The documents and scripts are those of this README's commit.
+reports for func mode, since it had not finished when this README was written.
 
-![Routed design](runs/routed_17e.png)
+The build machine was then replaced and its build folder was empty. Run 19 (runs/19_rebuild_eco_estimates.rst)
+rebuilt the flow with run 17's route key and gave run 17's figures again, and its ECO stage, now with the changed nets
+estimated from their Steiner trees (commit beadc94), routed to zero violations (run 19e). Run 19e's hold, slew and
+clock-tree figures below come from the sign-off command's func reports at TT and FF and from check-clock-tree; its
+setup at SS, shift and capture had not been read when this README was written. Rows that name run 17e, run 14e
+(runs/14e_eco_route.rst) or earlier runs stand from those runs. The documents and scripts are those of this README's
+commit.
 
-The picture shows run 17e's final database without the supply nets: the ring banks in the north and south rows of the
+![Routed design](runs/routed_19e.png)
+
+The picture shows run 19e's final database without the supply nets: the ring banks in the north and south rows of the
 east part, the RTT macros in the north-west, the two slot-table macros one above the other at the east end of the
 centre band, and the clk_tx region at the south end of the west edge.
 
@@ -40,13 +46,13 @@ centre band, and the clk_tx region at the south end of the west edge.
 | Global routing overflow | none | 402 tracks, M6 218, M4 118, M2 59 (run 14: 463; run 08: 582, run 11: 310) | run 17 |
 | Setup at SS at global route, after repair | met | -25.1 ps, TNS -0.17 ns (run 14: -40.2 ps; run 11: -105.9 ps) | run 17 |
 | Hold after the tree | met | +10.0 ps with 4,939 hold buffers, below the repair's limit (run 14: 4,857) | run 17 |
-| Detailed routing violations | none | 0 after the router's own 10 rounds, 2 h 9 min, 22.2 GB at 8 threads (run 17); the ECO route from the kept guides 0 after 2 h 19 min, 23.2 GB at 12 threads (run 17e; run 14e: 1 h 35 min at 6 threads; run 08: 61,108 after one round) | runs 17 and 17e |
+| Detailed routing violations | none | 0 after the router's own rounds, 1 h 18 min, 22.0 GB at 8 threads (run 19; run 17: 2 h 9 min on the earlier machine); the ECO route from the kept guides 0 after 1 h 9 min, 23.2 GB at 12 threads (run 19e); the ECO route from the kept guides 0 after 2 h 19 min, 23.2 GB at 12 threads (run 17e; run 14e: 1 h 35 min at 6 threads; run 08: 61,108 after one round) | runs 19, 19e, 17 and 17e |
 | Setup, routed, extracted | met in every mode and corner | func: -43.3 ps at SS (the send unit's read-connection register into the connection table's send read word), met at TT and FF; tx outputs -17.5 ps at SS (run 14e: -59.7 and -34.1 ps; run 14: -117.0 ps; run 08: -221.4 ps); shift and capture not read | sign-off command's func reports, run 17e |
-| Hold, routed, extracted | met in every mode and corner | func: -19.1, -30.2 and -40.3 ps at SS, TT and FF, conn table rows into acked[84]; shift at TT the same paths on scan_clk (run 14e: met, +0.2 ps at FF; run 08: -232.0 ps) | as above |
+| Hold, routed, extracted | met in every mode and corner | func: -21.4 and -30.8 ps at TT and FF, connection-table acked rows (run 17e: -19.1, -30.2 and -40.3 ps at SS, TT and FF; run 14e: met, +0.2 ps at FF; run 08: -232.0 ps) | sign-off command's func reports, run 19e |
 | Clock-pin slew | at most 60 ps at TT | not judged on run 17e (run 14e: 96 pins over, worst 137.6 ps; run 08: 709, 310.7 ps) | sign-off groups, run 14e |
-| Slew, capacitance | at most 320 ps; Liberty | func: 235 pins over at SS, 148 at TT, 158 at FF, worst 600.1 ps at a clock gate's ENA pin; 196 of those at SS are clock gates' ENA and SE pins (run 14e: 141 at SS, worst 436.9 ps); capacitance met | sign-off command's func reports, run 17e |
-| Insertion delay, OCC included | at most 350 ps a domain | 448.9 (clk_core), 195.8 (clk_tx), 290.1 (clk_ring), 97.6 (scan_clk) (run 14e: 424.4 for clk_core; run 08: 692.9, 397.7, 329.6, 641.1) | check-clock-tree on run 17e's final database, extracted |
-| Skew | at most 80 ps a domain | 116.6, 28.1, 10.4, 35.3 (run 14e: 93.8 for clk_core; run 08: 197.2, 281.4, 15.4, 62.2) | as above |
+| Slew, capacitance | at most 320 ps; Liberty | func at FF: 147 pins over, 137 of them clock gates' SE and ENA pins, worst 572.9 ps (run 17e: 235 at SS, 148 at TT, 158 at FF, worst 600.1 ps; run 14e: 141 at SS); capacitance met on run 17e | sign-off command's func reports, runs 19e and 17e |
+| Insertion delay, OCC included | at most 350 ps a domain | 453.0 (clk_core), 196.3 (clk_tx), 290.1 (clk_ring), 97.2 (scan_clk) (run 17e: 448.9 for clk_core; run 14e: 424.4; run 08: 692.9, 397.7, 329.6, 641.1) | check-clock-tree on run 19e's final database, extracted |
+| Skew | at most 80 ps a domain | 120.4, 28.0, 10.4, 34.7 (run 17e: 116.6 for clk_core; run 14e: 93.8; run 08: 197.2, 281.4, 15.4, 62.2) | as above |
 | RTL to netlist | equal | equal: every register and output matches, 5 of 53,419 points rest on 20,000 random cycles (u_rtt_unit.write_word); run 17's synthesized netlist had 516 registers differing from the loss FIFO's narrowed names, which the ECO stage now renames | rtl check alone, 61 min, 23.5 GB, run 17e |
 | IR drop | at most 3% a rail | VDD 2.30%, VSS 2.14% on run 08's database with the new grid (estimates) | `make ir-standin`, runs/ir_grid.rst |
 | Gate-level simulation, crossings | pass | gatesim 22 of 22 items (the bench on the synthesized and final netlists), crossings 17 of 17 | sign-off command, run 17e |
@@ -79,23 +85,28 @@ Open (each with its figure in signoff/pending):
 * `make signoff` has not run from a clean checkout since run 08; run 17e's figures come from `make gds` and `make
   views` on the main checkout and from sign-off runs of chosen checks, and release 1.0 has not been made. The rtl
   check alone took 61 minutes and the other checks more than 75 minutes at three jobs, after the 2 h 19 min ECO route.
-* clk_core insertion is 448.9 ps and skew 116.6 ps after routing (run 17e), over 350 and 80; run 14e read 424.4 and
+  `make signoff` now runs the sign-off command three times, the RTL-to-netlist check alone, the mutant check alone and
+  every other check with `--record`, because the first two do not fit in memory side by side. Its verdict is that of
+  the three runs together. On the replaced machine a full rebuild to the final database took about 5 hours (run 19).
+* clk_core insertion is 453.0 ps and skew 120.4 ps after routing (run 19e; run 17e: 448.9 and 116.6), over 350 and 80; run 14e read 424.4 and
   93.8 with the same scripts on another placement. The design review of the plan (doc/design_review.rst, R1 to R5)
   lists what the plan has not closed.
-* Hold misses in func by 19.1, 30.2 and 40.3 ps at SS, TT and FF (run 17e), in connection-table rows, after the ECO
-  split 151 clock leaves and repaired hold with the changed leaves on pin loads.
+* Hold misses in func by 21.4 and 30.8 ps at TT and FF (run 19e; run 17e: 30.2 and 40.3), in connection-table rows.
+  The ECO now times its changed nets on Steiner estimates, which took about a quarter off; the rest is clk_core skew.
 * Setup misses by 43.3 ps at SS in func (the send unit's read-connection register into the connection table's send
   read word) and the tx outputs by 17.5 ps, because the port flops share the clk_tx latency of about 196 ps against
   the 163 ps that the output budget leaves; shift and capture were not read on run 17e.
-* Slew is over 320 ps at 235 pins at SS in func (run 17e), 196 of them clock gates' ENA and SE pins: the ECO copies
-  clock gates to split their leaves and so adds loads to enable nets that it has already judged. Clock-pin slew was
+* Slew is over 320 ps at 147 pins at FF in func (run 19e; run 17e: 235 at SS), 137 of them clock gates' SE and ENA
+  pins, mostly the scan-enable pins of the tree plan's cloned gates and only 20 on the ECO's copies; not yet traced. Clock-pin slew was
   not judged on run 17e (run 14e: 96 pins over 60 ps at TT).
 * Global routing overflows by 402 tracks (run 17; run 14: 463), at the clk_tx region's east edge and in a column of
   the connection table (runs/congestion_17.png); detailed routing absorbs it.
 * The power and ir checks stop on the locked limits' zero macro powers (a 'tool:' row); `make ir-standin` runs them
   with those entries left out and stands in. Its figures are from run 08's database.
 * The mutant check's survivor proofs were killed for memory in the CI run on 9ede698 (beside the flow's placement);
-  the check passed there with three survivors, each listed with its reason in doc/verification.rst. The drain list and
+  the check passed there with three survivors. Since then the OCC survivor has a run of its own (occ_capture, an
+  extra bench, which fails on its patch), and the drain list and classify-stage survivors are proved unreachable on
+  their units (`make mutant-proofs`, in the CI). The mutant check has not run with occ_capture yet. The drain list and
   classify-stage survivors are proved unreachable on their own units by `make mutant-proofs`. The check has not been
   run again since, so it still lists them.
 * The OCC pulse simulation with SDF delays annotates only the clock trees, the OCCs and their fan-in; the rest of the
