@@ -122,7 +122,7 @@ named in its notes, the occ, drain list and classify-stage mutants of doc/verifi
 caught the other four of the last run's seven), the flow through global placement and its checks passed, each
 broken-input twin was rejected, and `signoff --early` passed its four checks. The mutant check's equivalence proofs
 of its survivors were killed for memory (Yosys exit -9) beside the flow's placement, so its note says they were not
-tried. Later commits change only this README.
+tried. Later commits add the occ_capture extra bench, the survivor proofs (`make mutant-proofs`, now part of `make ci`) and the ECO change of run 19; the CI result of this commit is not quoted here.
 
 ## Running it
 
