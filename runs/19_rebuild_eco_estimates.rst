@@ -104,4 +104,5 @@ Not run
 -------
 
 The views' read-back, the RTL-to-netlist check, gate-level simulation, DRC, LVS, the own checks and the OCC pulse
-simulation did not run on run 19e. The views were being written when the session ended.
+simulation did not run on run 19e. The views (``make views``, at the func FF model) and the timing run (func at SS
+and the shift and capture modes still going) were ended unfinished, so the views key is not recorded.
