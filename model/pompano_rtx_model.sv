@@ -112,6 +112,7 @@ package pompano_rtx_model_pkg;
     real e_prev_latest[MAX_CONN][WINDOW];
     real e_ack_t[MAX_CONN][WINDOW];
     bit e_ack_sure[MAX_CONN][WINDOW];
+    bit e_order_free[MAX_CONN][WINDOW];
     bit e_sweep_once[MAX_CONN][WINDOW];
 
     // Wheel slot where each ring entry is linked, as the range of times at which the wheel pointer reaches it.
@@ -226,6 +227,7 @@ package pompano_rtx_model_pkg;
           e_prev_latest[c][k] = 0.0;
           e_ack_t[c][k] = 0.0;
           e_ack_sure[c][k] = 0;
+          e_order_free[c][k] = 0;
           e_sweep_once[c][k] = 0;
           lk_state[c][k] = LINK_NONE;
           lk_lo[c][k] = 0.0;
@@ -642,6 +644,7 @@ package pompano_rtx_model_pkg;
       e_send_t[c][k] = t;
       e_ts_lo[c][k] = t + 4.0 * core_ns;
       e_ts_hi[c][k] = t + 30.0 * core_ns + extra;
+      e_order_free[c][k] = 0;
       e_rto_min[c][k] = rto_now_lo(c, t);
       e_rto_max[c][k] = rto_now_hi(c, t);
       e_reports[c][k] = 0;
@@ -710,6 +713,8 @@ package pompano_rtx_model_pkg;
             newest_offset = j;
             newest = s;
           end
+        end else if (!either) begin
+          retire_acked(c, s, t);
         end
       end
       for (int i = 0; i < 32; i++) begin
@@ -747,6 +752,25 @@ package pompano_rtx_model_pkg;
       return either ? ACK_EITHER : ACK_TAKEN;
     endfunction
 
+    // A retransmission may be judged after the acknowledgment that acks or retires it, and then it is stale. Count
+    // that once for each send.
+    function void stale_possible(int c, int k);
+      if (!e_order_free[c][k]) begin
+        cnt_lo[CNT_SEND]--;
+        cnt_hi[CNT_SEND_DROP]++;
+        e_order_free[c][k] = 1;
+      end
+    endfunction
+
+    // Retire a selectively acknowledged packet; the order is free close to a retransmission of it
+    function void retire_acked(int c, int s, real t);
+      int k;
+      k = s & 31;
+      if (e_used[c][k] && e_seq[c][k] == s && e_retry[c][k] > 0 && t <= e_ts_hi[c][k] + 16.0 * core_ns) begin
+        stale_possible(c, k);
+      end
+    endfunction
+
     function void mark_acked(int c, int s, real t, bit either);
       int k;
       k = s & 31;
@@ -762,8 +786,7 @@ package pompano_rtx_model_pkg;
 
       // A retransmission judged after this acknowledgment is stale, and the order is free this close to its send
       if (!either && e_ack[c][k] == ACKED_NO && e_retry[c][k] > 0 && t <= e_ts_hi[c][k] + 16.0 * core_ns) begin
-        cnt_lo[CNT_SEND]--;
-        cnt_hi[CNT_SEND_DROP]++;
+        stale_possible(c, k);
       end
       if (!either) begin
         e_ack_sure[c][k] = 1;

@@ -94,16 +94,12 @@ module pompano_rtx #(
   );
 
   // Either reset clears both FIFO halves and the tx port stages
+  // The synchronizer outputs are used unregistered, so that the ports close in the same edge as their domain.
   logic core_side_rst;
   logic tx_side_rst;
 
-  always_ff @(posedge core_clk) begin
-    core_side_rst <= core_rst | tx_rst_in_core;
-  end
-
-  always_ff @(posedge tx_clk) begin
-    tx_side_rst <= tx_rst | core_rst_in_tx;
-  end
+  assign core_side_rst = core_rst | tx_rst_in_core;
+  assign tx_side_rst = tx_rst | core_rst_in_tx;
 
   // Core ready and tx out of reset, each into the other domain
   logic wheel_init_done;

@@ -309,7 +309,7 @@ module timer_wheel
     .clk                   (clk),
     .rst                   (rst),
     .init_done             (init_done),
-    .now_slot              (now_slot),
+    .now_position          (now_ticks[12:4]),
     .take_valid            (take_valid),
     .take_slot             (take_slot),
     .take_accept           (take_go),

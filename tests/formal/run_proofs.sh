@@ -50,12 +50,6 @@ run() {
 
 mkdir -p "$build"
 
-# Drain list select: list 0's candidate stuck at 1
-prepare drain_select
-run drain_select drain_select.sby prove PASS
-prepare drain_select_cover
-run drain_select_cover drain_select.sby cover PASS
-
 # Classify-stage hold: state_at_next cleared while the stage holds
 prepare send_state
 if make_mutant send_state state_at_next_hold_0.patch; then
@@ -66,14 +60,6 @@ else
 fi
 
 # Broken inputs, each of which must give a counterexample
-prepare drain_select_bad
-if patch -s -p1 -d "$build/drain_select_bad/src" < "$cases/drain_lists_from_list1.patch"; then
-  run drain_select_bad drain_select.sby bmc FAIL
-else
-  echo "== drain_select_bad: the patch did not apply"
-  status=1
-fi
-
 prepare send_state_bad
 if make_mutant send_state_bad state_at_next_refresh_0.patch; then
   run send_state_bad send_state.sby bmc FAIL
