@@ -227,12 +227,18 @@ next two cycles, so a burst of inserts to one slot is exact.
 The drain pointer follows the wheel pointer. When the wheel pointer has reached a slot that the drain has not taken, the
 drain reads the slot's record and writes an empty record in its place. Inserts aimed at that slot afterwards, including an
 entry that the drain itself puts back one lap ahead, build the next revolution's list, and the drain never writes the slot
-back. The drain reads the next due record while it finishes the current one, and each list continues into the next slot's
-list of the same number without a gap, so a backlog drains one entry per core cycle.
+back. The drain knows how many slots it is behind the wheel pointer, up to a full lap. Once it is a lap behind, every
+slot is due, and the drain pointer then moves with the wheel pointer, so that the drain takes each slot once and
+catches up.
 
-Each list is followed by a two-cycle pointer chase: the bank read of an entry, then the returned word's link names the next
-request. The two lists alternate, one request per cycle. A list ends at its tail. For each entry the drain decides from the
-returned word and the connection state read in its decision stage:
+The drain takes a due slot in any cycle that no send insert is waiting, as long as its queue of four taken records has
+room, and each record's lists join the queue. Two lanes follow the queued lists, each by a two-cycle pointer chase: the
+bank read of an entry, then the returned word's link names the next request. A lane whose list has ended starts the
+next queued list, and the lanes alternate, one request per cycle, so a backlog drains one entry per core cycle however
+its entries are spread over the slots. A list that is chased with no other list open gives one request every two
+cycles. A list ends at its tail.
+
+For each entry the drain decides from the returned word and the connection state read in its decision stage:
 
 ============================================================  ====================================================
 Case                                                          Action

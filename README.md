@@ -48,7 +48,7 @@ centre band, and the clk_tx region at the south end of the west edge.
 | Hold after the tree | met | +10.0 ps with 4,939 hold buffers, below the repair's limit (run 14: 4,857) | run 17 |
 | Detailed routing violations | none | 0 after the router's own rounds, 1 h 18 min, 22.0 GB at 8 threads (run 19; run 17: 2 h 9 min on the earlier machine); the ECO route from the kept guides 0 after 1 h 9 min, 23.2 GB at 12 threads (run 19e); the ECO route from the kept guides 0 after 2 h 19 min, 23.2 GB at 12 threads (run 17e; run 14e: 1 h 35 min at 6 threads; run 08: 61,108 after one round) | runs 19, 19e, 17 and 17e |
 | Setup, routed, extracted | met in every mode and corner | func: -43.3 ps at SS (the send unit's read-connection register into the connection table's send read word), met at TT and FF; tx outputs -17.5 ps at SS (run 14e: -59.7 and -34.1 ps; run 14: -117.0 ps; run 08: -221.4 ps); shift and capture not read | sign-off command's func reports, run 17e |
-| Hold, routed, extracted | met in every mode and corner | func: -21.4 and -30.8 ps at TT and FF, connection-table acked rows (run 17e: -19.1, -30.2 and -40.3 ps at SS, TT and FF; run 14e: met, +0.2 ps at FF; run 08: -232.0 ps) | sign-off command's func reports, run 19e |
+| Hold, routed, extracted | met in every mode and corner | func: -21.4 and -30.8 ps at TT and FF, connection-table acked rows; func at SS not read on run 19e (run 17e: -19.1, -30.2 and -40.3 ps at SS, TT and FF; run 14e: met, +0.2 ps at FF; run 08: -232.0 ps); shift and capture not timed on runs 17e and 19e | sign-off command's func reports at TT and FF, run 19e |
 | Clock-pin slew | at most 60 ps at TT | not judged on run 17e (run 14e: 96 pins over, worst 137.6 ps; run 08: 709, 310.7 ps) | sign-off groups, run 14e |
 | Slew, capacitance | at most 320 ps; Liberty | func at FF: 147 pins over, 137 of them clock gates' SE and ENA pins, worst 572.9 ps (run 17e: 235 at SS, 148 at TT, 158 at FF, worst 600.1 ps; run 14e: 141 at SS); capacitance met on run 17e | sign-off command's func reports, runs 19e and 17e |
 | Insertion delay, OCC included | at most 350 ps a domain | 453.0 (clk_core), 196.3 (clk_tx), 290.1 (clk_ring), 97.2 (scan_clk) (run 17e: 448.9 for clk_core; run 14e: 424.4; run 08: 692.9, 397.7, 329.6, 641.1) | check-clock-tree on run 19e's final database, extracted |
