@@ -278,8 +278,9 @@ rst_ring_n   clk_ring               Clears the ring node only. A response frame 
 
 No port accepts or offers a transfer while the logic behind it is in reset. In the first cycle after a reset ends the
 ports of that domain still refuse transfers, until the synchronized state allows them. After a core reset the block
-initializes its memories, and acknowledgments in the first 300 core cycles after the reset ends are dropped and
-counted in ACK_DROP_COUNT. The Pompano-RTX interface document, section Resets, gives the exact behaviour.
+initializes its memories, and acknowledgments that arrive before the core is ready (STATUS bit 0, set at most 300
+core cycles after the reset ends) are dropped and counted in ACK_DROP_COUNT. The Pompano-RTX interface document,
+section Resets, gives the exact behaviour.
 
 Scan
 ----

@@ -57,8 +57,8 @@ Acknowledgment interface
 An acknowledgment is one cycle of ack_valid with its word on ack_data, on clk_core. There is no ready. Two acknowledgments
 must be at least two core cycles apart (one idle cycle between them), and the block takes every acknowledgment offered at
 that rate (the figure ``ack_interval_milli``, at most 2,000, counted by ACK_COUNT). Acknowledgments that arrive while the
-core domain is in reset are ignored and not counted. Those that arrive while it initializes its memories (the first
-300 core cycles after the reset ends) are dropped and counted in ACK_DROP_COUNT.
+core domain is in reset are ignored and not counted. Those that arrive before the core is ready (STATUS bit 0, set at
+most 300 core cycles after the reset ends) are dropped and counted in ACK_DROP_COUNT.
 
 Sequence numbers
 ----------------
