@@ -34,8 +34,8 @@ frame. The bytes of a frame that you send may be separated by any number of idle
    =====  ===========================================================================================================
 
 The node sends the six bytes of its own response on consecutive cycles. With clk_core at 900 MHz and no forwarded frame
-in progress, the first byte of the response appears on ring_out 7 clk_ring cycles after the edge that takes the last
-byte of the request.
+in progress, the first byte of the response is taken by the next node at the seventh clk_ring rising edge after the
+edge that takes the last byte of the request.
 
 Errors
 ~~~~~~
@@ -54,13 +54,15 @@ operation 00 or 11, or any of command bits 6:2 set    1      current value, or 0
 Forwarding and the master's rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A frame whose first byte has bit 7 set is forwarded unchanged, byte by byte, in order. Each forwarded byte appears on
-ring_out three clk_ring cycles after the edge that takes it, unless it has to wait for the node's own response.
+A frame whose first byte has bit 7 set is forwarded unchanged, byte by byte, in order. Each forwarded byte is taken by
+the next node at the third clk_ring rising edge after the edge that takes it, unless it has to wait for the node's own
+response.
 
-The node starts its response only between forwarded frames, never inside one. Forwarded bytes that arrive while the
-response is being sent wait in an 8-byte buffer and follow it. The buffer cannot overflow: a response is sent only after
-a request of six bytes has been taken off the ring, and during those six cycles the buffer drains, so at most 7 bytes
-ever wait. The unit test measures this peak.
+The node starts its response only between forwarded frames, never inside one. At a boundary between forwarded frames,
+a ready response goes before the forwarded bytes that wait. Forwarded bytes that arrive while the response is being
+sent wait in an 8-byte buffer and follow it. The buffer cannot overflow: a response is sent only after a request of six
+bytes has been taken off the ring, and during those six cycles the buffer drains, so at most 7 bytes ever wait. The
+unit test measures this peak.
 
 The ring master keeps at most one request outstanding and sends the next request only after the last byte of the
 previous response has arrived. The node is busy from the first byte of a request that it accepts until the last byte of
@@ -83,9 +85,10 @@ Resets
 
 A ring reset (rst_ring_n) returns the node to idle, empties the forwarding buffer and cuts any frame that is being taken
 or sent, so the master must treat the ring as reset too. An access in progress is abandoned without a response, but the
-core side may still carry it out, so a write may or may not take effect. The node accepts a request from the first cycle
-after the ring reset. Because the synchronized acknowledge is held at 1 by the ring reset, the node raises that request
-only after the core side has dropped the acknowledge of the abandoned access.
+core side may still carry it out, so a write may or may not take effect. The node takes request bytes from the third
+clk_ring rising edge after rst_ring_n rises. Send nothing before it. Because the synchronized acknowledge is held at 1
+by the ring reset, the node raises its first request only after the core side has dropped the acknowledge of the
+abandoned access.
 
 A core reset (rst_core_n) returns every register and counter to its reset value. An access that the reset interrupts is
 repeated from the held request once the core domain leaves reset, and its response reflects the registers after the
