@@ -193,16 +193,17 @@ ACK_COUNT counts every acknowledgment that is not dropped.
 The newest newly acknowledged packet (the highest sequence among them) gives the RTT sample. Its ring entry is read, and
 the sample is ``now - send time`` in ticks, limited to 1 to 16,383, provided that the entry holds that sequence and its
 retry count is 0. A packet sent more than once gives no sample, because its send time belongs to the last copy while the
-acknowledgment may belong to an earlier one. The sample updates the pair (connection, echoed path) in the RTT macros:
+acknowledgment may belong to an earlier one. The sample R updates the pair (connection, echoed path) in the RTT
+macros, whose word holds S = srtt x 8 (17 bits) and V = rttvar x 4 (15 bits), in integer arithmetic:
 
-* first sample of the pair (stored smoothed RTT of 0): srtt = R, rttvar = R / 2
-* otherwise: err = R - srtt, srtt = srtt + err / 8, rttvar = rttvar + (abs(err) - rttvar) / 4
+* first sample of the pair (stored S of 0): S = 8R, V = 2R
+* otherwise: err = R - (S >> 3), S = S + err, V = V + abs(err) - (V >> 2), saturating at 32,767
 
-with srtt kept x 8 (17 bits) and rttvar x 4 (15 bits, saturating). The new timeout is ``srtt + 4 x rttvar`` ticks,
-rounded up to whole slots and limited to 1 to 2,047 slots. It replaces the connection's rto when it is at least the
-stored rto, when it comes from rto_path, or when backoff is set; rto_path takes the sample's path and backoff is
-cleared. A learned connection starts with backoff set, so its first sample replaces INITIAL_RTO whatever its path. The
-connection's rto is therefore the largest recent timeout of its paths.
+The new timeout is ``ceil((S + 8V) / 128)`` slots, which is ``srtt + 4 x rttvar`` ticks rounded up to whole slots,
+limited to 1 to 2,047. It replaces the connection's rto when it is at least the stored rto, when it comes from
+rto_path, or when backoff is set; rto_path takes the sample's path and backoff is cleared. A learned connection starts
+with backoff set, so its first sample replaces INITIAL_RTO whatever its path. The connection's rto is therefore the
+largest recent timeout of its paths.
 
 From the acknowledgment port register to the RTT macro write takes 9 core cycles, or 10 when the write waits for a read.
 The RTT macro of a pair is read in one cycle, its word is registered in the next and updated in the one after, and the
