@@ -261,10 +261,12 @@ less the capturing register's setup, at 900 MHz. No useful skew is planned for t
 
 Clock wires are estimated on M5 (19 ohm/um, 0.17 fF/um). The trunk, root and level nets (27 nets) get a non-default
 rule of double width and double spacing on M2 to M7 (``clock_upper``), because they are the longest clock wires and
-carry the largest currents. The global-routing hook keeps that rule and routes every clock net above the leaves on M5 to
-M7 (``set_routing_layers -clock M5-M7``, which the router applies to clock nets that drive no register). Up to run 11 the
-same hook took the rule off with the tree builder's own rules, so those nets routed at single width on M2 to M4 and their
-wires took 15 to 36 ps a level at SS. The taps and leaves route with the default rule, the leaves on the lower layers.
+carry the largest currents. The global-routing hook moves those nets to double spacing at the default width
+(``clock_upper_spacing``), because at double width their wires broke the rectangles-only rule of M4 and M5. It routes
+every clock net above the leaves on M5 to M7 (``set_routing_layers -clock M5-M7``, which the router applies to clock
+nets that drive no register). Up to run 11 the same hook took the rule off with the tree builder's own rules, so those
+nets routed at single width on M2 to M4 and their wires took 15 to 36 ps a level at SS. The taps and leaves route with
+the default rule, the leaves on the lower layers.
 
 The taps are balanced against the latest one once the tree is built. Each tap's latest sink is read with propagated
 clocks and placement estimates, and a tap more than 20 ps early gets one BUFx4f ahead of it for every 15 ps, two at
