@@ -82,9 +82,10 @@ carrying its connection, sequence number, the path of its last send and its retr
 1 to 7 for each retransmission, saturating at 7).
 
 The timeout of a packet is ``16 x min(rto << retry, 2047)`` ticks after the core timestamped its last send, where rto is
-the connection's timeout in 1 us slots at the time of the check. A connection starts with rto = INITIAL_RTO, and its rto
-then follows the RTT samples and loss doubling described in the Acknowledgments and Timer wheel sections of the
-specification.
+the connection's timeout in 1 us slots at the time of the check. A check in the three drain steps after an expiry of
+the same connection (three core cycles without a stall) uses the rto from before that expiry doubled it. A connection
+starts with rto = INITIAL_RTO, and its rto then follows the RTT samples and loss doubling described in the
+Acknowledgments and Timer wheel sections of the specification.
 
 A packet is timed from the wheel slot where its ring entry is linked. A packet whose entry is not in the wheel when it
 is sent is linked at the slot in which its timeout under the rto of that moment passes. An entry stays linked until the

@@ -247,6 +247,9 @@ passed                                                        sequence, path, re
                                                               2,047) and backoff set
 live and not yet due                                          re-insert at the slot of its deadline; in_wheel
                                                               stays set
+live, and an expiry of the same connection was decided in     expire or re-insert as in the two rows above, on
+one of the three pipeline steps before (three cycles without  the rto read before that expiry doubled it. Each
+a stall)                                                      expiry still doubles rto.
 ============================================================  ====================================================
 
 A re-insert's new link is written by a link merge to the entry's bank. A timeout beyond the wheel's 255-slot horizon is
