@@ -143,6 +143,11 @@ Requests that meet                                     Outcome
 =====================================================  ===============================================================
 Send and acknowledgment to one connection in one       The acknowledgment is judged against the state before the send.
 cycle                                                  An acknowledgment of that very send is dropped as out of range.
+Send at tx_send_ready and acknowledgment on ack_data   An acknowledgment 30 or more core cycles after the send's
+to one connection                                      acceptance is judged against the state after the send (send
+                                                       FIFO not backed up). A send accepted in or after the core cycle
+                                                       of the acknowledgment is classified against the state after
+                                                       it. Between the two the order is free.
 Merges and reads queued for one ring word              Merges compose in either order. A drain read waits for them. An
                                                        acknowledgment read does not wait, and takes no RTT sample if
                                                        the word does not yet hold the acknowledged packet.
