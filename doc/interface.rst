@@ -57,8 +57,8 @@ Acknowledgment interface
 An acknowledgment is one cycle of ack_valid with its word on ack_data, on clk_core. There is no ready. Two acknowledgments
 must be at least two core cycles apart (one idle cycle between them), and the block takes every acknowledgment offered at
 that rate (the figure ``ack_interval_milli``, at most 2,000, counted by ACK_COUNT). Acknowledgments that arrive while the
-core domain is in reset are ignored and not counted. Those that arrive while it initializes its memories (the first
-300 core cycles after the reset ends) are dropped and counted in ACK_DROP_COUNT.
+core domain is in reset are ignored and not counted. Those that arrive before the core is ready (STATUS bit 0, set at
+most 300 core cycles after the reset ends) are dropped and counted in ACK_DROP_COUNT.
 
 Sequence numbers
 ----------------
@@ -82,9 +82,10 @@ carrying its connection, sequence number, the path of its last send and its retr
 1 to 7 for each retransmission, saturating at 7).
 
 The timeout of a packet is ``16 x min(rto << retry, 2047)`` ticks after the core timestamped its last send, where rto is
-the connection's timeout in 1 us slots at the time of the check. A connection starts with rto = INITIAL_RTO, and its rto
-then follows the RTT samples and loss doubling described in the Acknowledgments and Timer wheel sections of the
-specification.
+the connection's timeout in 1 us slots at the time of the check. A check in the three drain steps after an expiry of
+the same connection (three core cycles without a stall) uses the rto from before that expiry doubled it. A connection
+starts with rto = INITIAL_RTO, and its rto then follows the RTT samples and loss doubling described in the
+Acknowledgments and Timer wheel sections of the specification.
 
 A packet is timed from the wheel slot where its ring entry is linked. A packet whose entry is not in the wheel when it
 is sent is linked at the slot in which its timeout under the rto of that moment passes. An entry stays linked until the
@@ -142,6 +143,11 @@ Requests that meet                                     Outcome
 =====================================================  ===============================================================
 Send and acknowledgment to one connection in one       The acknowledgment is judged against the state before the send.
 cycle                                                  An acknowledgment of that very send is dropped as out of range.
+Send at tx_send_ready and acknowledgment on ack_data   An acknowledgment 30 or more core cycles after the send's
+to one connection                                      acceptance is judged against the state after the send (send
+                                                       FIFO not backed up). A send accepted in or after the core cycle
+                                                       of the acknowledgment is classified against the state after
+                                                       it. Between the two the order is free.
 Merges and reads queued for one ring word              Merges compose in either order. A drain read waits for them. An
                                                        acknowledgment read does not wait, and takes no RTT sample if
                                                        the word does not yet hold the acknowledged packet.
