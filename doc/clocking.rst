@@ -81,7 +81,9 @@ Shift and capture
 ~~~~~~~~~~~~~~~~~
 
 Within a pattern, scan_en selects the path. In shift (scan_en = 1) the PLL gate stays closed and scan_clk reaches the
-registers. The tester holds scan_clk low while scan_en changes, so the AND gate switches without a glitch.
+registers. scan_clk is high for 4 ns of each 10 ns period, and the tester changes scan_en only in the low phase, 0.1 to
+4 ns after the falling edge, so the AND gate switches without a glitch. The constraints time the scan-enable tree
+and the clock-gating checks of both scan gates against this waveform, with scan_en counted from the falling edge.
 
 The capture trigger is the first rising edge of scan_clk after scan_en falls. It sets ``arm_q``, which ignores further
 edges until a scan_clk edge sees scan_en high again. ``arm_q`` is synchronized by two PLL flops, and its rising edge
@@ -445,10 +447,11 @@ reach them, by start time and high time:
 #. Functional start-up with scan_clk idle and the scan-side select flops forced to 1: every PLL pulse and every clk_ring
    pulse arrives.
 #. scan_clk running with scan_mode at 0: the functional clocks are unchanged.
-#. Test entry, then three patterns of eight shift pulses and one capture window each. In shift, each domain gets exactly
-   the scan_clk pulses. From the end of the last shift pulse to the start of the next one, across both scan_en changes,
-   clk_core and clk_tx get exactly two pulses of their PLL clock, one period apart, and clk_ring gets the two scan_clk
-   pulses. While scan_en is low, no pulse at the clk_core or clk_tx probe starts with a scan_clk pulse.
+#. Test entry, then three patterns of eight shift pulses and one capture window each. scan_clk keeps the tester's
+   waveform, and scan_en changes 4 ns after a falling edge. In shift, each domain gets exactly the scan_clk pulses.
+   From the end of the last shift pulse to the start of the next one, across both scan_en changes, clk_core and clk_tx
+   get exactly two pulses of their PLL clock, one period apart, and clk_ring gets the two scan_clk pulses. While
+   scan_en is low, no pulse at the clk_core or clk_tx probe starts with a scan_clk pulse.
 #. Test exit: the functional clocks return.
 
 Throughout, no probe may be unknown, and every pulse must last the high time of the PLL clock or of scan_clk. The run

@@ -139,8 +139,10 @@ ack_valid, ack_data                 func,     clk_core   mean clk_core arrival a
                                     capture
 ring_in_*, ring_out_*               func      clk_ring   mean clk_ring arrival at registers    4/0.1 ns    4/0.1 ns
 ring_in_*, ring_out_*               capture   scan_clk   mean scan_clk arrival at registers    4/0.1 ns    4/0.1 ns
-every data port, scan_en,           shift     scan_clk   mean scan_clk arrival at registers    4/0.1 ns    4/0.1 ns
-scan_in, scan_out
+every data port, scan_in,           shift     scan_clk   mean scan_clk arrival at registers    4/0.1 ns    4/0.1 ns
+scan_out
+scan_en                             shift     scan_clk   mean scan_clk arrival at registers,   4/0.1 ns    -
+                                                         falling edge
 scan_in, scan_out                   func,     scan_clk   scan_clk pin, 1 ns bound, no hold     0 ns        0 ns
                                     capture
 rst_core_n, rst_tx_n, rst_ring_n    all       own        1 ns bound to the synchronizer, no    0 ns        -
@@ -217,7 +219,9 @@ was run against (Clocking and resets, sections Test entry and exit, and Shift an
 #. Before raising scan_mode, give at least three scan_clk pulses with scan_mode at 0.
 #. After raising scan_mode, give at least four scan_clk pulses before the first shift pulse that counts, because the
    first two or three do not reach the registers.
-#. Hold scan_clk low while scan_en changes.
+#. Give scan_clk a high time of 4 ns in each period, and change scan_en only while scan_clk is low, from 0.1 to 4 ns
+   after its falling edge (Port budgets). The last 2 ns of the low phase are for the scan-enable tree inside the
+   block.
 
 When scan_mode falls, the scan path closes at once, and the PLL clock returns from the fourth PLL edge.
 

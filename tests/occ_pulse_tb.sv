@@ -13,6 +13,13 @@ module occ_pulse_tb;
   localparam int SOURCE_SCAN = 6;
   localparam int EDGES = 4096;
 
+  // Drive the tester's shift waveform
+  // scan_en changes 4 ns after scan_clk falls, the latest that the tester may (integration notes, What the tester
+  // must give), so the scan gates' enables settle in the last 2 ns of the low phase.
+  localparam time SCAN_PERIOD = 10000;
+  localparam time SCAN_HIGH = 4000;
+  localparam time ENABLE_CHANGE = 4000;
+
   reg clk_core = 1'b0;
   reg clk_tx = 1'b0;
   reg clk_ring = 1'b0;
@@ -350,7 +357,7 @@ module occ_pulse_tb;
     for (int i = first; i < rises[probe] && rise_time[probe][i] < stop; i++) begin
       high = high_time(probe, i);
       low = low_time(probe, i);
-      if (difference(high, pll_high) > tolerance && difference(high, 5000) > tolerance) begin
+      if (difference(high, pll_high) > tolerance && difference(high, SCAN_HIGH) > tolerance) begin
         if (bad < 4) begin
           $display("FAIL %0s: pulse at %0t ps high for %0t ps", names[probe], rise_time[probe][i], high);
         end
@@ -374,10 +381,23 @@ module occ_pulse_tb;
   task automatic scan_pulses(input int count);
     repeat (count) begin
       scan_clk = 1'b1;
-      #5000;
+      #(SCAN_HIGH);
       scan_clk = 1'b0;
-      #5000;
+      #(SCAN_PERIOD - SCAN_HIGH);
     end
+  endtask
+
+  // Give one scan_clk pulse and change scan_en in its low phase
+  time enable_changed;
+
+  task automatic scan_pulse_and_enable(input logic value);
+    scan_clk = 1'b1;
+    #(SCAN_HIGH);
+    scan_clk = 1'b0;
+    #(ENABLE_CHANGE);
+    scan_en = value;
+    enable_changed = $time;
+    #(SCAN_PERIOD - SCAN_HIGH - ENABLE_CHANGE);
   endtask
 
   time mark;
@@ -445,22 +465,18 @@ module occ_pulse_tb;
     for (int pattern = 0; pattern < 3; pattern++) begin
       $display("occ_pulse: pattern %0d", pattern);
       shift_start = $time;
-      scan_pulses(8);
+      scan_pulses(7);
+      scan_pulse_and_enable(1'b0);
       expect_same(CORE, SOURCE_SCAN, shift_start, $time, "shift");
       expect_same(TX, SOURCE_SCAN, shift_start, $time, "shift");
       expect_same(RING, SOURCE_SCAN, shift_start, $time, "shift");
 
-      // Capture: scan_en low, trigger pulse, second pulse 10 ns later
-      capture_start = $time;
-      #2500;
-      scan_en = 1'b0;
-      scan_low_start = $time;
-      #2500;
-      scan_pulses(2);
-      #2500;
-      scan_low_stop = $time;
-      scan_en = 1'b1;
-      #2500;
+      // Capture: trigger pulse one period after the last shift pulse, second pulse one period later
+      scan_low_start = enable_changed;
+      capture_start = scan_low_start;
+      scan_pulses(1);
+      scan_pulse_and_enable(1'b1);
+      scan_low_stop = enable_changed;
       capture_stop = $time;
       $display("occ_pulse: capture window %0t to %0t ps", capture_start, capture_stop);
       expect_no_scan_edge(CORE, scan_low_start, scan_low_stop, "scan_en low");
@@ -473,11 +489,11 @@ module occ_pulse_tb;
     // Leave test mode while scan_clk and clk_ring are low
     $display("occ_pulse: test exit");
     shift_start = $time;
-    scan_pulses(2);
+    scan_pulses(1);
+    scan_pulse_and_enable(1'b0);
     expect_same(CORE, SOURCE_SCAN, shift_start, $time, "last shift");
     expect_same(TX, SOURCE_SCAN, shift_start, $time, "last shift");
     expect_same(RING, SOURCE_SCAN, shift_start, $time, "last shift");
-    scan_en = 1'b0;
     @(negedge clk_ring);
     #2500;
     scan_mode = 1'b0;

@@ -20,7 +20,7 @@ source flow/constraints/tx_interface.sdc
 source flow/constraints/ack_interface.sdc
 source flow/constraints/ring_interface.sdc
 
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set scan_reference [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_reference -max 4000 $scan_inputs
@@ -28,10 +28,10 @@ set_input_delay {*}$scan_reference -min 100 $scan_inputs
 set_output_delay {*}$scan_reference -max 4000 $scan_outputs
 set_output_delay {*}$scan_reference -min 100 $scan_outputs
 
-# The tester holds scan_clk low while scan_en changes, a protocol that a periodic scan_clk can't express, so the
-# clock-gating checks inferred on the OCCs' scan-side AND gates are off. Counted from scan_clk, they would ask for
-# 4.4 ns of hold delay on scan_en. The OCC pulse simulation covers the gates across both scan_en changes.
-set_disable_inferred_clock_gating [get_cells {u_occ_core.u_scan_gate u_occ_tx.u_scan_gate}]
+# Count scan_en from the falling edge of scan_clk, as in shift, so that repair closes the scan-enable tree and the
+# OCC scan gates' clock-gating checks against the tester's low phase
+set_input_delay {*}$scan_reference -clock_fall -max 4000 [get_ports scan_en]
+set_input_delay {*}$scan_reference -clock_fall -min 100 [get_ports scan_en]
 
 # scan_mode is static. Reference it to both PLL clocks too, so that the OCC select synchronizers, whose other input
 # comes from scan_clk in the exclusive group, keep a constraint.

@@ -19,11 +19,6 @@ set_disable_timing -from CLK -to GCLK [get_cells {u_occ_core.u_pll_gate.u_icg u_
 # Cut clk_ring at the ring test mux for the same reason
 set_disable_timing -from A1 -to Y [get_cells u_ring_clock_mux.u_mux]
 
-# The tester holds scan_clk low while scan_en changes, a protocol that a periodic scan_clk can't express, so the
-# clock-gating checks inferred on the OCCs' scan-side AND gates are off. Counted from scan_clk, they would ask for
-# 4.4 ns of hold delay on scan_en. The OCC pulse simulation covers the gates across both scan_en changes.
-set_disable_inferred_clock_gating [get_cells {u_occ_core.u_scan_gate u_occ_tx.u_scan_gate}]
-
 # Drop the crossings into clk_core and clk_tx registers. In shift such a register is clocked only through its OCC's
 # scan gate, which is open only while scan_en is high, so every scan_clk edge that reaches it finds SI selected and
 # no D pin can capture. The OCC pulse simulation shows that clk_core and clk_tx see no scan_clk edge while scan_en is

@@ -9,8 +9,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 
-# Read the flow constraints
-# The stage's SDC comes from write_sdc, which drops the disabled clock-gating checks of the OCC scan gates.
+# Read the flow constraints in place of the stage's SDC from write_sdc
 set ::clock_tree_built 1
 read_sdc $::env(POMPANO_FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -1,7 +1,7 @@
 # Constraints before global routing
 
-# Read the flow constraints again, because the stage's SDC comes from write_sdc, which drops the disabled clock-gating
-# checks of the OCC scan gates
+# Read the flow constraints again in place of the stage's SDC from write_sdc, so that the port budgets take their
+# reference pins from the tree as repair left it
 set ::clock_tree_built 1
 read_sdc $::env(POMPANO_FLOW_SDC)
 
