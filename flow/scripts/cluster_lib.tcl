@@ -147,8 +147,8 @@ proc pompano::port_buffers {bterm} {
 }
 
 # Move the tx port beside its pins on the west edge: its registers and logic, the clock gates that serve only them,
-# and the buffers between them and the pins. Port flops sit on the first branch of the clk_tx tree, and the tx
-# output budget leaves no room for a long wire to the pin (Clocking and resets, On-chip clock controller).
+# and the buffers between them and the pins. The port flops take the whole clk_tx tree's latency like every other
+# clk_tx register, so the tx budgets leave no room for a long wire to a pin (Clocking and resets, clk_tx).
 proc pompano::place_tx_port {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]

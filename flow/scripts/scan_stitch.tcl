@@ -78,10 +78,9 @@ proc settle_end {chain} {
   return $chain
 }
 
-# End a chain on the tx port flops. They are clocked from OCC B's output, ahead of the balanced clk_tx tree, so a
-# port flop that shifts into a tree flop misses hold by the tree's latency: in run 07 the port's send_tail_q flops
-# into the send FIFO storage missed by 153 ps at SS in func. A chain that holds port flops runs from east to west,
-# which brings the port flops at the west edge to its end, and any left before the end are moved there.
+# End a chain on the tx port flops. A chain that holds them runs from east to west and takes the port cluster at the
+# west edge last, in one piece. The port flops are clocked through OCC B's four taps and their leaf buffers like
+# every other clk_tx register, so the order serves the wiring only and gives no hold margin.
 proc port_flops_last {chain} {
   set port {}
   set rest {}
