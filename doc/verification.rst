@@ -381,8 +381,8 @@ enable inverted                                 acknowledgment beyond next_seq, 
                                                 new packet that needs an unchanged una
 occ: the arming flop's input stuck at 1 in      none in that run. occ_capture was added          survives
 OCC A                                           later, and its patch fails it (see below)
-drain_engine: list 0's candidate stuck at 1 in  none                                             survives
-the list select
+drain_engine: list 0's candidate stuck at 1 in  none. The list select was replaced with the     gone with
+the list select                                 list queue (specification, Timer wheel)          the code
 ==============================================  ===============================================  ===========
 
 The slot-28 check of collisions (conns 92 to 95) had not caught the first survivor, because the mutant inverts the bit
@@ -401,11 +401,9 @@ capture and exit through the ports and counts the capture pulses by the transfer
 capture window exactly one acknowledgment to conn 127 must be taken, so ACK_DROP_COUNT rises by 1. The bench may not
 reach inside the design, so the OCC outputs are not probed directly.
 
-The drain list survivor changes a read only when list 1 offers an entry while list 0 offers none, right after a grant
-to list 1. Inserts alternate between the lists and an empty record starts at list 0, so list 0 of every slot holds as
-many entries as list 1 or one more, and the two lists of a record start together or list 1 starts first. List 0 then
-never runs dry while list 1 still has two entries to read. A proof on drain_engine shows that no sequence reaches the
-mutant's difference (see Survivor proofs below).
+The drain list survivor lay in a list select that took list 0 and list 1 of one record. The drain now queues the
+lists of up to four records and starts them on either of two lanes, so that select and its survivor are gone. The
+mutant check has not yet been run on the new drain engine.
 
 The last run of the check left seven survivors. The two in the main draw are the OCC and drain list survivors above.
 Each of the five in the control draw got a directed check or the reason why none can see it:
@@ -484,42 +482,11 @@ closes it with the two copies' flops as invariants.
 Survivor proofs
 ~~~~~~~~~~~~~~~
 
-The drain list and classify-stage survivors are each answered by a proof on the unit alone. You run both, with a
-broken input for each, by ``make mutant-proofs`` (tests/formal/run_proofs.sh). The script copies the RTL and
-tests/formal to build/formal, builds each mutant there from its patch, and runs SymbiYosys with the smtbmc engine and
-Yices. Every run has 900 s and 8 GB. The script fails on any proof that ends other than PASS, timed-out or undecided
-proofs included, and on any broken input that gives no counterexample. The mutant check itself was not run again, so
-it still lists both as survivors.
-
-The drain proof (tests/formal/drain_select.sv) asserts that the list select of drain_engine equals the mutant's,
-``candidate[1] && prefer_list1``, in every reachable state. The mutant then issues the same reads as the design in every
-cycle. drain_engine holds no SRAM. The ring banks behind the crossbar are modelled by list lengths alone: each record
-taken gets free lengths of up to 4,095 entries a list, which the proof follows through the engine's own start and
-grant signals, and a returned link is free apart from its compare with the list's tail. The other inputs (now_slot,
-init_done, buffer_space, the commit broadcast and drain_read_data_valid) are free, and reset is free after the first
-cycle. The assumptions are these:
-
-=================  ====================================================================================================
-Input              Assumption
-=================  ====================================================================================================
-rst                Asserted in the first cycle, so that the proof starts from a core reset.
-take_accept        Only while take_valid is high, because the slot table admits a take only when the drain asks for
-                   one.
-take_record_valid  Exactly one cycle after take_accept, unless that cycle was in reset, which is the slot table's read
-                   latency.
-take_record        List 0 holds as many entries as list 1 or one more, because each insert toggles the next-list bit
-                   (specification, Timer wheel) and the slot table writes an empty record as zero. A list's valid
-                   bit is set when it has entries, and its head equals its tail exactly when it has one.
-drain_read_grant   Only with drain_read_valid, because the crossbar grants only a request.
-drain_read_link    For an entry other than its list's last, equal to that list's tail exactly when one entry of the
-                   list is left unread, because a list is singly linked and ends at its tail.
-=================  ====================================================================================================
-
-The induction needs the invariants in tests/formal/drain_select_invariants.sv, which only the prove task reads. They
-hold the take handshake, the last grant's list in prefer_list1, each open list in exactly one phase (offered, read in
-flight or link returned), and the entries left in list 1 at no more than those in list 0, or one more after a grant to
-list 0. Without them the induction step fails. A cover task reaches the last read of a three-entry list 1 while list
-0 is still open, which shows that the assumptions leave such traffic possible.
+The classify-stage survivor is answered by a proof on the unit alone. You run it, with a broken input, by
+``make mutant-proofs`` (tests/formal/run_proofs.sh). The script copies the RTL and tests/formal to build/formal, builds
+the mutant there from its patch, and runs SymbiYosys with the smtbmc engine and Yices. Every run has 900 s and 8 GB.
+The script fails on any proof that ends other than PASS, timed-out or undecided proofs included, and on a broken input
+that gives no counterexample. The mutant check itself was not run again, so it still lists the survivor.
 
 The send_unit proof (tests/formal/send_state_miter.sv) is a miter of send_unit and the mutant, which is built from
 state_at_next_hold_0.patch. Both copies power up in the same state and are reset in the first cycle. Every input is
@@ -528,20 +495,16 @@ because conn_table reads it only then. send_unit holds no SRAM either. Its invar
 every flop of the two copies except state_at_next is equal, and that state_at_next is equal whenever class_fresh is
 set.
 
-Each broken input is run as a bounded check without the invariants, and must fail. drain_lists_from_list1.patch lets
-list 1 be the longer list of a record. state_at_next_refresh_0.patch is a second send_unit mutant, which clears
+The broken input is run as a bounded check without the invariants, and must fail. state_at_next_refresh_0.patch is a
+second send_unit mutant, which clears
 state_at_next on a refresh, so that the held event is judged against a cleared value. The last run of
-``make mutant-proofs`` gave these results, in 63 s in all and at most 44 MB a process:
+``make mutant-proofs`` gave these results, in 61 s in all:
 
 ==================  ======  =====  ===================================================================  ======
 Run                 Mode    Depth  Result                                                               Time
 ==================  ======  =====  ===================================================================  ======
-drain_select        prove   10     PASS, by k-induction that closed over two steps                      8 s
-drain_select_cover  cover   16     PASS, the cover reached at step 9                                    0 s
-send_state          prove   4      PASS, by k-induction that closed over one step                       11 s
-drain_select_bad    bmc     14     FAIL at step 4: a record whose only entry is in list 1, for which    1 s
-                                   the mutant's select would read list 0
-send_state_bad      bmc     16     FAIL at step 5: after a refresh the design takes the held event as   43 s
+send_state          prove   4      PASS, by k-induction that closed over one step                       12 s
+send_state_bad      bmc     16     FAIL at step 5: after a refresh the design takes the held event as   48 s
                                    a new packet and the mutant drops it
 ==================  ======  =====  ===================================================================  ======
 
