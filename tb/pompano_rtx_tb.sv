@@ -208,6 +208,18 @@ module pompano_rtx_tb;
   real core_release_t = -1.0e9;
   bit rst_exempt = 1'b0;
 
+  // Reset edges, as clk_tx rises counted when each of rst_tx_n and rst_core_n falls and rises
+  localparam int PIN_TX = 0;
+  localparam int PIN_CORE = 1;
+  longint tx_rises = 0;
+  longint pin_fall_rises[2] = '{-1, -1};
+  longint pin_rise_rises[2] = '{-1, -1};
+  int pin_ready_edge[2];
+  int pin_loss_edge[2];
+  int pin_send_edge[2];
+  int pin_reopen_edge[2];
+  bit pin_failed[2];
+
   // Register ring
   bit ring_expect = 1'b0;
   logic [7:0] ring_rx[$];
@@ -307,6 +319,7 @@ module pompano_rtx_tb;
       if (tx_next == now_ps) begin
         clk_tx = ~clk_tx;
         tx_fell = !clk_tx;
+        if (clk_tx) tx_rises++;
         tx_next += 500;
       end
       if (ring_next == now_ps) begin
@@ -479,6 +492,75 @@ module pompano_rtx_tb;
     endcase
   endfunction
 
+  // Reset edges. En is the n-th clk_tx rise after a reset pin falls and Rn the n-th after it rises.
+  function automatic void pin_fell(int pin);
+    pin_fall_rises[pin] = tx_rises;
+    pin_ready_edge[pin] = 0;
+    pin_loss_edge[pin] = 0;
+    pin_send_edge[pin] = 0;
+    pin_reopen_edge[pin] = 0;
+    pin_failed[pin] = 1'b0;
+  endfunction
+
+  always @(negedge rst_tx_n) pin_fell(PIN_TX);
+  always @(posedge rst_tx_n) pin_rise_rises[PIN_TX] = tx_rises;
+  always @(negedge rst_core_n) pin_fell(PIN_CORE);
+  always @(posedge rst_core_n) pin_rise_rises[PIN_CORE] = tx_rises;
+
+  function automatic bit pin_low_at(int pin, longint rise);
+    return rise > pin_fall_rises[pin] && (pin_rise_rises[pin] < pin_fall_rises[pin] || rise <= pin_rise_rises[pin]);
+  endfunction
+
+  function automatic void note_reset_send();
+    for (int pin = 0; pin < 2; pin++) begin
+      if (pin_fall_rises[pin] >= 0 && pin_low_at(pin, tx_rises)) pin_send_edge[pin] = int'(tx_rises - pin_fall_rises[pin]);
+    end
+  endfunction
+
+  // The port must be closed from E4, two rises through the pin's synchronizer and one through the reset of the
+  // port's flops, up to R3, the first cycle after the synchronized reset ends. The values sampled here are those
+  // of the next rise.
+  function automatic void check_reset_edges(int pin, bit pin_high, string pin_name);
+    longint from_fall;
+    longint from_rise;
+    bit ready;
+    bit loss;
+    if (pin_fall_rises[pin] < 0) return;
+    from_fall = tx_rises + 1 - pin_fall_rises[pin];
+    from_rise = tx_rises + 1 - pin_rise_rises[pin];
+    ready = (tx_send_ready === 1'b1);
+    loss = (tx_loss_valid === 1'b1);
+    if (pin_high && from_rise > 3) begin
+      if (pin_reopen_edge[pin] == 0 && ready) pin_reopen_edge[pin] = int'(from_rise);
+      return;
+    end
+    if (!pin_high) begin
+      if (ready) pin_ready_edge[pin] = int'(from_fall);
+      if (loss) pin_loss_edge[pin] = int'(from_fall);
+    end
+    if ((ready || loss) && (from_fall >= 4 || pin_high) && !pin_failed[pin]) begin
+      pin_failed[pin] = 1'b1;
+      if (pin_high) begin
+        fail($sformatf("tx port open at R%0d after %s rose (tx_send_ready %b, tx_loss_valid %b), closed up to R3",
+                       from_rise, pin_name, ready, loss));
+      end else begin
+        fail($sformatf("tx port open at E%0d after %s fell (tx_send_ready %b, tx_loss_valid %b), closed from E4",
+                       from_fall, pin_name, ready, loss));
+      end
+    end
+  endfunction
+
+  function automatic string edge_name(string prefix, int number);
+    if (number == 0) return "none";
+    return $sformatf("%s%0d", prefix, number);
+  endfunction
+
+  function automatic string reset_edges_note(int pin);
+    return $sformatf("last send taken at %s, tx_send_ready high up to %s, tx_loss_valid up to %s, ready again at %s",
+                     edge_name("E", pin_send_edge[pin]), edge_name("E", pin_ready_edge[pin]),
+                     edge_name("E", pin_loss_edge[pin]), edge_name("R", pin_reopen_edge[pin]));
+  endfunction
+
   function automatic void tx_step();
     real t;
     bit in_reset;
@@ -494,6 +576,7 @@ module pompano_rtx_tb;
 
     // Transfers at the rising edge just passed
     if (offer_valid && send_ready_seen) begin
+      note_reset_send();
       send_accepted(t);
       offer_valid = 1'b0;
     end
@@ -515,6 +598,8 @@ module pompano_rtx_tb;
     if (rst_core_n && ($realtime - core_release_t) < 250.0 * core_ns && (tx_send_ready || tx_loss_valid)) begin
       fail("tx port active during core initialization after a core reset");
     end
+    check_reset_edges(PIN_TX, rst_tx_n, "rst_tx_n");
+    check_reset_edges(PIN_CORE, rst_core_n, "rst_core_n");
 
     // Loss request held with its data until taken
     if (loss_valid_seen && !loss_ready_drv && rst_tx_n && rst_core_n && !rst_exempt) begin
@@ -1371,7 +1456,77 @@ module pompano_rtx_tb;
     set_initial_rto(8);
     start_mixed_traffic(0, 31, 3.0, 4.5, 30);
     wait_core(phase);
+    traffic_on = 1'b0;
+    for (int c = 0; c < NUM_CONN; c++) retx_on_loss[c] = 1'b0;
+    run_core_reset_edges();
     finish_run();
+  endtask
+
+  // Drive rst_core_n low offset_ns after a clk_tx rise and keep it low for at least the given number of core
+  // cycles, releasing it at the same clk_tx phase
+  task automatic core_reset_pulse(input real offset_ns, input int hold);
+    ack_suspend = 1'b1;
+    @(negedge clk_core);
+    ack_valid = 1'b0;
+    @(posedge clk_tx);
+    #(offset_ns);
+    rst_core_n = 1'b0;
+    core_reset_state = 1;
+    model.core_reset($realtime, 10.0 * tx_ns);
+    core_reset_bench_state();
+    #($ceil(real'(hold) * core_ns / tx_ns) * tx_ns);
+    rst_core_n = 1'b1;
+    core_release_t = $realtime;
+    core_reset_state = 2;
+    core_release_cycles = 0;
+    since_ack = 0;
+    ack_suspend = 1'b0;
+  endtask
+
+  // Core resets alone at eight phases and lengths, with a send offered in every cycle and, in every second trial,
+  // loss requests waiting behind tx_loss_ready low
+  task automatic run_core_reset_edges();
+    real offsets[8];
+    int holds[8];
+    int ticket;
+    int waited;
+    int open_trials;
+
+    offsets = '{0.15, 0.35, 0.55, 0.75, 0.95, 0.05, 0.25, 0.85};
+    holds = '{3, 4, 6, 8, 12, 5, 10, 3};
+    $display("[%0t] reset_core: %0d core resets alone with tx_send_valid held high, the port closed from E4", $time,
+             $size(offsets));
+    open_trials = 0;
+    foreach (offsets[i]) begin
+      // Fill the loss FIFO from 20 packets that time out in one slot
+      if (i % 2 == 1) begin
+        set_cycles_per_us(16);
+        set_initial_rto(1);
+        ready_mode = READY_LOW;
+        for (int c = 64; c < 84; c++) ticket = queue_send(c, 0, c % 8);
+        wait_ticket(ticket);
+        wait_until(ticket_time[ticket] + 4.0 * slot_ns());
+      end
+
+      stream_sends(100);
+      while (!offer_valid) @(negedge clk_tx);
+      core_reset_pulse(offsets[i], holds[i]);
+      ready_mode = READY_HIGH;
+
+      // Wait for the port to open after the core's initialization
+      waited = 0;
+      while (pin_reopen_edge[PIN_CORE] == 0 && waited < 2000) begin
+        @(negedge clk_tx);
+        waited++;
+      end
+      if (pin_reopen_edge[PIN_CORE] == 0) fail("tx_send_ready still low 2000 cycles after the core reset");
+      if (pin_failed[PIN_CORE]) open_trials++;
+      $display("[%0t] reset_core: trial %0d, rst_core_n low %0.2f ns after a clk_tx rise for %0d core cycles: %s",
+               $time, i, offsets[i], holds[i], reset_edges_note(PIN_CORE));
+      stop_stream();
+      repeat (20) @(negedge clk_tx);
+    end
+    $display("[%0t] reset_core: tx port open after E4 in %0d of %0d trials", $time, open_trials, $size(offsets));
   endtask
 
   // Transmit reset alone in mid-traffic, with loss requests taken before it and queued at it
@@ -1459,7 +1614,85 @@ module pompano_rtx_tb;
     end
 
     run_idle_tx_reset();
+    run_tx_reset_edges();
     finish_run();
+  endtask
+
+  // Offer sends to connection PROBE_CONN, which the core drops and counts, so that tx_send_valid stays high and a
+  // send lost at a reset changes no connection
+  function automatic void stream_sends(int count);
+    for (int i = 0; i < count; i++) void'(queue_send(PROBE_CONN, i, 0));
+  endfunction
+
+  function automatic void stop_stream();
+    dq_conn.delete();
+    dq_seq.delete();
+    dq_path.delete();
+    dq_ticket.delete();
+  endfunction
+
+  // Drive rst_tx_n low offset_ns after a clk_tx rise and keep it low for the given number of cycles
+  task automatic tx_reset_pulse(input real offset_ns, input int hold);
+    real fall_t;
+    real release_t;
+    int waited;
+
+    @(posedge clk_tx);
+    #(offset_ns);
+    fall_t = $realtime;
+    rst_tx_n = 1'b0;
+    rst_exempt = 1'b1;
+    #(real'(hold) * tx_ns);
+    rst_tx_n = 1'b1;
+    release_t = $realtime;
+    void'(model.tx_reset_begin(fall_t, 60.0 * core_ns));
+    mark_tainted();
+    model.tx_reset_end(release_t, 1'b1);
+    repeat (3) @(negedge clk_tx);
+    rst_exempt = 1'b0;
+
+    // Wait for the port to open again
+    waited = 0;
+    while (pin_reopen_edge[PIN_TX] == 0 && waited < 200) begin
+      @(negedge clk_tx);
+      waited++;
+    end
+    if (pin_reopen_edge[PIN_TX] == 0) fail("tx_send_ready still low 200 cycles after the tx reset");
+  endtask
+
+  // Transmit resets at twelve phases and lengths on an idle block, with a send offered in every cycle
+  task automatic run_tx_reset_edges();
+    real offsets[12];
+    int holds[12];
+    int open_trials;
+
+    offsets = '{0.10, 0.30, 0.45, 0.70, 0.90, 0.20, 0.60, 0.80, 0.05, 0.40, 0.65, 0.95};
+    holds = '{3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 3, 12};
+
+    // Retire batch C, so that no reset has a packet to report again
+    for (int c = 0; c < NUM_CONN; c++) begin
+      if (model.conn_valid[c] && !tainted[c] && model.conn_una[c] != model.conn_next[c]) begin
+        queue_ack(c, model.conn_next[c], '0, path_a[c]);
+      end
+    end
+    wait_acks_sent();
+    wait_core(200);
+
+    stream_sends(600);
+    while (!offer_valid) @(negedge clk_tx);
+    $display("[%0t] reset_tx: %0d resets with tx_send_valid held high, the port closed from E4 to R3", $time,
+             $size(offsets));
+    open_trials = 0;
+    foreach (offsets[i]) begin
+      tx_reset_pulse(offsets[i], holds[i]);
+      if (pin_failed[PIN_TX]) open_trials++;
+      $display("[%0t] reset_tx: trial %0d, rst_tx_n low %0.2f ns after a clk_tx rise for %0d cycles: %s", $time, i,
+               offsets[i], holds[i], reset_edges_note(PIN_TX));
+      repeat (20) @(negedge clk_tx);
+    end
+    stop_stream();
+    $display("[%0t] reset_tx: tx port open after E4 or before R4 in %0d of %0d trials", $time, open_trials,
+             $size(offsets));
   endtask
 
   // Second tx reset, on an idle block, where the interface bounds the recovery sweep by 2 x NUM_CONN cycles plus one
