@@ -78,6 +78,7 @@
     "plusargs": [
       "+test=workload",
       "+test=drain",
+      "+test=drain_lap",
       "+test=reset_core",
       "+test=reset_tx",
       "+test=reset_ring",

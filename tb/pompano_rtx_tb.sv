@@ -1334,6 +1334,144 @@ module pompano_rtx_tb;
     end
   endtask
 
+  // Wait for STATUS to show the core ready after a core reset
+  task automatic wait_core_ready();
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    value = '0;
+    while (polls < 20 && !value[0]) begin
+      reg_read(REG_STATUS, value);
+      polls++;
+    end
+    if (!value[0]) fail("STATUS never showed core ready after the core reset");
+  endtask
+
+  // Count the reports since since_t of packets 0 to seqs - 1 on the given connections, and those after a limit
+  task automatic check_report_limit(input string what, input int first_conn, input int conns, input int seqs,
+                                    input real since_t, input real from_t, input string from_name, input real limit_t);
+    int count;
+    int late;
+    real last_t;
+    count = 0;
+    late = 0;
+    last_t = from_t;
+    foreach (loss_log_conn[j]) begin
+      if (loss_log_conn[j] >= first_conn && loss_log_conn[j] < first_conn + conns && loss_log_seq[j] < seqs &&
+          loss_log_time[j] > since_t) begin
+        count++;
+        if (loss_log_time[j] > limit_t) late++;
+        if (loss_log_time[j] > last_t) last_t = loss_log_time[j];
+      end
+    end
+    $display("[%0t] drain_lap: %s: %0d of %0d reported, the last %0.0f core cycles (%0.1f slots) after %s, limit %0.0f cycles",
+             $time, what, count, conns * seqs, (last_t - from_t) / core_ns, (last_t - from_t) / slot_ns(), from_name,
+             (limit_t - from_t) / core_ns);
+    if (count != conns * seqs) fail($sformatf("drain_lap: %s: %0d of %0d packets reported", what, count, conns * seqs));
+    if (late > 0) begin
+      fail($sformatf("drain_lap: %s: %0d reports after the limit, the last %0.0f core cycles after it (a lap is %0.0f)",
+                     what, late, (last_t - limit_t) / core_ns, 256.0 * slot_ns() / core_ns));
+    end
+  endtask
+
+  // Drain more than a lap behind the wheel pointer, with and without a stall of the loss port. Every expired entry
+  // must be reported within the drain's backlog, never when the wheel pointer comes round to its slot again.
+  task automatic run_drain_lap();
+    watchdog_us = 200.0;
+    start_run();
+    run_lap_stall();
+    core_reset_pulse(0.3, 8);
+    wait_core_ready();
+    run_lap_dense();
+    finish_run();
+  endtask
+
+  // Forty packets expire two slots after their send and stall the drain behind a full loss FIFO. Then 24 more,
+  // sent 9 slots apart with rto 10, fall due across the stalled slots, and the loss port opens 325 slots after the
+  // first send. The limit allows 2 core cycles for each entry and each slot of the backlog, plus 100.
+  task automatic run_lap_stall();
+    int ticket;
+    int stall_slots;
+    real first_t;
+    real release_t;
+    real limit_t;
+    real due_first;
+    real due_last;
+    real stop;
+
+    stall_slots = 325;
+    void'($value$plusargs("lap_stall=%d", stall_slots));
+    set_cycles_per_us(16);
+    set_initial_rto(2);
+    model.backlog_ns = 400.0 * core_ns;
+
+    // Early packets, with the loss port held low from before the first of them
+    ready_mode = READY_LOW;
+    ticket = queue_send(0, 0, 0);
+    for (int c = 1; c < 40; c++) void'(queue_send(c, 0, c % 8));
+    wait_ticket(ticket);
+    first_t = ticket_time[ticket];
+    due_first = first_t + 2.0 * slot_ns();
+
+    // Packets due across the stalled slots
+    set_initial_rto(10);
+    for (int j = 0; j < 24; j++) begin
+      wait_until(first_t + real'(12 + 9 * j) * slot_ns());
+      ticket = queue_send(40 + j, 0, j % 8);
+      wait_ticket(ticket);
+    end
+    due_last = ticket_time[ticket] + 10.0 * slot_ns();
+    $display("[%0t] drain_lap: 64 packets due %0.0f to %0.0f slots after the first send, tx_loss_ready low", $time,
+             (due_first - first_t) / slot_ns(), (due_last - first_t) / slot_ns());
+
+    // Release the loss port
+    wait_until(first_t + real'(stall_slots) * slot_ns());
+    release_t = $realtime;
+    ready_mode = READY_HIGH;
+    limit_t = release_t + (100.0 + 2.0 * 64.0 + 2.0 * real'(stall_slots)) * core_ns;
+    $display("[%0t] drain_lap: tx_loss_ready high after %0d slots, the drain about %0d slots behind", $time,
+             stall_slots, stall_slots - 2);
+    stop = release_t + 300.0 * slot_ns();
+    while (losses_taken < 64 && $realtime < stop) wait_core(100);
+    wait_core(100);
+    check_report_limit("stall of the loss port", 0, 64, 1, first_t, release_t, "tx_loss_ready rose", limit_t);
+  endtask
+
+  // 32 packets on each of the 96 connections, with CYCLES_PER_US 1023 and rto 2047, are linked 255 slots ahead.
+  // At CYCLES_PER_US 16 the drain visits them lap by lap and links them 255 slots ahead again, spread over the
+  // slots it takes while they pass, until they fall due together. With the loss port open, each must be reported
+  // within the backlog of 3,072 entries, one a core cycle, of the last due slot.
+  task automatic run_lap_dense();
+    int ticket;
+    int first;
+    int total;
+    real switch_t;
+    real due_end;
+    real limit_t;
+    real stop;
+
+    set_cycles_per_us(1023);
+    set_initial_rto(RTO_MAX);
+    first = next_ticket;
+    for (int s = 0; s < 32; s++) begin
+      for (int c = 0; c < NUM_CONN; c++) ticket = queue_send(c, s, c % 8);
+    end
+    wait_ticket(ticket);
+    total = 32 * NUM_CONN;
+    $display("[%0t] drain_lap: %0d packets sent at CYCLES_PER_US 1023 with rto %0d in %0.0f ns", $time, total, RTO_MAX,
+             ticket_time[ticket] - ticket_time[first]);
+    set_cycles_per_us(16);
+    switch_t = $realtime;
+
+    // A tick is a core cycle from here, so no packet is due later than 16 x rto cycles on
+    due_end = switch_t + real'(16 * RTO_MAX + 16) * core_ns;
+    limit_t = due_end + real'(total + 200) * core_ns;
+    stop = limit_t + 300.0 * slot_ns();
+    while (losses_taken < 64 + total && $realtime < stop) wait_core(500);
+    wait_core(100);
+    check_report_limit("packets due together", 0, NUM_CONN, 32, switch_t, due_end, "the latest due time", limit_t);
+  endtask
+
   function automatic void start_mixed_traffic(int first, int last, real rtt_us, real alt_us, int drops);
     for (int c = first; c <= last; c++) begin
       setup_conn(c, sched_next[c], c % 8, us_ns(rtt_us));
@@ -2938,6 +3076,7 @@ module pompano_rtx_tb;
     case (test_name)
       "workload": run_workload();
       "drain": run_drain();
+      "drain_lap": run_drain_lap();
       "reset_core": run_reset_core();
       "reset_tx": run_reset_tx();
       "reset_ring": run_reset_ring();
