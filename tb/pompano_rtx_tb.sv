@@ -1246,7 +1246,129 @@ module pompano_rtx_tb;
     end
     $display("FIGURE drain_interval_milli %0d", milli);
     run_backed_off_rows();
+
+    // Start again from a core reset, so that every connection is learned with rto 2047
+    core_reset_pulse(0.3, 8);
+    wait_core_ready();
+    run_sparse_bursts();
     finish_run();
+  endtask
+
+  // Sparse backlogs at CYCLES_PER_US 16 and rto 2047, which a loss cannot double. After 40 packets that fill the
+  // loss FIFO come bursts of 1, 2, 3, 5 and 9 packets a slot over consecutive slots, in connection order, and one
+  // of 9 a slot in random connection order. tx_loss_ready is low from 2,040 slots after the first send until 4
+  // slots after the last timeout, a stall of about 220 slots, then high. The drain interval of each burst is taken
+  // over the middle 80% of its requests and must be at most 1,000.
+  task automatic run_sparse_bursts();
+    int per_slot[6];
+    int slots[6];
+    bit shuffled[6];
+    string label[6];
+    int burst_of[int];
+    real times[$];
+    int next_conn;
+    int c;
+    int key;
+    int ticket;
+    int offset;
+    int total;
+    int count;
+    int from;
+    int to;
+    int milli;
+    int worst;
+    int worst_burst;
+    int first_loss;
+    real first_t;
+    real last_t;
+    real stop;
+
+    per_slot = '{1, 2, 3, 5, 9, 9};
+    slots = '{48, 32, 32, 32, 24, 24};
+    shuffled = '{0, 0, 0, 0, 0, 1};
+    label = '{"1 a slot", "2 a slot", "3 a slot", "5 a slot", "9 a slot", "9 a slot, random order"};
+    set_cycles_per_us(16);
+    set_initial_rto(RTO_MAX);
+    for (int i = 0; i < NUM_CONN; i++) sched_next[i] = 0;
+    model.backlog_ns = 4000.0 * core_ns;
+    first_loss = loss_log_conn.size();
+
+    // Fill the loss FIFO first
+    first_t = $realtime;
+    next_conn = 0;
+    for (int i = 0; i < 40; i++) begin
+      c = next_conn;
+      next_conn = (next_conn + 1) % NUM_CONN;
+      burst_of[(c << 16) | sched_next[c]] = -1;
+      ticket = queue_send(c, sched_next[c], c % 8);
+      sched_next[c]++;
+    end
+    total = 40;
+
+    // Bursts, two empty slots apart
+    offset = 6;
+    foreach (per_slot[b]) begin
+      for (int j = 0; j < slots[b]; j++) begin
+        wait_until(first_t + real'(offset + j) * slot_ns());
+        for (int i = 0; i < per_slot[b]; i++) begin
+          if (shuffled[b]) begin
+            c = rand_below(NUM_CONN);
+          end else begin
+            c = next_conn;
+            next_conn = (next_conn + 1) % NUM_CONN;
+          end
+          burst_of[(c << 16) | sched_next[c]] = b;
+          ticket = queue_send(c, sched_next[c], c % 8);
+          sched_next[c]++;
+          total++;
+        end
+      end
+      offset += slots[b] + 2;
+    end
+    wait_ticket(ticket);
+    last_t = ticket_time[ticket];
+    $display("[%0t] drain: %0d packets with rto %0d sent over %0.1f slots in bursts of 1, 2, 3, 5, 9 and 9 a slot",
+             $time, total, RTO_MAX, (last_t - first_t) / slot_ns());
+
+    // Hold the loss port low over the backlog
+    wait_until(first_t + 2040.0 * slot_ns());
+    ready_mode = READY_LOW;
+    wait_until(last_t + real'(RTO_MAX + 4) * slot_ns());
+    $display("[%0t] drain: releasing the loss port after a stall of %0.1f slots", $time,
+             ($realtime - first_t) / slot_ns() - 2040.0);
+    ready_mode = READY_HIGH;
+    stop = $realtime + 4.0 * real'(total) * core_ns + 4.0 * slot_ns();
+    while (loss_log_conn.size() - first_loss < total && $realtime < stop) wait_core(100);
+    if (loss_log_conn.size() - first_loss != total) begin
+      fail($sformatf("%0d of %0d loss requests of the sparse bursts", loss_log_conn.size() - first_loss, total));
+    end
+
+    // Interval of each burst over the middle 80% of its requests
+    worst = 0;
+    worst_burst = 0;
+    foreach (per_slot[b]) begin
+      times.delete();
+      for (int j = first_loss; j < loss_log_conn.size(); j++) begin
+        key = (loss_log_conn[j] << 16) | loss_log_seq[j];
+        if (burst_of.exists(key) && burst_of[key] == b) times.push_back(loss_log_time[j]);
+      end
+      count = times.size();
+      from = count / 10;
+      to = count - 1 - count / 10;
+      milli = (to > from) ? int'(1000.0 * (times[to] - times[from]) / (core_ns * real'(to - from))) : 999999;
+      $display("[%0t] drain: burst of %s: drain interval %0d core cycles x 1000 a request, requests %0d to %0d of %0d",
+               $time, label[b], milli, from + 1, to + 1, count);
+      if (milli > 1000) begin
+        fail($sformatf("drain interval %0d core cycles x 1000 a request over the burst of %s, at most 1000", milli,
+                       label[b]));
+      end
+      if (milli > worst) begin
+        worst = milli;
+        worst_burst = b;
+      end
+    end
+    $display("[%0t] drain: worst drain interval over the sparse bursts %0d (%s), at most 1000", $time, worst,
+             label[worst_burst]);
   endtask
 
   // The backlog leaves every row with rto 256, backoff set by the drain and rto_path 0. A sample on path 5 must
