@@ -125,6 +125,16 @@ Reset rules                            tx_send_ready and tx_loss_valid low while
                                        for more than five tx cycles, in the first two tx cycles after the tx
                                        reset ends, and for 250 core cycles after the core reset ends;
                                        ring_out_valid low while rst_ring_n has been low for four ring cycles
+Reset edges                            tx_send_ready and tx_loss_valid low from E4, the fourth clk_tx rise
+                                       after rst_tx_n or rst_core_n falls (two rises through the synchronizer,
+                                       one through the reset of the port flops), up to R3, the third rise after
+                                       the pin rises
+Drain behind by a lap                  drain_lap: after a stall of 325 slots, every report within 2 core cycles
+                                       for each entry and each stalled slot, plus 100, of the stall's end;
+                                       without a stall, every report within 3,072 + 200 core cycles of the
+                                       latest due time
+Sparse drain interval                  drain: over the middle 80% of each sparse burst, at most 1,000 core
+                                       cycles a request x 1000
 Register ring                          response header with bit 7, the request's op and register; no byte
                                        without a request; a forwarded upstream response leaves unchanged and
                                        whole, before or after the node's own response, never inside it
@@ -136,7 +146,7 @@ Capture pulses                         over each test session of occ_capture, AC
 Runs
 ----
 
-Each run is named by its plusargs (``+test=NAME``). The eleven runs of design.json form the bench that the sign-off
+Each run is named by its plusargs (``+test=NAME``). The twelve runs of design.json form the bench that the sign-off
 command runs on the RTL and on both netlists. occ_capture is a run of the same testbench that the sign-off
 configuration lists as an extra bench, so it counts for coverage and mutants but is not simulated on the netlists
 (see Limits) and does not count at a release. When it was tried as a twelfth bench run, all twelve together took
@@ -158,21 +168,40 @@ drain          CYCLES_PER_US 128, INITIAL_RTO 1, 8 packets on every connection, 
                row is then left at rto 256 with backoff set by the drain. A sample on
                path 5 (about 11 slots) must replace that rto, a smaller one on path 6
                (about 2.5 slots) must leave it, and a probe on each row must be
-               reported once at the path 5 timeout (about 34 slots).
+               reported once at the path 5 timeout (about 34 slots). Then, after a core
+               reset, at CYCLES_PER_US 16 and INITIAL_RTO 2047 (no loss doubles it),
+               40 packets to fill the loss FIFO and bursts of 1, 2, 3, 5 and 9 packets
+               a slot in connection order and 9 a slot in random order, over 48, 32,
+               32, 32, 24 and 24 consecutive slots. tx_loss_ready is low from 2,040
+               slots after the first send until 4 slots after the last timeout (about
+               220 slots), then high. Each burst's drain interval is printed.
+drain_lap      CYCLES_PER_US 16. 40 packets with rto 2 stall the drain behind              none
+               tx_loss_ready low, 24 with rto 10, sent 9 slots apart, fall due across
+               the stalled slots, and the loss port opens 325 slots after the first
+               send, more than a lap. Then, after a core reset, 32 packets on each
+               connection sent at CYCLES_PER_US 1023 with rto 2047 are linked 255
+               slots ahead; at CYCLES_PER_US 16 the drain links them 255 slots ahead
+               lap by lap, spread over the slots it takes, until all fall due within a
+               few slots and the drain ends up more than a lap behind without a stall.
 reset_core     rst_core_n asserted in mid-traffic with one send held offered and no           L1
                other; an acknowledgment while in reset (ignored), one in the first
                cycle after (either way), three during initialization (dropped and
                counted); a ring request in the first ring cycle after, reading STATUS
                (not ready), CYCLES_PER_US 900 and INITIAL_RTO 100; the held send learns
                its connection; acknowledgments of older packets are dropped; counters
-               read.
+               read. After the traffic, eight rst_core_n pulses alone of 3 to 12 core
+               cycles, 0.05 to 0.95 ns after a clk_tx rise, with sends to conn 127
+               offered in every cycle and, in every second one, loss requests waiting
+               behind tx_loss_ready low.
 reset_tx       rst_tx_n asserted in mid-traffic with a send offered, 12 loss requests         L1, S4
                taken before the reset (batch A) and 24 held in the loss FIFO by
                tx_loss_ready low (batch B). Each batch A packet is reported again, each
                batch B packet at least once, and traffic goes on. Then, with every
                packet acknowledged and no traffic, 12 packets reported once (batch C)
                and a second tx reset: each is reported once more within the sweep's
-               idle bound.
+               idle bound. Last, with batch C acknowledged, twelve rst_tx_n pulses of 3
+               to 12 cycles, 0.05 to 0.95 ns after a clk_tx rise, with sends to conn
+               127 offered in every cycle.
 reset_ring     rst_ring_n asserted in the middle of a request and again while the node        L1
                waits for the core's answer: no response follows. A request starting in
                the first ring cycle after the reset is answered with the kept
@@ -281,6 +310,7 @@ Plusarg               Meaning
 +cycles=N             length of the traffic phases of reset_core, reset_tx, reuse and loss_ready
 +drain_cycles_per_us  drain: CYCLES_PER_US of the backlog (128); +packets=N sets packets a connection (8)
 +taint_cycles=N       reset_tx: window before the reset in which a send may be lost (60)
++lap_stall=N          drain_lap: slots from the first send to the end of the stall (325)
 +watchdog_us=X        watchdog time
 +trace                print every transfer with the model's classification
 ====================  ===========================================================================================
@@ -293,7 +323,8 @@ ack_interval_milli         2000  2 x offered / (ACK_COUNT after - before), x 100
 drain_interval_milli       1000  core cycles between loss requests 65 and 761 of the drain backlog, x 1000
 =========================  ====  ================================================================================
 
-The workload also prints ``measure_start_ns`` and ``measure_end_ns`` for the power window.
+The workload also prints ``measure_start_ns`` and ``measure_end_ns`` for the power window. The drain intervals of
+the sparse bursts are printed on the run's progress lines and checked there, not given as figures.
 
 What is not checked
 -------------------
@@ -316,13 +347,31 @@ What is not checked
 * The acknowledgment-to-RTT latency (B4) cannot be seen from the ports. Only its outcome is checked, in collisions.
 * Sends accepted in the 60 core cycles before a transmit reset, and the connections they belong to, are checked only
   for fields and counter ranges.
+* The edge at which the core halves of the FIFOs take a reset cannot be seen at the ports, so only the tx port's
+  edges are checked.
 * The pipeline model's first counterexample (a second loss request after a tx reset) is allowed by the model in every
   run, but no run steps the reset time across a slot to force it.
 
 Open failures
 -------------
 
-No run fails on the design as it stands, on seeds 1 to 8. The reset_tx run failed on every seed before the recovery
+Four runs fail on the design as it stands, on seed 1, each on its new checks. The other eight pass.
+
+===========  ======================================================================================================
+Run          Failure
+===========  ======================================================================================================
+drain        drain interval 2,654 (1 a slot), 1,483 (2), 1,333 (3), 1,141 (5), 1,067 (9) and 1,041 (9, random
+             order); the tx port is open at E4 of its core reset
+drain_lap    after the stall, 12 of 64 reports after the limit of 878 cycles, the last 2,588 cycles after the stall
+             ends; without a stall, 721 of 3,072 after the limit of 3,272 cycles, the last 4,511 cycles (281.9
+             slots) after the latest due time; the tx port is open at E4 of its core reset
+reset_core   the tx port is open at E4 in its mid-traffic reset and in 8 of 8 pulses, with tx_loss_valid high
+             there in the four with loss requests waiting
+reset_tx     the tx port is open at E4 in both earlier resets (tx_loss_valid too in the first) and in 12 of 12
+             pulses, where E4 of the two 3-cycle pulses is also R1
+===========  ======================================================================================================
+
+The reset_tx run failed on every seed before the recovery
 sweep was changed to take each pending connection as the acknowledgment port's walking address reaches it: the sweep
 had waited a full walk for each connection in turn, so its repeats came one or two wheel slots apart and, under
 traffic, some never came before the end of the run.
