@@ -208,6 +208,18 @@ module pompano_rtx_tb;
   real core_release_t = -1.0e9;
   bit rst_exempt = 1'b0;
 
+  // Reset edges, as clk_tx rises counted when each of rst_tx_n and rst_core_n falls and rises
+  localparam int PIN_TX = 0;
+  localparam int PIN_CORE = 1;
+  longint tx_rises = 0;
+  longint pin_fall_rises[2] = '{-1, -1};
+  longint pin_rise_rises[2] = '{-1, -1};
+  int pin_ready_edge[2];
+  int pin_loss_edge[2];
+  int pin_send_edge[2];
+  int pin_reopen_edge[2];
+  bit pin_failed[2];
+
   // Register ring
   bit ring_expect = 1'b0;
   logic [7:0] ring_rx[$];
@@ -307,6 +319,7 @@ module pompano_rtx_tb;
       if (tx_next == now_ps) begin
         clk_tx = ~clk_tx;
         tx_fell = !clk_tx;
+        if (clk_tx) tx_rises++;
         tx_next += 500;
       end
       if (ring_next == now_ps) begin
@@ -479,6 +492,75 @@ module pompano_rtx_tb;
     endcase
   endfunction
 
+  // Reset edges. En is the n-th clk_tx rise after a reset pin falls and Rn the n-th after it rises.
+  function automatic void pin_fell(int pin);
+    pin_fall_rises[pin] = tx_rises;
+    pin_ready_edge[pin] = 0;
+    pin_loss_edge[pin] = 0;
+    pin_send_edge[pin] = 0;
+    pin_reopen_edge[pin] = 0;
+    pin_failed[pin] = 1'b0;
+  endfunction
+
+  always @(negedge rst_tx_n) pin_fell(PIN_TX);
+  always @(posedge rst_tx_n) pin_rise_rises[PIN_TX] = tx_rises;
+  always @(negedge rst_core_n) pin_fell(PIN_CORE);
+  always @(posedge rst_core_n) pin_rise_rises[PIN_CORE] = tx_rises;
+
+  function automatic bit pin_low_at(int pin, longint rise);
+    return rise > pin_fall_rises[pin] && (pin_rise_rises[pin] < pin_fall_rises[pin] || rise <= pin_rise_rises[pin]);
+  endfunction
+
+  function automatic void note_reset_send();
+    for (int pin = 0; pin < 2; pin++) begin
+      if (pin_fall_rises[pin] >= 0 && pin_low_at(pin, tx_rises)) pin_send_edge[pin] = int'(tx_rises - pin_fall_rises[pin]);
+    end
+  endfunction
+
+  // The port must be closed from E4, two rises through the pin's synchronizer and one through the reset of the
+  // port's flops, up to R3, the first cycle after the synchronized reset ends. The values sampled here are those
+  // of the next rise.
+  function automatic void check_reset_edges(int pin, bit pin_high, string pin_name);
+    longint from_fall;
+    longint from_rise;
+    bit ready;
+    bit loss;
+    if (pin_fall_rises[pin] < 0) return;
+    from_fall = tx_rises + 1 - pin_fall_rises[pin];
+    from_rise = tx_rises + 1 - pin_rise_rises[pin];
+    ready = (tx_send_ready === 1'b1);
+    loss = (tx_loss_valid === 1'b1);
+    if (pin_high && from_rise > 3) begin
+      if (pin_reopen_edge[pin] == 0 && ready) pin_reopen_edge[pin] = int'(from_rise);
+      return;
+    end
+    if (!pin_high) begin
+      if (ready) pin_ready_edge[pin] = int'(from_fall);
+      if (loss) pin_loss_edge[pin] = int'(from_fall);
+    end
+    if ((ready || loss) && (from_fall >= 4 || pin_high) && !pin_failed[pin]) begin
+      pin_failed[pin] = 1'b1;
+      if (pin_high) begin
+        fail($sformatf("tx port open at R%0d after %s rose (tx_send_ready %b, tx_loss_valid %b), closed up to R3",
+                       from_rise, pin_name, ready, loss));
+      end else begin
+        fail($sformatf("tx port open at E%0d after %s fell (tx_send_ready %b, tx_loss_valid %b), closed from E4",
+                       from_fall, pin_name, ready, loss));
+      end
+    end
+  endfunction
+
+  function automatic string edge_name(string prefix, int number);
+    if (number == 0) return "none";
+    return $sformatf("%s%0d", prefix, number);
+  endfunction
+
+  function automatic string reset_edges_note(int pin);
+    return $sformatf("last send taken at %s, tx_send_ready high up to %s, tx_loss_valid up to %s, ready again at %s",
+                     edge_name("E", pin_send_edge[pin]), edge_name("E", pin_ready_edge[pin]),
+                     edge_name("E", pin_loss_edge[pin]), edge_name("R", pin_reopen_edge[pin]));
+  endfunction
+
   function automatic void tx_step();
     real t;
     bit in_reset;
@@ -494,6 +576,7 @@ module pompano_rtx_tb;
 
     // Transfers at the rising edge just passed
     if (offer_valid && send_ready_seen) begin
+      note_reset_send();
       send_accepted(t);
       offer_valid = 1'b0;
     end
@@ -515,6 +598,8 @@ module pompano_rtx_tb;
     if (rst_core_n && ($realtime - core_release_t) < 250.0 * core_ns && (tx_send_ready || tx_loss_valid)) begin
       fail("tx port active during core initialization after a core reset");
     end
+    check_reset_edges(PIN_TX, rst_tx_n, "rst_tx_n");
+    check_reset_edges(PIN_CORE, rst_core_n, "rst_core_n");
 
     // Loss request held with its data until taken
     if (loss_valid_seen && !loss_ready_drv && rst_tx_n && rst_core_n && !rst_exempt) begin
@@ -1161,7 +1246,129 @@ module pompano_rtx_tb;
     end
     $display("FIGURE drain_interval_milli %0d", milli);
     run_backed_off_rows();
+
+    // Start again from a core reset, so that every connection is learned with rto 2047
+    core_reset_pulse(0.3, 8);
+    wait_core_ready();
+    run_sparse_bursts();
     finish_run();
+  endtask
+
+  // Sparse backlogs at CYCLES_PER_US 16 and rto 2047, which a loss cannot double. After 40 packets that fill the
+  // loss FIFO come bursts of 1, 2, 3, 5 and 9 packets a slot over consecutive slots, in connection order, and one
+  // of 9 a slot in random connection order. tx_loss_ready is low from 2,040 slots after the first send until 4
+  // slots after the last timeout, a stall of about 220 slots, then high. The drain interval of each burst is taken
+  // over the middle 80% of its requests and must be at most 1,000.
+  task automatic run_sparse_bursts();
+    int per_slot[6];
+    int slots[6];
+    bit shuffled[6];
+    string label[6];
+    int burst_of[int];
+    real times[$];
+    int next_conn;
+    int c;
+    int key;
+    int ticket;
+    int offset;
+    int total;
+    int count;
+    int from;
+    int to;
+    int milli;
+    int worst;
+    int worst_burst;
+    int first_loss;
+    real first_t;
+    real last_t;
+    real stop;
+
+    per_slot = '{1, 2, 3, 5, 9, 9};
+    slots = '{48, 32, 32, 32, 24, 24};
+    shuffled = '{0, 0, 0, 0, 0, 1};
+    label = '{"1 a slot", "2 a slot", "3 a slot", "5 a slot", "9 a slot", "9 a slot, random order"};
+    set_cycles_per_us(16);
+    set_initial_rto(RTO_MAX);
+    for (int i = 0; i < NUM_CONN; i++) sched_next[i] = 0;
+    model.backlog_ns = 4000.0 * core_ns;
+    first_loss = loss_log_conn.size();
+
+    // Fill the loss FIFO first
+    first_t = $realtime;
+    next_conn = 0;
+    for (int i = 0; i < 40; i++) begin
+      c = next_conn;
+      next_conn = (next_conn + 1) % NUM_CONN;
+      burst_of[(c << 16) | sched_next[c]] = -1;
+      ticket = queue_send(c, sched_next[c], c % 8);
+      sched_next[c]++;
+    end
+    total = 40;
+
+    // Bursts, two empty slots apart
+    offset = 6;
+    foreach (per_slot[b]) begin
+      for (int j = 0; j < slots[b]; j++) begin
+        wait_until(first_t + real'(offset + j) * slot_ns());
+        for (int i = 0; i < per_slot[b]; i++) begin
+          if (shuffled[b]) begin
+            c = rand_below(NUM_CONN);
+          end else begin
+            c = next_conn;
+            next_conn = (next_conn + 1) % NUM_CONN;
+          end
+          burst_of[(c << 16) | sched_next[c]] = b;
+          ticket = queue_send(c, sched_next[c], c % 8);
+          sched_next[c]++;
+          total++;
+        end
+      end
+      offset += slots[b] + 2;
+    end
+    wait_ticket(ticket);
+    last_t = ticket_time[ticket];
+    $display("[%0t] drain: %0d packets with rto %0d sent over %0.1f slots in bursts of 1, 2, 3, 5, 9 and 9 a slot",
+             $time, total, RTO_MAX, (last_t - first_t) / slot_ns());
+
+    // Hold the loss port low over the backlog
+    wait_until(first_t + 2040.0 * slot_ns());
+    ready_mode = READY_LOW;
+    wait_until(last_t + real'(RTO_MAX + 4) * slot_ns());
+    $display("[%0t] drain: releasing the loss port after a stall of %0.1f slots", $time,
+             ($realtime - first_t) / slot_ns() - 2040.0);
+    ready_mode = READY_HIGH;
+    stop = $realtime + 4.0 * real'(total) * core_ns + 4.0 * slot_ns();
+    while (loss_log_conn.size() - first_loss < total && $realtime < stop) wait_core(100);
+    if (loss_log_conn.size() - first_loss != total) begin
+      fail($sformatf("%0d of %0d loss requests of the sparse bursts", loss_log_conn.size() - first_loss, total));
+    end
+
+    // Interval of each burst over the middle 80% of its requests
+    worst = 0;
+    worst_burst = 0;
+    foreach (per_slot[b]) begin
+      times.delete();
+      for (int j = first_loss; j < loss_log_conn.size(); j++) begin
+        key = (loss_log_conn[j] << 16) | loss_log_seq[j];
+        if (burst_of.exists(key) && burst_of[key] == b) times.push_back(loss_log_time[j]);
+      end
+      count = times.size();
+      from = count / 10;
+      to = count - 1 - count / 10;
+      milli = (to > from) ? int'(1000.0 * (times[to] - times[from]) / (core_ns * real'(to - from))) : 999999;
+      $display("[%0t] drain: burst of %s: drain interval %0d core cycles x 1000 a request, requests %0d to %0d of %0d",
+               $time, label[b], milli, from + 1, to + 1, count);
+      if (milli > 1000) begin
+        fail($sformatf("drain interval %0d core cycles x 1000 a request over the burst of %s, at most 1000", milli,
+                       label[b]));
+      end
+      if (milli > worst) begin
+        worst = milli;
+        worst_burst = b;
+      end
+    end
+    $display("[%0t] drain: worst drain interval over the sparse bursts %0d (%s), at most 1000", $time, worst,
+             label[worst_burst]);
   endtask
 
   // The backlog leaves every row with rto 256, backoff set by the drain and rto_path 0. A sample on path 5 must
@@ -1247,6 +1454,144 @@ module pompano_rtx_tb;
                        c, model.reports_of(c, 10), model.rto_lo[c], model.rto_hi[c]));
       end
     end
+  endtask
+
+  // Wait for STATUS to show the core ready after a core reset
+  task automatic wait_core_ready();
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    value = '0;
+    while (polls < 20 && !value[0]) begin
+      reg_read(REG_STATUS, value);
+      polls++;
+    end
+    if (!value[0]) fail("STATUS never showed core ready after the core reset");
+  endtask
+
+  // Count the reports since since_t of packets 0 to seqs - 1 on the given connections, and those after a limit
+  task automatic check_report_limit(input string what, input int first_conn, input int conns, input int seqs,
+                                    input real since_t, input real from_t, input string from_name, input real limit_t);
+    int count;
+    int late;
+    real last_t;
+    count = 0;
+    late = 0;
+    last_t = from_t;
+    foreach (loss_log_conn[j]) begin
+      if (loss_log_conn[j] >= first_conn && loss_log_conn[j] < first_conn + conns && loss_log_seq[j] < seqs &&
+          loss_log_time[j] > since_t) begin
+        count++;
+        if (loss_log_time[j] > limit_t) late++;
+        if (loss_log_time[j] > last_t) last_t = loss_log_time[j];
+      end
+    end
+    $display("[%0t] drain_lap: %s: %0d of %0d reported, the last %0.0f core cycles (%0.1f slots) after %s, limit %0.0f cycles",
+             $time, what, count, conns * seqs, (last_t - from_t) / core_ns, (last_t - from_t) / slot_ns(), from_name,
+             (limit_t - from_t) / core_ns);
+    if (count != conns * seqs) fail($sformatf("drain_lap: %s: %0d of %0d packets reported", what, count, conns * seqs));
+    if (late > 0) begin
+      fail($sformatf("drain_lap: %s: %0d reports after the limit, the last %0.0f core cycles after it (a lap is %0.0f)",
+                     what, late, (last_t - limit_t) / core_ns, 256.0 * slot_ns() / core_ns));
+    end
+  endtask
+
+  // Drain more than a lap behind the wheel pointer, with and without a stall of the loss port. Every expired entry
+  // must be reported within the drain's backlog, never when the wheel pointer comes round to its slot again.
+  task automatic run_drain_lap();
+    watchdog_us = 200.0;
+    start_run();
+    run_lap_stall();
+    core_reset_pulse(0.3, 8);
+    wait_core_ready();
+    run_lap_dense();
+    finish_run();
+  endtask
+
+  // Forty packets expire two slots after their send and stall the drain behind a full loss FIFO. Then 24 more,
+  // sent 9 slots apart with rto 10, fall due across the stalled slots, and the loss port opens 325 slots after the
+  // first send. The limit allows 2 core cycles for each entry and each slot of the backlog, plus 100.
+  task automatic run_lap_stall();
+    int ticket;
+    int stall_slots;
+    real first_t;
+    real release_t;
+    real limit_t;
+    real due_first;
+    real due_last;
+    real stop;
+
+    stall_slots = 325;
+    void'($value$plusargs("lap_stall=%d", stall_slots));
+    set_cycles_per_us(16);
+    set_initial_rto(2);
+    model.backlog_ns = 400.0 * core_ns;
+
+    // Early packets, with the loss port held low from before the first of them
+    ready_mode = READY_LOW;
+    ticket = queue_send(0, 0, 0);
+    for (int c = 1; c < 40; c++) void'(queue_send(c, 0, c % 8));
+    wait_ticket(ticket);
+    first_t = ticket_time[ticket];
+    due_first = first_t + 2.0 * slot_ns();
+
+    // Packets due across the stalled slots
+    set_initial_rto(10);
+    for (int j = 0; j < 24; j++) begin
+      wait_until(first_t + real'(12 + 9 * j) * slot_ns());
+      ticket = queue_send(40 + j, 0, j % 8);
+      wait_ticket(ticket);
+    end
+    due_last = ticket_time[ticket] + 10.0 * slot_ns();
+    $display("[%0t] drain_lap: 64 packets due %0.0f to %0.0f slots after the first send, tx_loss_ready low", $time,
+             (due_first - first_t) / slot_ns(), (due_last - first_t) / slot_ns());
+
+    // Release the loss port
+    wait_until(first_t + real'(stall_slots) * slot_ns());
+    release_t = $realtime;
+    ready_mode = READY_HIGH;
+    limit_t = release_t + (100.0 + 2.0 * 64.0 + 2.0 * real'(stall_slots)) * core_ns;
+    $display("[%0t] drain_lap: tx_loss_ready high after %0d slots, the drain about %0d slots behind", $time,
+             stall_slots, stall_slots - 2);
+    stop = release_t + 300.0 * slot_ns();
+    while (losses_taken < 64 && $realtime < stop) wait_core(100);
+    wait_core(100);
+    check_report_limit("stall of the loss port", 0, 64, 1, first_t, release_t, "tx_loss_ready rose", limit_t);
+  endtask
+
+  // 32 packets on each of the 96 connections, with CYCLES_PER_US 1023 and rto 2047, are linked 255 slots ahead.
+  // At CYCLES_PER_US 16 the drain visits them lap by lap and links them 255 slots ahead again, spread over the
+  // slots it takes while they pass, until they fall due together. With the loss port open, each must be reported
+  // within the backlog of 3,072 entries, one a core cycle, of the last due slot.
+  task automatic run_lap_dense();
+    int ticket;
+    int first;
+    int total;
+    real switch_t;
+    real due_end;
+    real limit_t;
+    real stop;
+
+    set_cycles_per_us(1023);
+    set_initial_rto(RTO_MAX);
+    first = next_ticket;
+    for (int s = 0; s < 32; s++) begin
+      for (int c = 0; c < NUM_CONN; c++) ticket = queue_send(c, s, c % 8);
+    end
+    wait_ticket(ticket);
+    total = 32 * NUM_CONN;
+    $display("[%0t] drain_lap: %0d packets sent at CYCLES_PER_US 1023 with rto %0d in %0.0f ns", $time, total, RTO_MAX,
+             ticket_time[ticket] - ticket_time[first]);
+    set_cycles_per_us(16);
+    switch_t = $realtime;
+
+    // A tick is a core cycle from here, so no packet is due later than 16 x rto cycles on
+    due_end = switch_t + real'(16 * RTO_MAX + 16) * core_ns;
+    limit_t = due_end + real'(total + 200) * core_ns;
+    stop = limit_t + 300.0 * slot_ns();
+    while (losses_taken < 64 + total && $realtime < stop) wait_core(500);
+    wait_core(100);
+    check_report_limit("packets due together", 0, NUM_CONN, 32, switch_t, due_end, "the latest due time", limit_t);
   endtask
 
   function automatic void start_mixed_traffic(int first, int last, real rtt_us, real alt_us, int drops);
@@ -1371,7 +1716,77 @@ module pompano_rtx_tb;
     set_initial_rto(8);
     start_mixed_traffic(0, 31, 3.0, 4.5, 30);
     wait_core(phase);
+    traffic_on = 1'b0;
+    for (int c = 0; c < NUM_CONN; c++) retx_on_loss[c] = 1'b0;
+    run_core_reset_edges();
     finish_run();
+  endtask
+
+  // Drive rst_core_n low offset_ns after a clk_tx rise and keep it low for at least the given number of core
+  // cycles, releasing it at the same clk_tx phase
+  task automatic core_reset_pulse(input real offset_ns, input int hold);
+    ack_suspend = 1'b1;
+    @(negedge clk_core);
+    ack_valid = 1'b0;
+    @(posedge clk_tx);
+    #(offset_ns);
+    rst_core_n = 1'b0;
+    core_reset_state = 1;
+    model.core_reset($realtime, 10.0 * tx_ns);
+    core_reset_bench_state();
+    #($ceil(real'(hold) * core_ns / tx_ns) * tx_ns);
+    rst_core_n = 1'b1;
+    core_release_t = $realtime;
+    core_reset_state = 2;
+    core_release_cycles = 0;
+    since_ack = 0;
+    ack_suspend = 1'b0;
+  endtask
+
+  // Core resets alone at eight phases and lengths, with a send offered in every cycle and, in every second trial,
+  // loss requests waiting behind tx_loss_ready low
+  task automatic run_core_reset_edges();
+    real offsets[8];
+    int holds[8];
+    int ticket;
+    int waited;
+    int open_trials;
+
+    offsets = '{0.15, 0.35, 0.55, 0.75, 0.95, 0.05, 0.25, 0.85};
+    holds = '{3, 4, 6, 8, 12, 5, 10, 3};
+    $display("[%0t] reset_core: %0d core resets alone with tx_send_valid held high, the port closed from E4", $time,
+             $size(offsets));
+    open_trials = 0;
+    foreach (offsets[i]) begin
+      // Fill the loss FIFO from 20 packets that time out in one slot
+      if (i % 2 == 1) begin
+        set_cycles_per_us(16);
+        set_initial_rto(1);
+        ready_mode = READY_LOW;
+        for (int c = 64; c < 84; c++) ticket = queue_send(c, 0, c % 8);
+        wait_ticket(ticket);
+        wait_until(ticket_time[ticket] + 4.0 * slot_ns());
+      end
+
+      stream_sends(100);
+      while (!offer_valid) @(negedge clk_tx);
+      core_reset_pulse(offsets[i], holds[i]);
+      ready_mode = READY_HIGH;
+
+      // Wait for the port to open after the core's initialization
+      waited = 0;
+      while (pin_reopen_edge[PIN_CORE] == 0 && waited < 2000) begin
+        @(negedge clk_tx);
+        waited++;
+      end
+      if (pin_reopen_edge[PIN_CORE] == 0) fail("tx_send_ready still low 2000 cycles after the core reset");
+      if (pin_failed[PIN_CORE]) open_trials++;
+      $display("[%0t] reset_core: trial %0d, rst_core_n low %0.2f ns after a clk_tx rise for %0d core cycles: %s",
+               $time, i, offsets[i], holds[i], reset_edges_note(PIN_CORE));
+      stop_stream();
+      repeat (20) @(negedge clk_tx);
+    end
+    $display("[%0t] reset_core: tx port open after E4 in %0d of %0d trials", $time, open_trials, $size(offsets));
   endtask
 
   // Transmit reset alone in mid-traffic, with loss requests taken before it and queued at it
@@ -1459,7 +1874,85 @@ module pompano_rtx_tb;
     end
 
     run_idle_tx_reset();
+    run_tx_reset_edges();
     finish_run();
+  endtask
+
+  // Offer sends to connection PROBE_CONN, which the core drops and counts, so that tx_send_valid stays high and a
+  // send lost at a reset changes no connection
+  function automatic void stream_sends(int count);
+    for (int i = 0; i < count; i++) void'(queue_send(PROBE_CONN, i, 0));
+  endfunction
+
+  function automatic void stop_stream();
+    dq_conn.delete();
+    dq_seq.delete();
+    dq_path.delete();
+    dq_ticket.delete();
+  endfunction
+
+  // Drive rst_tx_n low offset_ns after a clk_tx rise and keep it low for the given number of cycles
+  task automatic tx_reset_pulse(input real offset_ns, input int hold);
+    real fall_t;
+    real release_t;
+    int waited;
+
+    @(posedge clk_tx);
+    #(offset_ns);
+    fall_t = $realtime;
+    rst_tx_n = 1'b0;
+    rst_exempt = 1'b1;
+    #(real'(hold) * tx_ns);
+    rst_tx_n = 1'b1;
+    release_t = $realtime;
+    void'(model.tx_reset_begin(fall_t, 60.0 * core_ns));
+    mark_tainted();
+    model.tx_reset_end(release_t, 1'b1);
+    repeat (3) @(negedge clk_tx);
+    rst_exempt = 1'b0;
+
+    // Wait for the port to open again
+    waited = 0;
+    while (pin_reopen_edge[PIN_TX] == 0 && waited < 200) begin
+      @(negedge clk_tx);
+      waited++;
+    end
+    if (pin_reopen_edge[PIN_TX] == 0) fail("tx_send_ready still low 200 cycles after the tx reset");
+  endtask
+
+  // Transmit resets at twelve phases and lengths on an idle block, with a send offered in every cycle
+  task automatic run_tx_reset_edges();
+    real offsets[12];
+    int holds[12];
+    int open_trials;
+
+    offsets = '{0.10, 0.30, 0.45, 0.70, 0.90, 0.20, 0.60, 0.80, 0.05, 0.40, 0.65, 0.95};
+    holds = '{3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 3, 12};
+
+    // Retire batch C, so that no reset has a packet to report again
+    for (int c = 0; c < NUM_CONN; c++) begin
+      if (model.conn_valid[c] && !tainted[c] && model.conn_una[c] != model.conn_next[c]) begin
+        queue_ack(c, model.conn_next[c], '0, path_a[c]);
+      end
+    end
+    wait_acks_sent();
+    wait_core(200);
+
+    stream_sends(600);
+    while (!offer_valid) @(negedge clk_tx);
+    $display("[%0t] reset_tx: %0d resets with tx_send_valid held high, the port closed from E4 to R3", $time,
+             $size(offsets));
+    open_trials = 0;
+    foreach (offsets[i]) begin
+      tx_reset_pulse(offsets[i], holds[i]);
+      if (pin_failed[PIN_TX]) open_trials++;
+      $display("[%0t] reset_tx: trial %0d, rst_tx_n low %0.2f ns after a clk_tx rise for %0d cycles: %s", $time, i,
+               offsets[i], holds[i], reset_edges_note(PIN_TX));
+      repeat (20) @(negedge clk_tx);
+    end
+    stop_stream();
+    $display("[%0t] reset_tx: tx port open after E4 or before R4 in %0d of %0d trials", $time, open_trials,
+             $size(offsets));
   endtask
 
   // Second tx reset, on an idle block, where the interface bounds the recovery sweep by 2 x NUM_CONN cycles plus one
@@ -2705,6 +3198,7 @@ module pompano_rtx_tb;
     case (test_name)
       "workload": run_workload();
       "drain": run_drain();
+      "drain_lap": run_drain_lap();
       "reset_core": run_reset_core();
       "reset_tx": run_reset_tx();
       "reset_ring": run_reset_ring();
