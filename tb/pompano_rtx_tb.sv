@@ -1294,19 +1294,22 @@ module pompano_rtx_tb;
     first_loss = loss_log_conn.size();
 
     // Fill the loss FIFO first
+    // After the release the FIFO's 16 words leave at the clk_tx rate while the drain refills it at the core rate, so
+    // the port runs ahead of the drain for about 144 requests. The filler covers them, so that the bursts time the
+    // drain.
     first_t = $realtime;
     next_conn = 0;
-    for (int i = 0; i < 40; i++) begin
+    for (int i = 0; i < 200; i++) begin
       c = next_conn;
       next_conn = (next_conn + 1) % NUM_CONN;
       burst_of[(c << 16) | sched_next[c]] = -1;
       ticket = queue_send(c, sched_next[c], c % 8);
       sched_next[c]++;
     end
-    total = 40;
+    total = 200;
 
-    // Bursts, two empty slots apart
-    offset = 6;
+    // Bursts, two empty slots apart, after the filler has left the send port (two clk_tx cycles a send)
+    offset = 30;
     foreach (per_slot[b]) begin
       for (int j = 0; j < slots[b]; j++) begin
         wait_until(first_t + real'(offset + j) * slot_ns());
@@ -1344,6 +1347,8 @@ module pompano_rtx_tb;
     end
 
     // Interval of each burst over the middle 80% of its requests
+    // Transfers are timed at clk_tx edges, so the span is short by up to one clk_tx period of its core-cycle length.
+    // One period is taken off, which still leaves a single lost core cycle over the span above 1,000.
     worst = 0;
     worst_burst = 0;
     foreach (per_slot[b]) begin
@@ -1355,7 +1360,7 @@ module pompano_rtx_tb;
       count = times.size();
       from = count / 10;
       to = count - 1 - count / 10;
-      milli = (to > from) ? int'(1000.0 * (times[to] - times[from]) / (core_ns * real'(to - from))) : 999999;
+      milli = (to > from) ? int'(1000.0 * (times[to] - times[from] - tx_ns) / (core_ns * real'(to - from))) : 999999;
       $display("[%0t] drain: burst of %s: drain interval %0d core cycles x 1000 a request, requests %0d to %0d of %0d",
                $time, label[b], milli, from + 1, to + 1, count);
       if (milli > 1000) begin
