@@ -239,16 +239,21 @@ Clock-tree figures
 ~~~~~~~~~~~~~~~~~~
 
 The requirements allow 350 ps of insertion delay, OCC included, and 80 ps of skew in each domain. ``make
-check-clock-tree`` on run 14e's final database (extracted parasitics, SS) reads:
+check-clock-tree`` measures func, shift and capture, each with its own constraints, and judges every tree by the clock
+that the mode gives it. In shift that is scan_clk on all three trees, through the OCCs and the ring clock mux. On run
+14e's final database (extracted parasitics, SS) the check ran in func only, where scan_clk reaches just the OCCs'
+scan-side flops, and read:
 
-=========  ==============  ==========  ===========
-Domain     Insertion       Skew        Limits met
-=========  ==============  ==========  ===========
-clk_core   424.4 ps        93.8 ps     no
-clk_tx     204.4 ps        40.0 ps     yes
-clk_ring   291.0 ps        9.8 ps      yes
-scan_clk   96.3 ps         33.7 ps     yes
-=========  ==============  ==========  ===========
+=========  ==============  ==============  ==========  ===========
+Mode       Domain          Insertion       Skew        Limits met
+=========  ==============  ==============  ==========  ===========
+func       clk_core        424.4 ps        93.8 ps     no
+func       clk_tx          204.4 ps        40.0 ps     yes
+func       clk_ring        291.0 ps        9.8 ps      yes
+func       scan_clk        96.3 ps         33.7 ps     yes
+=========  ==============  ==============  ==========  ===========
+
+Run 14e was not measured in shift or capture.
 
 clk_core misses its insertion limit by 74.4 ps and its skew limit by 13.8 ps. If you balance a chip tree to the block,
 take the mean arrivals in the port budget section, not the limit. Clock-pin slew at TT is over its 60 ps limit at

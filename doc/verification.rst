@@ -583,7 +583,8 @@ SLVT share                      at most 28% of standard cells                   
 Scan chains                     at most 400 flops, one domain a chain, no chain ending on a  check-scan-chains, -bad
                                 synchronizer's first stage, the plan's chain counts
 Clock tree                      insertion delay (OCC included) at most 350 ps and skew at    check-clock-tree, -bad
-                                most 80 ps in each domain, at the slow corner
+                                most 80 ps in each domain, at the slow corner, in func,
+                                shift and capture
 Floorplan                       utilization, keep-outs, pin sides, macro orientation,        check-floorplan, -bad
                                 routing layers
 Acknowledgment to RTT write     at most 11 core cycles, alone and back to back               unit-benches

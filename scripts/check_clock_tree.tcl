@@ -1,14 +1,22 @@
 # Clock insertion delay and skew
 
-# Run from the repository root as make check-clock-tree does, with the inputs in CHECK_ODB, CHECK_SDC, CHECK_LIBS
-# (slow corner), CHECK_REPORT, CHECK_WORK (scratch folder) and optionally CHECK_SPEF.
+# Run from the repository root as make check-clock-tree does, with the inputs in CHECK_ODB, CHECK_MODE, CHECK_SDC
+# (that mode's constraints), CHECK_LIBS (slow corner), CHECK_REPORT, CHECK_WORK (scratch folder) and optionally
+# CHECK_SPEF.
 
 set insertion_limit 350.0
 set skew_limit 80.0
-set domains {clk_core clk_tx clk_ring scan_clk}
-set required_domains {clk_core clk_tx clk_ring}
 set figures {}
 set failures {}
+
+# Judge each mode's clocks by the tree whose registers they reach
+# In func scan_clk reaches only the OCCs' scan-side control flops, which then stand for its tree. In shift it clocks
+# every register through OCC A, OCC B and the ring clock mux, and each tree is judged as the domain that it serves.
+set plans {
+  func    {{clk_core clk_core} {clk_tx clk_tx} {clk_ring clk_ring} {scan_clk occ}}
+  shift   {{scan_clk clk_core} {scan_clk clk_tx} {scan_clk clk_ring}}
+  capture {{clk_core clk_core} {clk_tx clk_tx} {scan_clk clk_ring}}
+}
 
 proc fail {message} {
   lappend ::failures $message
@@ -33,12 +41,14 @@ proc finish {summary} {
 }
 
 # Check the inputs
-foreach name {CHECK_ODB CHECK_SDC CHECK_LIBS CHECK_REPORT CHECK_WORK} {
+foreach name {CHECK_ODB CHECK_MODE CHECK_SDC CHECK_LIBS CHECK_REPORT CHECK_WORK} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "check_clock_tree: FAIL $name is not set"
     exit 1
   }
 }
+set mode $::env(CHECK_MODE)
+dict set figures mode $mode
 dict set figures odb $::env(CHECK_ODB)
 dict set figures sdc $::env(CHECK_SDC)
 dict set figures corner "slow (SS Liberty), late arrivals with the constraints' derates"
@@ -49,8 +59,11 @@ foreach path [concat $::env(CHECK_ODB) $::env(CHECK_SDC) $::env(CHECK_LIBS)] {
     fail "missing file $path"
   }
 }
+if {![dict exists $plans $mode]} {
+  fail "unknown mode $mode, not one of [dict keys $plans]"
+}
 if {[llength $failures]} {
-  finish "missing input files"
+  finish "missing input files or unknown mode"
 }
 
 # Read the slow corner and the layout
@@ -162,11 +175,53 @@ foreach clock [all_clocks] {
       set first [expr {max($first, [lindex [dict get $values $name ^] 0] - $start)}]
     }
   }
-  dict set figures ${name}_port_net_ps [format %.1f $first]
+  dict set figures ${mode}_${name}_port_net_ps [format %.1f $first]
+}
+
+# Find the tree of a clock pin by following its net back through buffers and clock gates to an OCC or the ring mux
+set trees {}
+proc tree_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set first [$net getName]
+  if {[dict exists $::trees $first]} {
+    return [dict get $::trees $first]
+  }
+  set tree ""
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set name [regsub {^(clone_[0-9]+_)+} [$inst getName] ""]
+    set master [[$inst getMaster] getName]
+    if {[string match u_occ_core.* $name]} {
+      set tree clk_core
+    } elseif {[string match u_occ_tx.* $name]} {
+      set tree clk_tx
+    } elseif {[string match u_ring_clock_mux.* $name]} {
+      set tree clk_ring
+    } elseif {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    break
+  }
+  dict set ::trees $first $tree
+  return $tree
 }
 
 # Collect every register and macro clock pin
-# The active edge comes from the cell: ASAP7's falling-edge flops are DFFL and SDFL, and DLL latches open low.
+# The active edge comes from the cell: ASAP7's falling-edge flops are DFFL and SDFL, and DLL latches open low. Only
+# the clock edge that gives that transition through the non-inverting trees is taken. In shift, data launched on
+# the falling edge of scan_clk passes the OCC scan gates' enables and reaches every clock pin as a rise, which is no
+# clock arrival.
 set sinks [all_registers -clock_pins]
 set macros 0
 set macro_masters {}
@@ -179,6 +234,7 @@ foreach inst [$block getInsts] {
 puts "Measuring [llength $sinks] register and macro clock pins"
 set measured {}
 set unclocked {}
+set treeless {}
 set macro_sinks 0
 foreach pin $sinks {
   set cell [get_cells -of_objects $pin]
@@ -188,22 +244,29 @@ foreach pin $sinks {
   incr macro_sinks $is_macro
   set transition [expr {[regexp {^(DFFL|SDFL|DLL)} $reference] ? 1 : 0}]
   set clocked 0
+  set edge [expr {$transition ? "v" : "^"}]
   dict for {clock edges} [arrivals $pin] {
-    dict for {edge values} $edges {
-      set arrival [lindex $values $transition]
-      if {$arrival eq "---"} {
-        continue
-      }
-      if {![dict exists $port_arrival $clock $edge]} {
-        fail "$clock reaches [get_full_name $pin] but has no arrival at its port"
-        continue
-      }
-      set start [lindex [dict get $port_arrival $clock $edge] [expr {$edge eq "^" ? 0 : 1}]]
-      set insertion [expr {$arrival - $start}]
-      set kind [expr {$is_macro ? "macro" : [string match u_occ_* $instance] ? "occ" : "flop"}]
-      dict lappend measured $clock [list $insertion [get_full_name $pin] $kind]
-      set clocked 1
+    if {![dict exists $edges $edge]} {
+      continue
     }
+    set arrival [lindex [dict get $edges $edge] $transition]
+    if {$arrival eq "---"} {
+      continue
+    }
+    if {![dict exists $port_arrival $clock $edge]} {
+      fail "$clock reaches [get_full_name $pin] but has no arrival at its port"
+      continue
+    }
+    set start [lindex [dict get $port_arrival $clock $edge] $transition]
+    set insertion [expr {$arrival - $start}]
+    set kind [expr {$is_macro ? "macro" : [string match u_occ_* $instance] ? "occ" : "flop"}]
+    set tree [expr {$kind eq "occ" ? "occ" : [tree_of $pin]}]
+    set clocked 1
+    if {$tree eq ""} {
+      lappend treeless [get_full_name $pin]
+      continue
+    }
+    dict lappend measured [list $clock $tree] [list $insertion [get_full_name $pin] $kind]
   }
   if {!$clocked} {
     lappend unclocked [get_full_name $pin]
@@ -216,77 +279,110 @@ dict set figures unclocked_sinks [llength $unclocked]
 if {[llength $unclocked]} {
   fail "[llength $unclocked] clock pins see no clock, such as [lrange $unclocked 0 2]"
 }
+if {[llength $treeless]} {
+  fail "[llength $treeless] clock pins hang on no OCC or ring clock mux, such as [lrange $treeless 0 2]"
+}
 if {$macro_sinks < $macros} {
   fail "only $macro_sinks clock pins of the $macros macros were found"
 }
 
-# Judge each domain
-# An OCC's control flops run on the raw PLL clock ahead of the OCC. They are listed but left out of their PLL
-# domain's figures, because they share no path with its registers. scan_clk reaches nothing else in func mode.
+# Name a group of sinks in the report and in the figures' keys
+proc group_label {clock tree} {
+  if {$tree eq $clock} {
+    return $clock
+  } elseif {$tree eq "occ"} {
+    return "$clock at the OCC control flops"
+  }
+  return "$clock at the $tree registers"
+}
+
+proc group_key {clock tree} {
+  return [expr {$tree eq $clock ? "${::mode}_$clock" : "${::mode}_${clock}_$tree"}]
+}
+
+# Judge each group of the mode
+set plan [dict get $plans $mode]
 set summary {}
-foreach domain $domains {
-  if {![dict exists $measured $domain]} {
-    dict set figures ${domain}_sinks 0
-    if {$domain in $required_domains} {
-      fail "$domain reaches no register"
-    } else {
-      puts "$domain: drives no register in this mode"
-    }
+foreach group $plan {
+  lassign $group clock tree
+  set label [group_label $clock $tree]
+  set key [group_key $clock $tree]
+  if {![dict exists $measured $group]} {
+    dict set figures ${key}_sinks 0
+    fail "$mode: $label: no clock pin found"
     continue
   }
-  set judged {}
-  set control {}
-  foreach sink [dict get $measured $domain] {
-    if {[lindex $sink 2] eq "occ"} {
-      lappend control $sink
-    } else {
-      lappend judged $sink
-    }
-  }
-  if {![llength $judged]} {
-    set judged $control
-    set control {}
-  }
-  set judged [lsort -real -index 0 $judged]
+  set judged [lsort -real -index 0 [dict get $measured $group]]
   set earliest [lindex $judged 0]
   set latest [lindex $judged end]
   set insertion [lindex $latest 0]
   set skew [expr {$insertion - [lindex $earliest 0]}]
   set flops [lsearch -all -inline -index 2 $judged flop]
   set macro_pins [lsearch -all -inline -index 2 $judged macro]
-  dict set figures ${domain}_sinks [llength $judged]
-  dict set figures ${domain}_macro_sinks [llength $macro_pins]
-  dict set figures ${domain}_insertion_ps [format %.1f $insertion]
-  dict set figures ${domain}_earliest_ps [format %.1f [lindex $earliest 0]]
-  dict set figures ${domain}_skew_ps [format %.1f $skew]
-  dict set figures ${domain}_latest_pin [lindex $latest 1]
-  dict set figures ${domain}_earliest_pin [lindex $earliest 1]
+  dict set figures ${key}_sinks [llength $judged]
+  dict set figures ${key}_macro_sinks [llength $macro_pins]
+  dict set figures ${key}_insertion_ps [format %.1f $insertion]
+  dict set figures ${key}_earliest_ps [format %.1f [lindex $earliest 0]]
+  dict set figures ${key}_skew_ps [format %.1f $skew]
+  dict set figures ${key}_latest_pin [lindex $latest 1]
+  dict set figures ${key}_earliest_pin [lindex $earliest 1]
   if {[llength $flops]} {
-    dict set figures ${domain}_flop_skew_ps [format %.1f [expr {[lindex $flops end 0] - [lindex $flops 0 0]}]]
+    dict set figures ${key}_flop_skew_ps [format %.1f [expr {[lindex $flops end 0] - [lindex $flops 0 0]}]]
   }
   if {[llength $macro_pins]} {
-    dict set figures ${domain}_macro_range_ps [format "%.1f to %.1f" [lindex $macro_pins 0 0] [lindex $macro_pins end 0]]
+    dict set figures ${key}_macro_range_ps [format "%.1f to %.1f" [lindex $macro_pins 0 0] [lindex $macro_pins end 0]]
   }
-  puts [format "%-8s %6d sinks (%2d macro pins), insertion %6.1f ps, earliest %6.1f ps, skew %6.1f ps" \
-          $domain [llength $judged] [llength $macro_pins] $insertion [lindex $earliest 0] $skew]
-  puts "         latest [lindex $latest 1], earliest [lindex $earliest 1]"
-  if {[llength $control]} {
-    set control [lsort -real -index 0 $control]
-    dict set figures ${domain}_occ_control_flops [llength $control]
-    dict set figures ${domain}_occ_control_range_ps \
-      [format "%.1f to %.1f" [lindex $control 0 0] [lindex $control end 0]]
-    puts [format "         %d OCC control flops ahead of the OCC, %.1f to %.1f ps, not judged" \
-            [llength $control] [lindex $control 0 0] [lindex $control end 0]]
-  }
+  puts [format "%-7s %-36s %6d sinks (%2d macro pins), insertion %6.1f ps, earliest %6.1f ps, skew %6.1f ps" \
+          $mode $label [llength $judged] [llength $macro_pins] $insertion [lindex $earliest 0] $skew]
+  puts "        latest [lindex $latest 1], earliest [lindex $earliest 1]"
   if {$insertion > $insertion_limit} {
-    fail [format "%s insertion delay %.1f ps is over %.0f ps (at %s)" $domain $insertion $insertion_limit \
-            [lindex $latest 1]]
+    fail [format "%s: %s insertion delay %.1f ps is over %.0f ps (at %s)" $mode $label $insertion \
+            $insertion_limit [lindex $latest 1]]
   }
   if {$skew > $skew_limit} {
-    fail [format "%s skew %.1f ps is over %.0f ps (%s to %s)" $domain $skew $skew_limit \
+    fail [format "%s: %s skew %.1f ps is over %.0f ps (%s to %s)" $mode $label $skew $skew_limit \
             [lindex $earliest 1] [lindex $latest 1]]
   }
-  lappend summary [format "%s insertion=%.1f skew=%.1f" $domain $insertion $skew]
+  lappend summary [format "%s insertion=%.1f skew=%.1f" [string map {" " _} $label] $insertion $skew]
 }
 
-finish "[join $summary {, }] ps (limits $insertion_limit and $skew_limit ps), failures=[llength $failures]"
+# List the groups that the mode does not judge
+# An OCC's control flops run on the raw clock ahead of the OCC and share no path with the registers behind it. A
+# clock on registers of a tree that the mode does not give it is a fault of the constraints.
+dict for {group sinks} $measured {
+  if {$group in $plan} {
+    continue
+  }
+  lassign $group clock tree
+  set label [group_label $clock $tree]
+  if {$tree ne "occ"} {
+    fail "$mode: $clock reaches [llength $sinks] clock pins of the $tree tree, such as [lindex $sinks 0 1], which the mode does not clock with it"
+    continue
+  }
+  set sinks [lsort -real -index 0 $sinks]
+  set key [group_key $clock $tree]
+  dict set figures ${key}_sinks [llength $sinks]
+  dict set figures ${key}_range_ps [format "%.1f to %.1f" [lindex $sinks 0 0] [lindex $sinks end 0]]
+  puts [format "%-7s %-36s %6d sinks, %.1f to %.1f ps, not judged" $mode $label [llength $sinks] \
+          [lindex $sinks 0 0] [lindex $sinks end 0]]
+}
+
+# Give the spread of scan_clk over all three trees in shift
+# It is not judged: a D path between two trees is timed by sign-off with the trees' own latencies.
+if {$mode eq "shift"} {
+  set all {}
+  foreach tree {clk_core clk_tx clk_ring} {
+    if {[dict exists $measured [list scan_clk $tree]]} {
+      lappend all {*}[dict get $measured [list scan_clk $tree]]
+    }
+  }
+  if {[llength $all]} {
+    set all [lsort -real -index 0 $all]
+    set spread [expr {[lindex $all end 0] - [lindex $all 0 0]}]
+    dict set figures shift_scan_clk_spread_ps [format %.1f $spread]
+    puts [format "%-7s %-36s %6d sinks, %.1f to %.1f ps, spread %.1f ps, not judged" $mode "scan_clk at all registers" \
+            [llength $all] [lindex $all 0 0] [lindex $all end 0] $spread]
+  }
+}
+
+finish "$mode: [join $summary {, }] ps (limits $insertion_limit and $skew_limit ps), failures=[llength $failures]"

@@ -10,7 +10,9 @@ OPENROAD_PYTHON = openroad -no_init -no_splash -exit -python
 SLOW_LIBS = $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   WORK_HOME=$(CHECKS_DIR)/orfs print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 
-CLOCK_TREE_CHECK = CHECK_ODB=$(1) CHECK_SDC=flow/constraints/func.sdc CHECK_LIBS='$(SLOW_LIBS)' \
+# One session for each mode, with that mode's constraints: $(1) database, $(2) report name, $(3) mode
+CLOCK_TREE_MODES = func shift capture
+CLOCK_TREE_CHECK = CHECK_ODB=$(1) CHECK_MODE=$(3) CHECK_SDC=flow/constraints/$(3).sdc CHECK_LIBS='$(SLOW_LIBS)' \
   CHECK_REPORT=$(CHECKS_DIR)/$(2).txt CHECK_WORK=$(CHECKS_DIR)/$(2) \
   timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/check_clock_tree.tcl
 
@@ -36,6 +38,7 @@ define rejects
 endef
 
 .PHONY: check-slvt check-slvt-bad check-clock-tree check-clock-tree-bad check-scan-chains check-scan-chains-bad
+.PHONY: $(CLOCK_TREE_MODES:%=check-clock-tree-%)
 
 check-slvt:
 	$(call passes,slvt,timeout $(CHECK_TIMEOUT) $(OPENROAD_PYTHON) scripts/check_slvt.py \
@@ -48,14 +51,21 @@ check-slvt-bad:
 	$(call rejects,slvt_bad,timeout $(CHECK_TIMEOUT) $(OPENROAD_PYTHON) scripts/check_slvt.py \
 	  --odb $(CHECKS_DIR)/slvt_bad.odb --report $(CHECKS_DIR)/slvt_bad.txt,'SLVT share 29.0')
 
-check-clock-tree:
-	$(call passes,clock_tree,$(call CLOCK_TREE_CHECK,$(ODB),clock_tree))
+check-clock-tree: $(CLOCK_TREE_MODES:%=check-clock-tree-%)
 
-# Eight clk_tx flops are moved behind a string of 32 buffers
+$(CLOCK_TREE_MODES:%=check-clock-tree-%): check-clock-tree-%:
+	$(call passes,clock_tree_$*,$(call CLOCK_TREE_CHECK,$(ODB),clock_tree_$*,$*))
+
+# Eight clk_tx flops are moved behind a string of 32 buffers, which every mode must report
+CLOCK_TREE_BAD_ODB = $(CHECKS_DIR)/clock_tree_bad.odb
+CLOCK_TREE_BAD_FINDING = 'clk_tx.*skew.*late_leaf_flop'
+
 check-clock-tree-bad:
 	@mkdir -p $(CHECKS_DIR)
-	timeout $(CHECK_TIMEOUT) $(OPENROAD_PYTHON) tests/cases/clock_tree/delay_leaf.py $(ODB) $(CHECKS_DIR)/clock_tree_bad.odb
-	$(call rejects,clock_tree_bad,$(call CLOCK_TREE_CHECK,$(CHECKS_DIR)/clock_tree_bad.odb,clock_tree_bad),'clk_tx.skew.*late_leaf_flop')
+	timeout $(CHECK_TIMEOUT) $(OPENROAD_PYTHON) tests/cases/clock_tree/delay_leaf.py $(ODB) $(CLOCK_TREE_BAD_ODB)
+	$(call rejects,clock_tree_bad_func,$(call CLOCK_TREE_CHECK,$(CLOCK_TREE_BAD_ODB),clock_tree_bad_func,func),$(CLOCK_TREE_BAD_FINDING))
+	$(call rejects,clock_tree_bad_shift,$(call CLOCK_TREE_CHECK,$(CLOCK_TREE_BAD_ODB),clock_tree_bad_shift,shift),$(CLOCK_TREE_BAD_FINDING))
+	$(call rejects,clock_tree_bad_capture,$(call CLOCK_TREE_CHECK,$(CLOCK_TREE_BAD_ODB),clock_tree_bad_capture,capture),$(CLOCK_TREE_BAD_FINDING))
 
 check-scan-chains:
 	$(call passes,scan_chains,timeout $(CHECK_TIMEOUT) $(OPENROAD_PYTHON) scripts/check_scan_chains.py \
