@@ -127,5 +127,11 @@ foreach inst [$block getInsts] {
   incr gates
 }
 
+# Read the flow constraints again on the new flops
+# The false path from scan_clk to the listed D pins loses the pins of every flop replaced above, and write_sdc would
+# then give it as a false path from scan_clk alone, which hides every scan_clk path from placement and repair.
+unset_path_exceptions -from [get_clocks scan_clk]
+read_sdc $::env(POMPANO_FLOW_SDC)
+
 utl::report "Scan replacement: $swapped flops swapped, $kept OCC flops kept plain"
 utl::report "Clock gates: $removed always-open gates removed, $gates test enables put on scan_en"
