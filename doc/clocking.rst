@@ -81,7 +81,7 @@ Shift and capture
 ~~~~~~~~~~~~~~~~~
 
 Within a pattern, scan_en selects the path. In shift (scan_en = 1) the PLL gate stays closed and scan_clk reaches the
-registers. scan_clk is high for 4 ns of each 10 ns period, and the tester changes scan_en only in the low phase, 0.1 to
+registers. scan_clk is high for 3 ns of each 10 ns period, and the tester changes scan_en only in the low phase, 0.1 to
 4 ns after the falling edge, so the AND gate switches without a glitch. The constraints time the scan-enable tree
 and the clock-gating checks of both scan gates against this waveform, with scan_en counted from the falling edge.
 

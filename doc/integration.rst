@@ -219,8 +219,8 @@ was run against (Clocking and resets, sections Test entry and exit, and Shift an
 #. Before raising scan_mode, give at least three scan_clk pulses with scan_mode at 0.
 #. After raising scan_mode, give at least four scan_clk pulses before the first shift pulse that counts, because the
    first two or three do not reach the registers.
-#. Give scan_clk a high time of 4 ns in each period, and change scan_en only while scan_clk is low, from 0.1 to 4 ns
-   after its falling edge (Port budgets). The last 2 ns of the low phase are for the scan-enable tree inside the
+#. Give scan_clk a high time of 3 ns in each period, and change scan_en only while scan_clk is low, from 0.1 to 4 ns
+   after its falling edge (Port budgets). The last 3 ns of the low phase are for the scan-enable tree inside the
    block.
 
 When scan_mode falls, the scan path closes at once, and the PLL clock returns from the fourth PLL edge.

@@ -15,9 +15,9 @@ module occ_pulse_tb;
 
   // Drive the tester's shift waveform
   // scan_en changes 4 ns after scan_clk falls, the latest that the tester may (integration notes, What the tester
-  // must give), so the scan gates' enables settle in the last 2 ns of the low phase.
+  // must give), so the scan gates' enables settle in the last 3 ns of the low phase.
   localparam time SCAN_PERIOD = 10000;
-  localparam time SCAN_HIGH = 4000;
+  localparam time SCAN_HIGH = 3000;
   localparam time ENABLE_CHANGE = 4000;
 
   reg clk_core = 1'b0;

@@ -5,9 +5,9 @@ create_clock -name clk_core -period 1111 [get_ports clk_core]
 create_clock -name clk_tx -period 1000 [get_ports clk_tx]
 create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 
-# Give scan_clk the tester's shift waveform, 4 ns high in 10 ns. The long low phase holds the scan_en change and
-# leaves the scan-enable tree 2 ns to settle before the next rising edge.
-create_clock -name scan_clk -period 10000 -waveform {0 4000} [get_ports scan_clk]
+# Give scan_clk the tester's shift waveform, 3 ns high in 10 ns. The long low phase holds the scan_en change and
+# leaves the scan-enable tree 3 ns to settle before the next rising edge.
+create_clock -name scan_clk -period 10000 -waveform {0 3000} [get_ports scan_clk]
 
 # Set the uncertainty
 set_clock_uncertainty -setup 33 [get_clocks {clk_core clk_ring scan_clk}]
