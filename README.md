@@ -9,25 +9,21 @@ at 900 MHz, clk_tx at 1 GHz, and clk_ring and scan_clk at 100 MHz, signed off in
 ## Status
 
 The design is not signed off. The last `make signoff` as one command from a clean checkout was run 08 (commit d6e3e89,
-runs/08_make_signoff.rst): SIGNOFF FAIL, with every miss in signoff/pending. Since then the floorplan, the clock trees,
-two RTL paths, the power grid, the constraints and the flow have changed, and the new flow has been run stage by stage
-but not yet as one `make signoff`.
+runs/08_make_signoff.rst): SIGNOFF FAIL, with every miss in signoff/pending.
 
-Run 17 (runs/17_clean_rebuild.rst) rebuilt the flow on an empty build folder from the route inputs of commit e9970f9,
-through detailed routing (0 violations). Run 17e (runs/17e_eco_signoff.rst) is `make gds` on the checkout of commit
-e7281e7 with run 17's routed database and route key in the build folder: the keyed ECO stage of commit b398bf5 ran on
-it, its route from the kept guides converged to zero violations, and the final database, GDS and views followed. On
-that database the RTL-to-netlist check ran alone and passed its items, and the views' read-back passed. The other
-checks of the sign-off command ran in a run of their own at three jobs beside it; rows that quote that run read its
-reports for func mode, since it had not finished when this README was written.
+The RTL of this commit differs from every layout below. The drain engine now counts its lag behind the wheel
+pointer with a lap bit and queues the lists of up to four taken records on two chase lanes, and the tx port and the
+FIFO halves take their resets from the synchronizers unregistered (specification, Timer wheel; Clocking and resets,
+Resets). The testbench checks both (drain, drain_lap, reset_tx and reset_core runs), and every run passes on seeds 1
+to 8. The constraints now give shift mode the tester's waveform (scan_clk 3 ns high, scan_en changing 0.1 to 4 ns
+after its fall) with the OCC scan gates' gating checks on, and scan replacement no longer leaves a false path from
+scan_clk alone in the stage constraints, which had kept every scan_clk path out of the flow's repairs.
 
-The build machine was then replaced and its build folder was empty. Run 19 (runs/19_rebuild_eco_estimates.rst)
-rebuilt the flow with run 17's route key and gave run 17's figures again, and its ECO stage, now with the changed nets
-estimated from their Steiner trees (commit beadc94), routed to zero violations (run 19e). Run 19e's hold, slew and
-clock-tree figures below come from the sign-off command's func reports at TT and FF and from check-clock-tree; its
-setup at SS, shift and capture had not been read when this README was written. Rows that name run 17e, run 14e
-(runs/14e_eco_route.rst) or earlier runs stand from those runs. The documents and scripts are those of this README's
-commit.
+Run 20 (runs/20_drain_queue_trial.rst) laid out the new RTL with the flow of commit e1dfa37, before the scan_clk
+fault was found. It is a trial: its shift figures show a scan-enable tree that no stage repaired, and the next
+layout starts again from the floorplan. The rows of the table below that name run 20 come from it. Every routed and
+extracted row still comes from run 19e (runs/19_rebuild_eco_estimates.rst) or earlier, which laid out the RTL and
+flow of commit beadc94, and the sign-off command has not run on a layout of this commit's RTL.
 
 ![Routed design](runs/routed_19e.png)
 
@@ -37,22 +33,22 @@ centre band, and the clk_tx region at the south end of the west edge.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| send_interval_milli | at most 2,000 | 1,349 | `make function` in the CI on 2da7b38 |
+| send_interval_milli | at most 2,000 | 1,358 | `signoff run --only lock,design,bench,coverage,mutants` on commit 4792018's RTL and bench (this session's function run) |
 | ack_interval_milli | at most 2,000 | 2,000 | as above |
-| drain_interval_milli | at most 1,000 | 997 | as above |
-| RTL coverage, mutants | 90%; 26 of 30 and 14 of 20 | passed, three survivors named (seven on ac2de14; new bench checks caught four), the survivors' proofs killed for memory | CI on 9ede698 |
-| Cells | about 50,000 planned, ceiling 100,000 | 90,228 after synthesis | run 11 (the specification's Planned size explains the miss) |
+| drain_interval_milli | at most 1,000 | 997 on the dense backlog; 982 to 994 on sparse backlogs of 1 to 9 entries a slot (drain run, one clk_tx period taken off each span) | bench on this commit's RTL |
+| RTL coverage, mutants | 90%; 26 of 30 and 14 of 20 | lines 99.6%, branches 99.8%; mutants 96.7% and 95.0%, one survivor (103, the classify-stage mutant that `make mutant-proofs` proves unreachable); the check's own survivor proofs stopped for memory (a 12 GB limit beside the flow) | function run on commit 4792018's RTL and bench |
+| Cells | about 50,000 planned, ceiling 100,000 | 91,335 after synthesis (run 19: 90,016) | run 20 (the specification's Planned size explains the miss) |
 | Die area | at most 50,500 um2 | 50,474 um2 (274.104 x 184.14 um) | flow configuration |
-| Global routing overflow | none | 402 tracks, M6 218, M4 118, M2 59 (run 14: 463; run 08: 582, run 11: 310) | run 17 |
-| Setup at SS at global route, after repair | met | -25.1 ps, TNS -0.17 ns (run 14: -40.2 ps; run 11: -105.9 ps) | run 17 |
-| Hold after the tree | met | +10.0 ps with 4,939 hold buffers, below the repair's limit (run 14: 4,857) | run 17 |
-| Detailed routing violations | none | 0 after the router's own rounds, 1 h 18 min, 22.0 GB at 8 threads (run 19; run 17: 2 h 9 min on the earlier machine); the ECO route from the kept guides 0 after 1 h 9 min, 23.2 GB at 12 threads (run 19e); the ECO route from the kept guides 0 after 2 h 19 min, 23.2 GB at 12 threads (run 17e; run 14e: 1 h 35 min at 6 threads; run 08: 61,108 after one round) | runs 19, 19e, 17 and 17e |
+| Global routing overflow | none | 365 tracks, M4 159, M6 142, M2 62 (run 17: 402; run 14: 463; run 08: 582) | run 20 |
+| Setup at SS at global route, after repair | met | -83.2 ps, TNS -0.79 ns, the RTT unit's update into write_word (run 17: -25.1 ps; run 11: -105.9 ps); scan_clk paths untimed in the flow | run 20 |
+| Hold after the tree | met | 2,767 hold buffers (run 17: 4,939, +10.0 ps); scan_clk paths untimed in the flow | run 20 |
+| Detailed routing violations | none | 0 after the router's own rounds in 1 h 22 min 54 s, 22.3 GB at 8 threads (run 20); 0 after the router's own rounds, 1 h 18 min, 22.0 GB at 8 threads (run 19; run 17: 2 h 9 min on the earlier machine); the ECO route from the kept guides 0 after 1 h 9 min, 23.2 GB at 12 threads (run 19e); the ECO route from the kept guides 0 after 2 h 19 min, 23.2 GB at 12 threads (run 17e; run 14e: 1 h 35 min at 6 threads; run 08: 61,108 after one round) | runs 19, 19e, 17 and 17e |
 | Setup, routed, extracted | met in every mode and corner | func: -43.3 ps at SS (the send unit's read-connection register into the connection table's send read word), met at TT and FF; tx outputs -17.5 ps at SS (run 14e: -59.7 and -34.1 ps; run 14: -117.0 ps; run 08: -221.4 ps); shift and capture not read | sign-off command's func reports, run 17e |
 | Hold, routed, extracted | met in every mode and corner | func: -21.4 and -30.8 ps at TT and FF, connection-table acked rows; func at SS not read on run 19e (run 17e: -19.1, -30.2 and -40.3 ps at SS, TT and FF; run 14e: met, +0.2 ps at FF; run 08: -232.0 ps); shift and capture not timed on runs 17e and 19e | sign-off command's func reports at TT and FF, run 19e |
 | Clock-pin slew | at most 60 ps at TT | not judged on run 17e (run 14e: 96 pins over, worst 137.6 ps; run 08: 709, 310.7 ps) | sign-off groups, run 14e |
 | Slew, capacitance | at most 320 ps; Liberty | func at FF: 147 pins over, 137 of them clock gates' SE and ENA pins, worst 572.9 ps (run 17e: 235 at SS, 148 at TT, 158 at FF, worst 600.1 ps; run 14e: 141 at SS); capacitance met on run 17e | sign-off command's func reports, runs 19e and 17e |
-| Insertion delay, OCC included | at most 350 ps a domain | 453.0 (clk_core), 196.3 (clk_tx), 290.1 (clk_ring), 97.2 (scan_clk) (run 17e: 448.9 for clk_core; run 14e: 424.4; run 08: 692.9, 397.7, 329.6, 641.1) | check-clock-tree on run 19e's final database, extracted |
-| Skew | at most 80 ps a domain | 120.4, 28.0, 10.4, 34.7 (run 17e: 116.6 for clk_core; run 14e: 93.8; run 08: 197.2, 281.4, 15.4, 62.2) | as above |
+| Insertion delay, OCC included | at most 350 ps a domain | func on run 19e, extracted: 453.0 (clk_core), 196.3 (clk_tx), 290.1 (clk_ring), 97.2 (scan_clk at the OCC control flops); shift and capture not measured on run 19e. Run 20 at the tree, placement estimates: func 406.1, 194.6, 329.1, 104.1; shift (scan_clk) 464.1 at the clk_core registers, 208.3 at clk_tx, 337.5 at clk_ring; capture 406.1 (clk_core), 194.6 (clk_tx), 337.5 (scan_clk at clk_ring) (run 17e: 448.9 for clk_core; run 08: 692.9) | check-clock-tree, func only on run 19e's final database; one session a mode on run 20's 4_cts.odb |
+| Skew | at most 80 ps a domain | func on run 19e: 120.4, 28.0, 10.4, 34.7. Run 20 at the tree: 62.7 (clk_core, and scan_clk at its registers in shift), 28.9 (clk_tx), 14.0 (clk_ring) in every mode; 42.8 at the OCC flops in func (run 17e: 116.6 for clk_core; run 08: 197.2) | as above |
 | RTL to netlist | equal | equal: every register and output matches, 5 of 53,419 points rest on 20,000 random cycles (u_rtt_unit.write_word); run 17's synthesized netlist had 516 registers differing from the loss FIFO's narrowed names, which the ECO stage now renames | rtl check alone, 61 min, 23.5 GB, run 17e |
 | IR drop | at most 3% a rail | VDD 2.30%, VSS 2.14% on run 08's database with the new grid (estimates) | `make ir-standin`, runs/ir_grid.rst |
 | Gate-level simulation, crossings | pass | gatesim 22 of 22 items (the bench on the synthesized and final netlists), crossings 17 of 17 | sign-off command, run 17e |
@@ -82,54 +78,49 @@ the integration notes (doc/integration.rst); the OCC pulse simulation in zero de
 
 Open (each with its figure in signoff/pending):
 
-* `make signoff` has not run from a clean checkout since run 08; run 17e's figures come from `make gds` and `make
-  views` on the main checkout and from sign-off runs of chosen checks, and release 1.0 has not been made. The rtl
-  check alone took 61 minutes and the other checks more than 75 minutes at three jobs, after the 2 h 19 min ECO route.
-  `make signoff` now runs the sign-off command three times, the RTL-to-netlist check alone, the mutant check alone and
-  every other check with `--record`, because the first two do not fit in memory side by side. Its verdict is that of
-  the three runs together. On the replaced machine a full rebuild to the final database took about 5 hours (run 19).
-* clk_core insertion is 453.0 ps and skew 120.4 ps after routing (run 19e; run 17e: 448.9 and 116.6), over 350 and 80; run 14e read 424.4 and
-  93.8 with the same scripts on another placement. The design review of the plan (doc/design_review.rst, R1 to R5)
-  lists what the plan has not closed.
-* Hold misses in func by 21.4 and 30.8 ps at TT and FF (run 19e; run 17e: 30.2 and 40.3), in connection-table rows.
-  The ECO now times its changed nets on Steiner estimates, which took about a quarter off; the rest is clk_core skew.
-* Setup misses by 43.3 ps at SS in func (the send unit's read-connection register into the connection table's send
-  read word) and the tx outputs by 17.5 ps, because the port flops share the clk_tx latency of about 196 ps against
-  the 163 ps that the output budget leaves; shift and capture were not read on run 17e.
-* Slew is over 320 ps at 147 pins at FF in func (run 19e; run 17e: 235 at SS), 137 of them clock gates' SE and ENA
-  pins, mostly the scan-enable pins of the tree plan's cloned gates and only 20 on the ECO's copies; not yet traced. Clock-pin slew was
-  not judged on run 17e (run 14e: 96 pins over 60 ps at TT).
-* Global routing overflows by 402 tracks (run 17; run 14: 463), at the clk_tx region's east edge and in a column of
-  the connection table (runs/congestion_17.png); detailed routing absorbs it.
+* No layout of this commit's RTL and constraints exists. The next one starts from synthesis with commits c52ca9b and
+  e7a877f in its key. On this machine the flow to GDS took about 4 h 30 min in run 20 (synthesis to the tree 45 min,
+  global routing and repair 51 min, detailed routing 1 h 23 min, the ECO about 1 h 20 min), and the sign-off
+  command's checks take about 5 hours after it, so the flow and `make signoff` need two sessions or the rtl check
+  beside the ECO route. `make signoff` has not run from a clean checkout since run 08, and no `--record` run has been
+  made (runs/signoff.csv holds run 07's figures).
+* Shift and capture hold have not been timed by the sign-off command on any layout since run 14e. The pending list
+  keys each hold row to its own mode and corner and holds only func rows (run 19e at TT and FF, run 17e at SS), so a
+  shift or capture hold miss fails the command. On run 20's routed database before its ECO, an OpenSTA session of each
+  mode read -72.4 ps of hold at FF in func, shift and capture alike, at the connection table's scan-in pins
+  (runs/20_drain_queue_trial.rst).
+* The scan-enable tree in shift was never repaired by the flow before commit c52ca9b. On run 20 before its ECO, shift
+  setup read -1,118.5 ps at SS on the ring banks' scan-enable pins. With the scan_clk paths timed, the tree stage's
+  repair on a trial build of commit e7a877f left -7.3 ps at tx_send_ready and none on a scan path.
+* clk_core insertion is over 350 ps in every mode: 453.0 ps in func after routing on run 19e, and on run 20's tree
+  406.1 ps in func and capture and 464.1 ps for scan_clk in shift (placement estimates). clk_core skew was 120.4 ps
+  on run 19e and 62.7 ps on run 20's tree. The design review of the plan (doc/design_review.rst, R1 to R5) lists
+  what the plan has not closed.
+* Hold misses in func by 21.4 and 30.8 ps at TT and FF (run 19e), in connection-table rows.
+* Setup misses by 43.3 ps at SS in func (run 17e), and the tx outputs by 17.5 ps, because the port flops share the
+  clk_tx latency of about 196 ps against the 163 ps that the output budget leaves. On run 20 the RTT unit's update
+  into write_word was the worst path at global route (-83.2 ps) and the ECO's repairs left -23.0 ps on estimates.
+* Slew is over 320 ps at 147 pins at FF in func (run 19e), 137 of them clock gates' SE and ENA pins on the
+  scan-enable nets, which the flow did not time in shift before commit c52ca9b.
+* Global routing overflows by 365 tracks (run 20), at the clk_tx region's east edge and in a column of the connection
+  table (runs/congestion_20.png); detailed routing absorbs it.
 * The power and ir checks stop on the locked limits' zero macro powers (a 'tool:' row); `make ir-standin` runs them
-  with those entries left out and stands in. Its figures are from run 08's database.
-* The mutant check's survivor proofs were killed for memory in the CI run on 9ede698 (beside the flow's placement);
-  the check passed there with three survivors. Since then the OCC survivor has a run of its own (occ_capture, an
-  extra bench, which fails on its patch), and the drain list and classify-stage survivors are proved unreachable on
-  their units (`make mutant-proofs`, in the CI). The mutant check has not run with occ_capture yet. The drain list and
-  classify-stage survivors are proved unreachable on their own units by `make mutant-proofs`. The check has not been
-  run again since, so it still lists them.
-* The OCC pulse simulation with SDF delays annotates only the clock trees, the OCCs and their fan-in; the rest of the
-  block stays at zero delay, since Icarus needed over an hour to annotate every cell. On run 17e's final netlist it passed
-  in zero delay and at SS; its FF run was ended unfinished (run 14e passed at both).
-* The hand-off views were rebuilt from run 17e and read back (`make views-check`); the integration notes still quote
-  run 14e, apart from power and IR (run 08's database).
-* runs/signoff.csv still holds run 07's figures; no `--record` run has been made since.
+  with those entries left out and stands in. Its figures are from run 08's database. They could not be tried again
+  this time, since no final database of this RTL exists.
+* The OCC pulse simulation with SDF delays annotates only the clock trees, the OCCs and their fan-in. It passed on
+  the synthesized OCC with the 3 ns waveform, and was not run on a final netlist of this RTL.
+* The hand-off views, the integration notes' figures and the OCC pulse figures still come from runs 17e and 14e.
 
-The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit 9ede698 with an empty HOME in 41 minutes (2,440
-s), with nothing else running: design, bench, coverage and mutants passed (mutants in 1,086 s, with three survivors
-named in its notes, the occ, drain list and classify-stage mutants of doc/verification.rst; the new bench checks
-caught the other four of the last run's seven), the flow through global placement and its checks passed, each
-broken-input twin was rejected, and `signoff --early` passed its four checks. The mutant check's equivalence proofs
-of its survivors were killed for memory (Yosys exit -9) beside the flow's placement, so its note says they were not
-tried. Later commits add the occ_capture extra bench, the survivor proofs (`make mutant-proofs`, now part of `make ci`) and the ECO change of run 19; the CI result of this commit is not quoted here.
+The CI (`.ci/run`, `make -j 2 ci`) last passed on a clean clone of commit 168724f in 1,586 s. This commit changes
+the RTL, the bench and the flow's constraints and scan replacement; its function checks (lock, design, bench,
+coverage, mutants) passed on the main checkout, and its CI result is not quoted here.
 
 ## Running it
 
 | Command | What it does |
 |---|---|
 | `make model` | runs the Murphi models (needs rumur; outside CI) |
-| `make mutant-proofs` | SymbiYosys proofs that two mutant survivors change nothing, and their broken inputs |
+| `make mutant-proofs` | the SymbiYosys proof that the classify-stage mutant survivor changes nothing, and its broken input |
 | `make bench`, `make function` | lock, design and testbench checks, then coverage and mutants, through `signoff` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the flow stages, results in build/flow (`make gds` runs the ECO stage after route) |
 | `make eco` (`eco-repair`, `eco-route`) | the ECO stage alone on a routed database: repairs on the extracted wires, then a route of every signal net from the kept guides |
