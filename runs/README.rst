@@ -49,7 +49,9 @@ Run    Stage reached             Commit          WNS (ps)   TNS (ps)     Hold (p
 17e    ECO routed from guides    e7281e7         -43.3      -            -40.3      -         0       15,997 um2
 19     global routing, repaired  e9970f9         -25.1      -171         -76.9      402       -       -
 19     detailed routing          e9970f9         -          -            -          -         0       -
-19e    ECO on estimates, routed  this record     not read   -            -30.8      -         0       -
+19e    ECO on estimates, routed  beadc94         not read   -            -30.8      -         0       -
+20     global routing, repaired  e1dfa37         -83.2      -789         -83.8      365       -       -
+20     detailed routing          e1dfa37         -          -            -          -         0       -
 =====  ========================  ==============  =========  ===========  =========  ========  ======  ============
 
 Records:
@@ -90,5 +92,7 @@ Records:
 * ``19_rebuild_eco_estimates.rst``: the flow rebuilt on a replaced build machine with run 17's route key and
   figures; the ECO's repairs with changed nets estimated from their Steiner trees (hold -40.3 to -30.8 ps at FF),
   and the slew and clock-tree figures of its final database
+* ``20_drain_queue_trial.rst``: the drain-queue and reset RTL laid out on the flow that still left every scan_clk
+  path untimed; global and detailed routing, the clock trees per mode at the tree, and the ECO
 * ``ir_grid.rst``: static IR drop on run 08's database with the locked macro powers, where it builds up, and the M8 and
   M9 straps at 10.8 um
