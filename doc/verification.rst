@@ -149,9 +149,9 @@ Runs
 Each run is named by its plusargs (``+test=NAME``). The twelve runs of design.json form the bench that the sign-off
 command runs on the RTL and on both netlists. occ_capture is a run of the same testbench that the sign-off
 configuration lists as an extra bench, so it counts for coverage and mutants but is not simulated on the netlists
-(see Limits) and does not count at a release. When it was tried as a twelfth bench run, all twelve together took
-8.2 s of Verilator time on the full design, the longest being long_timeout (2.1 s) and the shortest occ_capture
-(0.24 s).
+(see Limits) and does not count at a release. It also could not join design.json, whose bench holds at most twelve
+runs. The twelve runs take 9.9 s of Verilator wall time together on the full design (seed 1), the longest being
+long_timeout (2.1 s), reuse (1.2 s) and drain (1.1 s).
 
 =============  =============================================================================  ======================
 Run            What it does and checks                                                        Review cases
