@@ -52,7 +52,7 @@ occ-pulse-bad:
 	$(BREAK_DATABASE) $(NETLIST_CASES)/bypass_scan_gate.py $(ODB) $(NETLIST_SIMS)/occ_pulse_bad/broken.odb
 	$(call expect_failure,$(NETLIST_SIMS)/occ_pulse_bad/run.log,\
 	  $(NETLIST_PYTHON) scripts/occ_pulse_sim.py --odb $(NETLIST_SIMS)/occ_pulse_bad/broken.odb \
-	  --build $(NETLIST_SIMS)/occ_pulse_bad,^FAIL clk_core capture: 3 pulses)
+	  --build $(NETLIST_SIMS)/occ_pulse_bad,^FAIL clk_core capture: 4 pulses)
 	$(call expect_failure,$(NETLIST_SIMS)/occ_pulse_three/run.log,\
 	  $(NETLIST_PYTHON) scripts/occ_pulse_sim.py --patch tests/cases/occ_three_pulses.patch \
 	  --build $(NETLIST_SIMS)/occ_pulse_three,^FAIL clk_tx capture: 3 pulses)
