@@ -343,9 +343,8 @@ scan_clk
 ~~~~~~~~
 
 In func mode scan_clk reaches only the ring clock mux and the scan sides of both OCCs, all along the south edge west of
-its pin. ``pre_cts.tcl`` runs it as a chain: a driver at each group of loads, nearest first, with a repeater every
-70 um between them, and local delay buffers at the nearer groups, one for each stage that the farthest group has more,
-so that the OCCs' scan-side flops are clocked within the skew limit.
+its pin. The net is driven by its clock-port buffer alone, and the tree step builds nothing for it. Run 20's tree gave
+104.1 ps of insertion and 42.8 ps of skew at the OCCs' scan-side flops (func, placement estimates).
 
 Shift mode
 ~~~~~~~~~~
@@ -375,7 +374,7 @@ on paths inside clk_core that hold repair can mend.
 
 The tx outputs missed hold in shift by 110 ps in run 08. shift_ports.sdc counts them from the mean scan_clk arrival,
 which the 15,926 clk_core registers set, so the hold slack of a tx output follows the difference between the clk_core
-and clk_tx latencies on scan_clk. The plan narrows that difference: the scan_clk chain reaches the scan sides of OCC A
+and clk_tx latencies on scan_clk. The plan narrows that difference: the scan_clk net reaches the scan sides of OCC A
 and OCC B within the skew limit, the clk_core tree is about 195 ps shallower than run 09's and the clk_tx tree about
 150 ps shallower. On the new tree, timed as above, the worst tx output hold in shift is +94 ps, so the plan adds
 nothing for it. Should a routed run show it missing again, a delay chain on scan_clk into OCC B's scan gate alone
@@ -428,7 +427,7 @@ Script                      Work
 ==========================  ==================================================================================
 ``tx_region.tcl``           clk_tx region, before global placement
 ``pre_cts.tcl``             gate sizing, tx port flops SLVT, port buffers, leaf level, taps, levels, trunk,
-                            scan_clk chain, non-default rule, legalization
+                            non-default rule, legalization
 ``clock_lib.tcl``           the procedures that ``pre_cts.tcl`` uses (splitting, cloning, buffer insertion)
 ``post_cts.tcl``            releases the held cells, reads the constraints again and repairs timing
 ``tx_place_eco.tcl``        the clk_tx region on a database placed without it
