@@ -86,3 +86,19 @@ An OpenSTA session of each mode on the extracted routed database before the ECO 
 SDC of commit d3b77db read afresh, both corners) gave the same func figures as the ECO, and in shift -1,118.5 ps of
 setup at SS (TNS -883.4 ns), at the scan-enable pins of u_ring_xbar.g_bank[4].u_merge_engine, which no stage had
 repaired. Hold at FF was -72.4 ps in all three modes, at the connection table's scan-in pins.
+
+The ECO's route from the kept guides converged to zero violations in 1 h 27 min 29 s at 12 threads, with a peak of
+23.6 GB::
+
+    [INFO DRT-0199]   Number of violations = 69419.
+    [INFO DRT-0199]   Number of violations = 20665.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 12:10:36, elapsed time = 01:27:29, memory = 19062.24 (MB), peak = 23607.07 (MB)
+
+Not run on run 20
+-----------------
+
+The final database was still being written when this record was committed. None of the sign-off command's checks,
+the views, the OCC pulse simulation, check-clock-tree on the routed database or a timing reading after the ECO
+route was run. The layout is not kept as a result of this commit's flow, because its key lacks the scan-replacement
+fix and the 3 ns waveform.

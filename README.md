@@ -42,7 +42,7 @@ centre band, and the clk_tx region at the south end of the west edge.
 | Global routing overflow | none | 365 tracks, M4 159, M6 142, M2 62 (run 17: 402; run 14: 463; run 08: 582) | run 20 |
 | Setup at SS at global route, after repair | met | -83.2 ps, TNS -0.79 ns, the RTT unit's update into write_word (run 17: -25.1 ps; run 11: -105.9 ps); scan_clk paths untimed in the flow | run 20 |
 | Hold after the tree | met | 2,767 hold buffers (run 17: 4,939, +10.0 ps); scan_clk paths untimed in the flow | run 20 |
-| Detailed routing violations | none | 0 after the router's own rounds in 1 h 22 min 54 s, 22.3 GB at 8 threads (run 20); 0 after the router's own rounds, 1 h 18 min, 22.0 GB at 8 threads (run 19; run 17: 2 h 9 min on the earlier machine); the ECO route from the kept guides 0 after 1 h 9 min, 23.2 GB at 12 threads (run 19e); the ECO route from the kept guides 0 after 2 h 19 min, 23.2 GB at 12 threads (run 17e; run 14e: 1 h 35 min at 6 threads; run 08: 61,108 after one round) | runs 19, 19e, 17 and 17e |
+| Detailed routing violations | none | 0 after the router's own rounds in 1 h 22 min 54 s, 22.3 GB at 8 threads, and the ECO route from the kept guides 0 after 1 h 27 min 29 s, 23.6 GB at 12 threads (run 20); 0 after the router's own rounds, 1 h 18 min, 22.0 GB at 8 threads (run 19; run 17: 2 h 9 min on the earlier machine); the ECO route from the kept guides 0 after 1 h 9 min, 23.2 GB at 12 threads (run 19e); the ECO route from the kept guides 0 after 2 h 19 min, 23.2 GB at 12 threads (run 17e; run 14e: 1 h 35 min at 6 threads; run 08: 61,108 after one round) | runs 19, 19e, 17 and 17e |
 | Setup, routed, extracted | met in every mode and corner | func: -43.3 ps at SS (the send unit's read-connection register into the connection table's send read word), met at TT and FF; tx outputs -17.5 ps at SS (run 14e: -59.7 and -34.1 ps; run 14: -117.0 ps; run 08: -221.4 ps); shift and capture not read | sign-off command's func reports, run 17e |
 | Hold, routed, extracted | met in every mode and corner | func: -21.4 and -30.8 ps at TT and FF, connection-table acked rows; func at SS not read on run 19e (run 17e: -19.1, -30.2 and -40.3 ps at SS, TT and FF; run 14e: met, +0.2 ps at FF; run 08: -232.0 ps); shift and capture not timed on runs 17e and 19e | sign-off command's func reports at TT and FF, run 19e |
 | Clock-pin slew | at most 60 ps at TT | not judged on run 17e (run 14e: 96 pins over, worst 137.6 ps; run 08: 709, 310.7 ps) | sign-off groups, run 14e |
