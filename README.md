@@ -33,10 +33,10 @@ centre band, and the clk_tx region at the south end of the west edge.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| send_interval_milli | at most 2,000 | 1,358 | `signoff run --only lock,design,bench,coverage,mutants` on commit 4792018's RTL and bench (this session's function run) |
+| send_interval_milli | at most 2,000 | 1,358 | `signoff run --only lock,design,bench,coverage,mutants` on commit e6f5692, whose RTL and bench this commit keeps |
 | ack_interval_milli | at most 2,000 | 2,000 | as above |
 | drain_interval_milli | at most 1,000 | 997 on the dense backlog; 982 to 994 on sparse backlogs of 1 to 9 entries a slot (drain run, one clk_tx period taken off each span) | bench on this commit's RTL |
-| RTL coverage, mutants | 90%; 26 of 30 and 14 of 20 | lines 99.6%, branches 99.8%; mutants 96.7% and 95.0%, one survivor (103, the classify-stage mutant that `make mutant-proofs` proves unreachable); the check's own survivor proofs stopped for memory (a 12 GB limit beside the flow) | function run on commit 4792018's RTL and bench |
+| RTL coverage, mutants | 90%; 26 of 30 and 14 of 20 | lines 99.6%, branches 99.8%; mutants 96.7% and 95.0%, one survivor (103, the classify-stage mutant that `make mutant-proofs` proves unreachable); the check's own survivor proofs stopped for memory (a 12 GB limit beside the flow) | function run on commit e6f5692 (RTL and bench unchanged since) |
 | Cells | about 50,000 planned, ceiling 100,000 | 91,335 after synthesis (run 19: 90,016) | run 20 (the specification's Planned size explains the miss) |
 | Die area | at most 50,500 um2 | 50,474 um2 (274.104 x 184.14 um) | flow configuration |
 | Global routing overflow | none | 365 tracks, M4 159, M6 142, M2 62 (run 17: 402; run 14: 463; run 08: 582) | run 20 |
