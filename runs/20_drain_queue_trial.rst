@@ -95,10 +95,16 @@ The ECO's route from the kept guides converged to zero violations in 1 h 27 min 
     [INFO DRT-0199]   Number of violations = 0.
     [INFO DRT-0267] cpu time = 12:10:36, elapsed time = 01:27:29, memory = 19062.24 (MB), peak = 23607.07 (MB)
 
+The picture shows run 20's final database (6_final.odb, written by the GDS stage's final step; ``make picture``),
+with the floorplan of run 19e.
+
+.. image:: routed_20.png
+
 Not run on run 20
 -----------------
 
-The final database was still being written when this record was committed. None of the sign-off command's checks,
+The GDS stage was still writing its reports when this record was committed, and its stage key was not recorded.
+None of the sign-off command's checks,
 the views, the OCC pulse simulation, check-clock-tree on the routed database or a timing reading after the ECO
 route was run. The layout is not kept as a result of this commit's flow, because its key lacks the scan-replacement
 fix and the 3 ns waveform.
