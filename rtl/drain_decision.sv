@@ -17,6 +17,11 @@ module drain_decision
   input  logic        send_commit_valid,
   input  logic [11:0] send_commit_location,
 
+  input  logic        ack_wr_en,
+  input  logic [6:0]  ack_wr_conn,
+  input  logic [15:0] ack_wr_una,
+  input  logic [31:0] ack_wr_set,
+
   output logic [6:0]  drain_rd_conn,
   output logic [4:0]  drain_rd_slot,
   input  logic        drain_rd_valid,
@@ -77,6 +82,7 @@ module drain_decision
   logic [2:0]  judge_retry;
   logic        judge_touched;
   logic        judge_live;
+  logic [15:0] judge_una;
   logic [20:0] judge_deadline;
 
   logic        decide_valid;
@@ -103,6 +109,24 @@ module drain_decision
   logic        decide_expire;
   logic        decide_drop;
   logic        decide_done;
+  logic        seen_valid;
+  logic [6:0]  seen_conn;
+  logic [15:0] seen_una;
+  logic [31:0] seen_set;
+  logic        state_retired;
+  logic        state_retired_now;
+  logic [15:0] judge_sequence;
+  logic        judge_retired_now;
+
+  // A processed acknowledgment of the entry's connection retires the entry when
+  // it moves the cumulative point past its sequence, counted from the una that
+  // the entry was judged with, or leaves its selective bit set
+  function automatic logic ack_retires(input logic valid, input logic [6:0] conn, input logic [15:0] una_new,
+                                       input logic [31:0] set, input logic [11:0] location,
+                                       input logic [15:0] seq_number, input logic [15:0] una_old);
+    ack_retires = valid && conn == location_conn(location)
+               && ((seq_number - una_old) < (una_new - una_old) || set[location_seq_low(location)]);
+  endfunction
 
   function automatic logic commit_hit(input logic valid, input logic [11:0] commit, input logic [11:0] location);
     commit_hit = valid && commit == location;
@@ -193,6 +217,22 @@ module drain_decision
     end
   end
 
+  // Keep each processed acknowledgment for one cycle. The state stage reads the
+  // connection row before the cycle's write lands, so the kept write is applied
+  // in the next cycle to the entries in the state and judge stages, whether
+  // they move or are held, and a held entry is judged with every
+  // acknowledgment processed before the cycle of its decision.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seen_valid <= 1'b0;
+    end else begin
+      seen_valid <= ack_wr_en;
+    end
+    seen_conn <= ack_wr_conn;
+    seen_una <= ack_wr_una;
+    seen_set <= ack_wr_set;
+  end
+
   // Register the connection state
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -207,10 +247,16 @@ module drain_decision
       state_next_seq <= drain_rd_next_seq;
       state_acked <= drain_rd_acked;
       state_rto <= drain_rd_rto;
+      state_retired <= 1'b0;
     end else begin
       state_touched <= state_touched || commit_hit(send_commit_valid, send_commit_location, state_location);
+      state_retired <= state_retired_now;
     end
   end
+
+  assign state_retired_now = state_retired
+                          || ack_retires(seen_valid, seen_conn, seen_una, seen_set, state_location, state_sequence,
+                                         state_una);
 
   // Judge liveness and form the deadline from the backed-off timeout
   assign state_sequence = {state_seq_hi, location_seq_low(state_location)};
@@ -225,12 +271,18 @@ module drain_decision
       judge_seq_hi <= state_seq_hi;
       judge_retry <= state_retry;
       judge_touched <= state_touched || commit_hit(send_commit_valid, send_commit_location, state_location);
-      judge_live <= state_conn_valid && state_outstanding && !state_acked;
+      judge_live <= state_conn_valid && state_outstanding && !state_acked && !state_retired_now;
+      judge_una <= state_una;
       judge_deadline <= state_time + {6'd0, state_timeout, 4'd0};
     end else begin
       judge_touched <= judge_touched || commit_hit(send_commit_valid, send_commit_location, judge_location);
+      judge_live <= judge_live && !judge_retired_now;
     end
   end
+
+  assign judge_sequence = {judge_seq_hi, location_seq_low(judge_location)};
+  assign judge_retired_now = ack_retires(seen_valid, seen_conn, seen_una, seen_set, judge_location, judge_sequence,
+                                         judge_una);
 
   // Compare the deadline with the time of entry to the commit stage, and find its slot
   assign judge_elapsed = now_ticks - judge_deadline;
@@ -245,7 +297,7 @@ module drain_decision
       decide_seq_hi <= judge_seq_hi;
       decide_retry <= judge_retry;
       decide_touched <= judge_touched || commit_hit(send_commit_valid, send_commit_location, judge_location);
-      decide_live <= judge_live;
+      decide_live <= judge_live && !judge_retired_now;
       decide_passed <= !judge_elapsed[20];
       decide_target <= judge_target;
     end else begin

@@ -23,6 +23,11 @@ module timer_wheel
   input  logic        send_commit_valid,
   input  logic [11:0] send_commit_location,
 
+  input  logic        ack_wr_en,
+  input  logic [6:0]  ack_wr_conn,
+  input  logic [15:0] ack_wr_una,
+  input  logic [31:0] ack_wr_set,
+
   output logic [6:0]  drain_rd_conn,
   output logic [4:0]  drain_rd_slot,
   input  logic        drain_rd_valid,
@@ -340,6 +345,10 @@ module timer_wheel
     .buffer_space         (buffer_space),
     .send_commit_valid    (send_commit_valid),
     .send_commit_location (send_commit_location),
+    .ack_wr_en            (ack_wr_en),
+    .ack_wr_conn          (ack_wr_conn),
+    .ack_wr_una           (ack_wr_una),
+    .ack_wr_set           (ack_wr_set),
     .drain_rd_conn        (drain_rd_conn),
     .drain_rd_slot        (drain_rd_slot),
     .drain_rd_valid       (drain_rd_valid),

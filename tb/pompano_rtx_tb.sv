@@ -2646,8 +2646,9 @@ module pompano_rtx_tb;
     int phase;
     phase = 4000;
     void'($value$plusargs("cycles=%d", phase));
-    watchdog_us = 150.0;
+    watchdog_us = 250.0;
     start_run();
+    loss_stall_ack();
     set_cycles_per_us(32);
     set_initial_rto(4);
     model.backlog_ns = 400.0 * core_ns;
@@ -2668,6 +2669,11 @@ module pompano_rtx_tb;
     ready_percent = 25;
     $display("[%0t] loss_ready: tx_loss_ready random, 25 percent", $time);
     wait_core(phase);
+    burst_low = 3000;
+    burst_high = 200;
+    ready_mode = READY_BURSTY;
+    $display("[%0t] loss_ready: tx_loss_ready low 3,000 cycles, high 200", $time);
+    wait_core(4 * phase);
     finish_run();
   endtask
 
@@ -3174,6 +3180,61 @@ module pompano_rtx_tb;
     end
     wait_core(100);
     check_counters("after acknowledgments inside send bursts");
+  endtask
+
+  // Acknowledgments while the drain waits on a full loss FIFO (Loss requests section of the interface specification:
+  // an acknowledgment that retires a packet more than 64 core cycles before its timeout prevents its loss request).
+  // With rto 4 and tx_loss_ready low, 88 connections send sequence 0 in one slot: every fourth is left to expire,
+  // the other 66 are sent again two slots later (timeout about eight slots after that) and cumulatively acknowledged
+  // five slots after that, thousands of cycles before their timeouts. The 22 due entries fill the loss FIFO and hold
+  // the drain's decision stages on the entries behind them. The port opens 16 slots after the first send. Exactly
+  // the 22 are reported. The phase opens the loss_ready run, at the reset value of CYCLES_PER_US.
+  task automatic loss_stall_ack();
+    int ticket;
+    real t0;
+    int expired;
+    int acked_reported;
+
+    set_initial_rto(4);
+    model.backlog_ns = 200.0 * core_ns;
+    ready_mode = READY_LOW;
+    wait_until($realtime + slot_ns());
+    t0 = $realtime;
+    for (int c = 0; c < 88; c++) ticket = queue_send(c, 0, 0);
+    wait_ticket(ticket);
+    $display("[%0t] loss_stall_ack: 88 first sends accepted, tx_loss_ready low", $time);
+    wait_until(t0 + 2.0 * slot_ns());
+    for (int c = 0; c < 88; c++) begin
+      if (c % 4 != 0) ticket = queue_send(c, 0, 0);
+    end
+    wait_ticket(ticket);
+    $display("[%0t] loss_stall_ack: 66 sent again", $time);
+    wait_until(t0 + 7.0 * slot_ns());
+    for (int c = 0; c < 88; c++) begin
+      if (c % 4 != 0) queue_ack(c, 1, '0, 0);
+    end
+    wait_acks_sent();
+    $display("[%0t] loss_stall_ack: 66 acknowledged", $time);
+    wait_until(t0 + 16.0 * slot_ns());
+    ready_mode = READY_HIGH;
+    $display("[%0t] loss_stall_ack: tx_loss_ready high", $time);
+    wait_losses(22, 2000.0 * core_ns);
+    wait_core(2000);
+    expired = 0;
+    acked_reported = 0;
+    foreach (loss_log_conn[j]) begin
+      if (loss_log_conn[j] % 4 == 0) expired++;
+      else acked_reported++;
+    end
+    $display("[%0t] loss_stall_ack: %0d of 22 expired packets and %0d of 66 acknowledged packets reported", $time,
+             expired, acked_reported);
+    if (expired != 22) fail($sformatf("%0d of the 22 expired packets reported", expired));
+    if (acked_reported != 0) fail($sformatf("%0d acknowledged packets reported", acked_reported));
+
+    // Retire the 22 and continue every connection from sequence 1
+    for (int c = 0; c < 88; c += 4) queue_ack(c, 1, '0, 0);
+    wait_acks_sent();
+    for (int c = 0; c < 88; c++) sched_next[c] = 1;
   endtask
 
   initial begin

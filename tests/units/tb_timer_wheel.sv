@@ -28,6 +28,11 @@ module tb_timer_wheel;
   logic        recover_ready;
   logic        send_commit_valid;
   logic [11:0] send_commit_location;
+  // This bench models no acknowledgments; the drain's connection reads give liveness
+  logic        ack_wr_en = 1'b0;
+  logic [6:0]  ack_wr_conn = '0;
+  logic [15:0] ack_wr_una = '0;
+  logic [31:0] ack_wr_set = '0;
   logic [6:0]  drain_rd_conn;
   logic [4:0]  drain_rd_slot;
   logic        drain_rd_valid;
