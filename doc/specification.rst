@@ -239,7 +239,10 @@ next queued list, and the lanes alternate, one request per cycle, so a backlog d
 its entries are spread over the slots. A list that is chased with no other list open gives one request every two
 cycles. A list ends at its tail.
 
-For each entry the drain decides from the returned word and the connection state read in its decision stage:
+For each entry the drain decides from the returned word and the connection state read in its decision stage. While
+an entry waits in the decision stages, held by a full loss FIFO or a refused re-insert, every acknowledgment processed
+for its connection acts on it as on the connection's row, so the entry is judged with every acknowledgment processed
+before the cycle in which its deadline is compared with the time:
 
 ============================================================  ====================================================
 Case                                                          Action

@@ -246,8 +246,14 @@ range          CYCLES_PER_US and INITIAL_RTO limits, a write to a read-only regi
                packets, which is taken and acknowledges nothing (seq 700 lies in ring
                slot 28). Every witness packet (and seq 702 after it) is reported once
                with retry 0, and conn 50 stays unlearned.
-loss_ready     64 connections, 20 % drops, tx_loss_ready random (50 %), alternating,          B3
-               150 cycles low and 30 high, and random (25 %).
+loss_ready     First, at CYCLES_PER_US 900 and rto 4 with tx_loss_ready low, 88 connections   B3, Loss requests
+               send once; 22 are left to expire and 66 are sent again two slots later and
+               cumulatively acknowledged five slots after that, about 2,600 core cycles
+               before their timeouts, while the 22 hold the drain behind a full loss FIFO.
+               The port opens 16 slots after the first send: exactly the 22 are reported.
+               Then 64 connections, 20 % drops, tx_loss_ready random (50 %), alternating,
+               150 cycles low and 30 high, random (25 %), and 3,000 cycles low and 200
+               high.
 collisions     Collisions of the interface's table reachable from the ports: a                S5, collisions table
                retransmission at each offset around its entry's drain visit; a send and an
                acknowledgment of that send in the same cycle; for 12 connections on RTT
@@ -371,6 +377,9 @@ reset_core   the tx port is open at E4 in its mid-traffic reset and in 8 of 8 pu
 reset_tx     the tx port is open at E4 in both earlier resets (tx_loss_valid too in the first) and in 12 of 12
              pulses, where E4 of the two 3-cycle pulses is also R1
 ===========  ======================================================================================================
+
+On the design before acknowledgments acted on entries held in the drain's decision stages, loss_ready failed on seeds 1
+to 8: two of the 66 acknowledged packets were reported when the port opened (3 mismatches).
 
 On the design as it stands the sparse bursts give 992 (1 a slot), 988 (2), 982 (3), 992 (5), 994 (9) and 994 (9,
 random order). The burst intervals are timed at the tx port, whose transfers fall on clk_tx edges, so one clk_tx
