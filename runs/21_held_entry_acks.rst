@@ -89,3 +89,64 @@ estimates::
 
 It split 172 clock nets (179 driver copies) and 46 slow nets (173 buffers), resized 767 cells, added 222 hold
 buffers and changed 850 cells and 1,534 nets.
+
+The ECO's route from the kept guides converged to zero violations in 53 min 36 s at 12 threads, with a peak of
+22.8 GB::
+
+    [INFO DRT-0199]   Number of violations = 62379.
+    [INFO DRT-0199]   Number of violations = 925.
+    [INFO DRT-0199]   Number of violations = 17.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 09:39:15, elapsed time = 00:53:36, memory = 19384.34 (MB), peak = 22753.11 (MB)
+
+The GDS stage wrote 6_final.odb, 6_final.gds and 6_final.v, and every stage key (route, eco, gds) was recorded. The
+flow took 4 h 2 min from synthesis to GDS (00:14 to 04:16 on this machine).
+
+The picture shows run 21's final database (``make picture``), with the floorplan of runs 19e and 20.
+
+.. image:: routed_21.png
+
+Sign-off groups on the final database
+-------------------------------------
+
+``signoff run signoff/pompano_rtx.toml --only lock,design,corners,parasitics,slack,clocks,electrical`` on
+6_final.odb (parasitics extracted afresh, one session for each mode and corner), and ``--only rtl`` alone beside it.
+Worst slack of each report (setup.rpt and hold.rpt; the register hold figures exclude the output ports):
+
+========  ======  ============  =====================  =============================
+Mode      Corner  Setup (ps)    Hold, registers (ps)   Output hold (ps)
+========  ======  ============  =====================  =============================
+func      SS      -167.2        -1.7                   met
+func      TT      +74.7         +1.1                   met
+func      FF      +121.5        -16.6                  met
+shift     SS      +670.7        +48.8                  -9.4 (14 of 88 outputs)
+shift     TT      +799.7        +32.0                  -5.1 (11)
+shift     FF      +851.1        -16.6                  -3.4 (11)
+capture   SS      -167.2        -1.7                   met
+capture   TT      +74.7         +1.1                   met
+capture   FF      +121.5        -16.6                  met
+========  ======  ============  =====================  =============================
+
+The command's summary::
+
+    PASS  parasitics   3 of 3 items passed, 1811 s
+    FAIL  electrical   1 of 19 items passed, 1811 s
+    FAIL  slack        48 of 61 items passed, 1814 s
+    PASS  corners      14 of 14 items passed, 1814 s
+    PASS  rtl          7 of 7 items passed, 1583 s
+
+* Setup at SS in func and capture: 113 endpoints, -3.035 ns in all, the worst u_ack_unit.retire_una[1] into the
+  enable of clock gate _159625__part2. The enable is driven by _142779_ (AO21x1), which the ECO's clock-leaf split
+  left with 5 ENA pins of the gate and its copies, 55.3 fF against the cell's 46.1 fF, so the pin sees 641 ps of slew.
+  The tx outputs miss setup by 11.7 ps at SS (5 outputs).
+* Slew: 316 pins over 320 ps at SS, 205 at TT and 212 at FF, the same in every mode; of those at SS, 185 are clock
+  gates' SE pins, 74 their ENA pins, and 39 pins lie on the ECO's copies. Capacitance: 2 pins over at every corner.
+* Hold at FF: 18 scan-in pins, -16.6 ps at u_rtt_unit.rto_rd_conn[0]/SI, in every mode. Hold at SS in func and
+  capture: the input tx_send_data[27], -1.7 ps. Shift: the tx outputs, -9.4 ps at SS.
+* The OCC scan gates' gating checks in shift: setup +2,060.1 ps (u_occ_tx) and +2,213.5 ps (u_occ_core) at SS, hold
+  +40.7 and +105.0 ps at FF.
+* RTL to netlist: equal, 16 of 54,106 compare points resting on 20,000 random cycles, with scan_en and scan_mode 0.
+
+The clocks group was still running when this record was written. The views, gate-level simulation, DRC, LVS, routing,
+antenna, power, ir, crossings, structure, mutants and the rest of the command's checks, the OCC pulse simulation and
+the own checks were not run on run 21.

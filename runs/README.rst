@@ -52,6 +52,8 @@ Run    Stage reached             Commit          WNS (ps)   TNS (ps)     Hold (p
 19e    ECO on estimates, routed  beadc94         not read   -            -30.8      -         0       -
 20     global routing, repaired  e1dfa37         -83.2      -789         -83.8      365       -       -
 20     detailed routing          e1dfa37         -          -            -          -         0       -
+21     global routing, repaired  b397e58         -9.8       -13          -          426       -       -
+21     ECO routed from guides    b397e58         -167.2     -3,035       -16.6      -         0       -
 =====  ========================  ==============  =========  ===========  =========  ========  ======  ============
 
 Records:
@@ -96,3 +98,5 @@ Records:
   path untimed; global and detailed routing, the clock trees per mode at the tree, and the ECO
 * ``ir_grid.rst``: static IR drop on run 08's database with the locked macro powers, where it builds up, and the M8 and
   M9 straps at 10.8 um
+* ``21_held_entry_acks.rst``: the held-entry acknowledgment RTL and the scan_clk fixes from synthesis to GDS, and the
+  sign-off command's timing groups in every mode and corner on its final database

@@ -14,14 +14,15 @@ runs/08_make_signoff.rst): SIGNOFF FAIL, with every miss in signoff/pending.
 Run 21 (runs/21_held_entry_acks.rst) laid out the RTL, constraints and flow of commit b397e58 from synthesis: the
 drain decision that applies processed acknowledgments to the entries it holds behind a full loss FIFO (specification,
 Timer wheel), with the scan_clk paths timed from placement on and the tester's shift waveform (scan_clk 3 ns high,
-scan_en changing 0.1 to 4 ns after its fall). The commits after b397e58 change documents and run records only. The
-sign-off command has not yet run on run 21's database: the rows below that name run 21 come from its flow logs, the
-project's clock-tree check at the tree and an OpenSTA probe of each mode on the routed database before the ECO. The
-routed, extracted timing rows still come from runs 19e and 17e, which laid out earlier RTL.
+scan_en changing 0.1 to 4 ns after its fall). The commits after b397e58 change documents and run records only. On run 21's
+final database the sign-off command has run its timing groups (corners, parasitics, slack, electrical; func, shift
+and capture at SS, TT and FF) and, alone, the RTL-to-netlist check; the routed timing, slew and RTL-to-netlist rows
+below come from those runs, and every miss that they found stands in signoff/pending by its mode and corner. The
+other checks (views, gate-level simulation, DRC, LVS, routing, power and the rest) have not run on it.
 
-![Routed design](runs/routed_19e.png)
+![Routed design](runs/routed_21.png)
 
-The picture shows run 19e's final database without the supply nets: the ring banks in the north and south rows of the
+The picture shows run 21's final database without the supply nets: the ring banks in the north and south rows of the
 east part, the RTT macros in the north-west, the two slot-table macros one above the other at the east end of the
 centre band, and the clk_tx region at the south end of the west edge.
 
@@ -36,14 +37,14 @@ centre band, and the clk_tx region at the south end of the west edge.
 | Global routing overflow | none | 426 tracks, M6 216, M4 148, M2 56 (run 20: 365; run 17: 402; run 08: 582) | run 21 |
 | Setup at SS at global route, after repair | met | -9.8 ps at u_reg_ring.ack_count_q[31], 2 endpoints, TNS -13.2 ps (run 20: -83.2 ps with scan_clk paths untimed in the flow; run 17: -25.1 ps) | run 21 |
 | Hold after the tree | met | +10.0 ps with 5,021 hold buffers, most misses at scan-in pins (run 20: 2,767 with scan_clk paths untimed; run 17: 4,939) | run 21 |
-| Detailed routing violations | none | 0 after the router's own rounds in 1 h 22 min 54 s, 22.3 GB at 8 threads, and the ECO route from the kept guides 0 after 1 h 27 min 29 s, 23.6 GB at 12 threads (run 20); 0 after the router's own rounds, 1 h 18 min, 22.0 GB at 8 threads (run 19; run 17: 2 h 9 min on the earlier machine); the ECO route from the kept guides 0 after 1 h 9 min, 23.2 GB at 12 threads (run 19e); the ECO route from the kept guides 0 after 2 h 19 min, 23.2 GB at 12 threads (run 17e; run 14e: 1 h 35 min at 6 threads; run 08: 61,108 after one round) | runs 19, 19e, 17 and 17e |
-| Setup, routed, extracted | met in every mode and corner | func: -43.3 ps at SS (the send unit's read-connection register into the connection table's send read word), met at TT and FF; tx outputs -17.5 ps at SS (run 14e: -59.7 and -34.1 ps; run 14: -117.0 ps; run 08: -221.4 ps); shift and capture not read | sign-off command's func reports, run 17e |
-| Hold, routed, extracted | met in every mode and corner | func: -21.4 and -30.8 ps at TT and FF, connection-table acked rows; func at SS not read on run 19e (run 17e: -19.1, -30.2 and -40.3 ps at SS, TT and FF; run 14e: met, +0.2 ps at FF; run 08: -232.0 ps); shift and capture not timed on runs 17e and 19e | sign-off command's func reports at TT and FF, run 19e |
+| Detailed routing violations | none | 0 after the router's own rounds in 1 h 10 min 31 s, 22.3 GB at 8 threads, and the ECO route from the kept guides 0 after 53 min 36 s, 22.8 GB at 12 threads (run 21; run 20: 1 h 22 min 54 s and 1 h 27 min 29 s; run 17e: 2 h 19 min for the ECO route; run 08: 61,108 after one round) | run 21 |
+| Setup, routed, extracted | met in every mode and corner | func and capture: -167.2 ps at SS (113 endpoints, TNS -3.04 ns, the ack unit's retire register into the enable of clock gate _159625__part2, whose enable net the ECO's gate copies extended to 55.3 fF), +74.7 ps at TT, +121.5 ps at FF; shift: +670.7, +799.7 and +851.1 ps at SS, TT and FF; tx outputs -11.7 ps at SS in func and capture (run 17e: -43.3 ps and -17.5 ps) | `signoff run --only lock,design,corners,parasitics,slack,clocks,electrical` on run 21's final database (commit b397e58) |
+| Hold, routed, extracted | met in every mode and corner | func and capture: -1.7 ps at SS (the input tx_send_data[27]), +1.1 ps at TT, -16.6 ps at FF (18 scan-in pins, u_rtt_unit.rto_rd_conn[0]/SI); shift: registers +48.8 and +32.0 ps at SS and TT, -16.6 ps at FF (the same scan-in pins); tx outputs in shift -9.4, -5.1 and -3.4 ps at SS, TT and FF; func and capture outputs met (run 19e, func: -21.4 and -30.8 ps at TT and FF) | `signoff run --only lock,design,corners,parasitics,slack,clocks,electrical` on run 21's final database (commit b397e58); register figures from its hold reports |
 | Clock-pin slew | at most 60 ps at TT | not judged on run 17e (run 14e: 96 pins over, worst 137.6 ps; run 08: 709, 310.7 ps) | sign-off groups, run 14e |
-| Slew, capacitance | at most 320 ps; Liberty | func at FF: 147 pins over, 137 of them clock gates' SE and ENA pins, worst 572.9 ps (run 17e: 235 at SS, 148 at TT, 158 at FF, worst 600.1 ps; run 14e: 141 at SS); capacitance met on run 17e | sign-off command's func reports, runs 19e and 17e |
+| Slew, capacitance | at most 320 ps; Liberty | 316 pins over at SS, 205 at TT, 212 at FF, the same in every mode; 185 of those at SS are clock gates' SE pins and 74 their ENA pins, worst _159625__part2/ENA 803.0 ps; capacitance 2 pins over at every corner, worst _142779_/Y 55.3 fF against 46.1 (run 19e: 147 pins at FF) | `signoff run --only lock,design,corners,parasitics,slack,clocks,electrical` on run 21's final database (commit b397e58) |
 | Insertion delay, OCC included | at most 350 ps a domain | Run 21 at the tree, placement estimates at SS (estimates): func 399.4 (clk_core), 194.2 (clk_tx), 316.7 (clk_ring), 106.2 (scan_clk at the OCC control flops); shift (scan_clk) 460.5 at the clk_core registers, 208.2 at clk_tx, 347.5 at clk_ring; capture 399.4 (clk_core), 194.2 (clk_tx), 347.5 (scan_clk at clk_ring). Routed and extracted, func only, run 19e: 453.0 (clk_core), 196.3, 290.1, 97.2 | check-clock-tree, one session a mode on run 21's 4_cts.odb; func only on run 19e's final database |
 | Skew | at most 80 ps a domain | Run 21 at the tree: 56.4 (clk_core, and scan_clk at its registers in shift), 27.9 (clk_tx), 9.3 (clk_ring) in every mode; 44.8 at the OCC flops in func. Run 19e routed, func: 120.4, 28.0, 10.4, 34.7 | as above |
-| RTL to netlist | equal | equal: every register and output matches, 5 of 53,419 points rest on 20,000 random cycles (u_rtt_unit.write_word); run 17's synthesized netlist had 516 registers differing from the loss FIFO's narrowed names, which the ECO stage now renames | rtl check alone, 61 min, 23.5 GB, run 17e |
+| RTL to netlist | equal | equal: 7 of 7 items, 16 of 54,106 compare points rest on 20,000 random cycles (u_rtt_unit.write_word), compared with scan_en = 0 and scan_mode = 0 | rtl check alone on run 21's final netlist, 1,583 s |
 | IR drop | at most 3% a rail | VDD 2.30%, VSS 2.14% on run 08's database with the new grid (estimates) | `make ir-standin`, runs/ir_grid.rst |
 | Gate-level simulation, crossings | pass | gatesim 22 of 22 items (the bench on the synthesized and final netlists), crossings 17 of 17 | sign-off command, run 17e |
 | Routing, DRC, LVS | clean | run 17e: LVS 7 of 7 and DRC 3 of 3 items passed (the deck on 107 of 532 windows), the routing check not finished when this was written; run 14e: routing items clean (0 violations, 0 shorts, 0 opens; the group failed only on run 14's pending row, now removed), DRC (the deck on 107 of 532 windows) and LVS clean (run 14: the router's one M4 short; run 08: 45,746 routing violations, 3,651 DRC markers, 2,511 shorts) | sign-off command, runs 17e and 14e |
@@ -72,27 +73,26 @@ the integration notes (doc/integration.rst); the OCC pulse simulation in zero de
 
 Open (each with its figure in signoff/pending):
 
-* The sign-off command has not run on run 21, the only layout of this commit's RTL, constraints and flow. Its checks
-  (the views and their read-back, the RTL-to-netlist check alone, the mutant check, then every other check with
-  `--record`) take about 5 hours on this machine after the flow's 4 h 40 min. `make signoff` has not run from a clean
-  checkout since run 08, and runs/signoff.csv still holds run 07's figures.
-* Shift and capture hold have not been timed by the sign-off command on any layout since run 14e, so the pending
-  list has no shift or capture hold row and a miss there fails the command. On run 21's routed database before its
-  ECO, an OpenSTA probe of each mode read -33.2 ps of hold at FF in func, shift and capture alike, at the connection
-  table's scan-in pins; the ECO's hold repair ended at +0.1 ps at FF on placement estimates for its changed nets.
-* The scan-enable tree and the OCC scan gates in shift: on run 21 before its ECO the probe read shift setup met at SS
-  (+615.0 ps; run 20: -1,118.5 ps with the scan_clk paths untimed) and the two scan gates' gating checks met at SS by
-  40.2 and 105.4 ps. The sign-off command has not judged them.
+* The sign-off command has run only its timing groups and the RTL-to-netlist check on run 21, the only layout of
+  this commit's RTL, constraints and flow. Its other checks (the views and their read-back, the mutant check, gate-level
+  simulation, DRC, LVS, routing, power and the rest with `--record`) take about 4 hours more on this machine.
+  `make signoff` has not run from a clean checkout since run 08, and runs/signoff.csv still holds run 07's figures.
+* Setup misses by 167.2 ps at SS in func and capture (113 endpoints) at clock gates' enables, and slew is over 320 ps
+  at 316 pins at SS in every mode: the ECO copies clock gates to split their clock leaves after its slow-net split,
+  and each copy takes the gate's enable and scan-enable nets with it (_142779_ drives 5 ENA pins at 55.3 fF). The next
+  ECO must split or size those nets after the copies.
+* Hold misses by 16.6 ps at FF in every mode at 18 scan-in pins, by 1.7 ps at SS in func and capture at the input
+  tx_send_data[27], and the tx outputs miss hold in shift by 9.4, 5.1 and 3.4 ps at SS, TT and FF. Shift register
+  hold is met at SS and TT, and func and capture hold at TT.
+* The tx outputs miss setup by 11.7 ps at SS in func and capture: the port flops share the clk_tx latency of about
+  194 ps against the 163 ps that the output budget leaves.
+* The scan-enable tree and the OCC scan gates in shift: shift setup is met at every corner on run 21 (+670.7 ps at SS;
+  run 20: -1,118.5 ps with the scan_clk paths untimed), and the two scan gates' gating setup checks are met by
+  2,060.1 and 2,213.5 ps at SS and their hold checks by 40.7 and 105.0 ps at FF (u_occ_tx and u_occ_core). The scan-enable pins' slew is part of the slew miss above.
 * clk_core insertion is over 350 ps in every mode: on run 21's tree 399.4 ps in func and capture and 460.5 ps for
   scan_clk at the clk_core registers in shift (placement estimates), 453.0 ps in func after routing on run 19e.
   clk_core skew was 56.4 ps on run 21's tree and 120.4 ps routed on run 19e. The design review of the plan
   (doc/design_review.rst, R1 to R5) lists what the plan has not closed.
-* The routed timing rows and pending rows come from runs 19e and 17e (earlier RTL, func only): hold misses by 21.4
-  and 30.8 ps at TT and FF, setup by 43.3 ps at SS and the tx outputs by 17.5 ps, because the port flops share the
-  clk_tx latency of about 196 ps against the 163 ps that the output budget leaves. Run 21's ECO ended at +6.9 ps of
-  setup at SS on estimates.
-* Slew is over 320 ps at 147 pins at FF in func on run 19e, 137 of them clock gates' SE and ENA pins; run 21's ECO
-  left 9 slew violations on estimates.
 * Global routing overflows by 426 tracks on run 21 (runs/congestion_21.png), over the connection table; detailed
   routing absorbs it.
 * The power and ir checks stop on the locked limits' zero macro powers (a 'tool:' row); `make ir-standin` runs them
