@@ -147,6 +147,26 @@ The command's summary::
   +40.7 and +105.0 ps at FF.
 * RTL to netlist: equal, 16 of 54,106 compare points resting on 20,000 random cycles, with scan_en and scan_mode 0.
 
+check-clock-tree on 6_final.odb with its SPEF, one session a mode, SS:
+
+========  ==============================  =========  ========
+Mode      Group                           Insertion  Skew
+========  ==============================  =========  ========
+func      clk_core                        436.6 ps   104.2 ps
+func      clk_tx                          200.1 ps   33.5 ps
+func      clk_ring                        287.3 ps   9.0 ps
+func      scan_clk at the OCC flops       97.1 ps    34.6 ps
+shift     scan_clk at clk_core registers  489.0 ps   104.2 ps
+shift     scan_clk at clk_tx registers    216.4 ps   33.5 ps
+shift     scan_clk at clk_ring registers  312.9 ps   9.0 ps
+capture   clk_core                        436.6 ps   104.2 ps
+capture   clk_tx                          200.1 ps   33.5 ps
+capture   scan_clk at clk_ring registers  312.9 ps   9.0 ps
+========  ==============================  =========  ========
+
+Routing and the ECO's clock-leaf splits added 37.2 ps of clk_core insertion and 47.8 ps of skew to the tree's
+estimates, as on run 17e.
+
 The clocks group was still running when this record was written. The views, gate-level simulation, DRC, LVS, routing,
 antenna, power, ir, crossings, structure, mutants and the rest of the command's checks, the OCC pulse simulation and
 the own checks were not run on run 21.

@@ -42,8 +42,8 @@ centre band, and the clk_tx region at the south end of the west edge.
 | Hold, routed, extracted | met in every mode and corner | func and capture: -1.7 ps at SS (the input tx_send_data[27]), +1.1 ps at TT, -16.6 ps at FF (18 scan-in pins, u_rtt_unit.rto_rd_conn[0]/SI); shift: registers +48.8 and +32.0 ps at SS and TT, -16.6 ps at FF (the same scan-in pins); tx outputs in shift -9.4, -5.1 and -3.4 ps at SS, TT and FF; func and capture outputs met (run 19e, func: -21.4 and -30.8 ps at TT and FF) | `signoff run --only lock,design,corners,parasitics,slack,clocks,electrical` on run 21's final database (commit b397e58); register figures from its hold reports |
 | Clock-pin slew | at most 60 ps at TT | not judged on run 17e (run 14e: 96 pins over, worst 137.6 ps; run 08: 709, 310.7 ps) | sign-off groups, run 14e |
 | Slew, capacitance | at most 320 ps; Liberty | 316 pins over at SS, 205 at TT, 212 at FF, the same in every mode; 185 of those at SS are clock gates' SE pins and 74 their ENA pins, worst _159625__part2/ENA 803.0 ps; capacitance 2 pins over at every corner, worst _142779_/Y 55.3 fF against 46.1 (run 19e: 147 pins at FF) | `signoff run --only lock,design,corners,parasitics,slack,clocks,electrical` on run 21's final database (commit b397e58) |
-| Insertion delay, OCC included | at most 350 ps a domain | Run 21 at the tree, placement estimates at SS (estimates): func 399.4 (clk_core), 194.2 (clk_tx), 316.7 (clk_ring), 106.2 (scan_clk at the OCC control flops); shift (scan_clk) 460.5 at the clk_core registers, 208.2 at clk_tx, 347.5 at clk_ring; capture 399.4 (clk_core), 194.2 (clk_tx), 347.5 (scan_clk at clk_ring). Routed and extracted, func only, run 19e: 453.0 (clk_core), 196.3, 290.1, 97.2 | check-clock-tree, one session a mode on run 21's 4_cts.odb; func only on run 19e's final database |
-| Skew | at most 80 ps a domain | Run 21 at the tree: 56.4 (clk_core, and scan_clk at its registers in shift), 27.9 (clk_tx), 9.3 (clk_ring) in every mode; 44.8 at the OCC flops in func. Run 19e routed, func: 120.4, 28.0, 10.4, 34.7 | as above |
+| Insertion delay, OCC included | at most 350 ps a domain | Run 21's final database, extracted, SS: func 436.6 (clk_core), 200.1 (clk_tx), 287.3 (clk_ring), 97.1 (scan_clk at the OCC control flops); shift (scan_clk) 489.0 at the clk_core registers, 216.4 at clk_tx, 312.9 at clk_ring; capture 436.6 (clk_core), 200.1 (clk_tx), 312.9 (scan_clk at clk_ring). At its tree (placement estimates): 399.4 for clk_core in func, 460.5 for scan_clk at the clk_core registers in shift (run 19e, func: 453.0) | check-clock-tree, one session a mode on run 21's 6_final.odb with its SPEF, and on its 4_cts.odb |
+| Skew | at most 80 ps a domain | Run 21's final database: 104.2 (clk_core, and scan_clk at its registers in shift), 33.5 (clk_tx), 9.0 (clk_ring) in every mode; 34.6 at the OCC flops in func. At its tree: 56.4, 27.9, 9.3 (run 19e, func: 120.4 for clk_core) | as above |
 | RTL to netlist | equal | equal: 7 of 7 items, 16 of 54,106 compare points rest on 20,000 random cycles (u_rtt_unit.write_word), compared with scan_en = 0 and scan_mode = 0 | rtl check alone on run 21's final netlist, 1,583 s |
 | IR drop | at most 3% a rail | VDD 2.30%, VSS 2.14% on run 08's database with the new grid (estimates) | `make ir-standin`, runs/ir_grid.rst |
 | Gate-level simulation, crossings | pass | gatesim 22 of 22 items (the bench on the synthesized and final netlists), crossings 17 of 17 | sign-off command, run 17e |
@@ -89,9 +89,9 @@ Open (each with its figure in signoff/pending):
 * The scan-enable tree and the OCC scan gates in shift: shift setup is met at every corner on run 21 (+670.7 ps at SS;
   run 20: -1,118.5 ps with the scan_clk paths untimed), and the two scan gates' gating setup checks are met by
   2,060.1 and 2,213.5 ps at SS and their hold checks by 40.7 and 105.0 ps at FF (u_occ_tx and u_occ_core). The scan-enable pins' slew is part of the slew miss above.
-* clk_core insertion is over 350 ps in every mode: on run 21's tree 399.4 ps in func and capture and 460.5 ps for
-  scan_clk at the clk_core registers in shift (placement estimates), 453.0 ps in func after routing on run 19e.
-  clk_core skew was 56.4 ps on run 21's tree and 120.4 ps routed on run 19e. The design review of the plan
+* clk_core insertion is over 350 ps in every mode, and its skew over 80 ps: on run 21's final database 436.6 / 104.2 ps
+  in func and capture and 489.0 / 104.2 ps for scan_clk at the clk_core registers in shift (extracted, SS); on its
+  tree 399.4 / 56.4 ps, so routing and the ECO's leaf splits added 37 ps of insertion and 48 ps of skew. The design review of the plan
   (doc/design_review.rst, R1 to R5) lists what the plan has not closed.
 * Global routing overflows by 426 tracks on run 21 (runs/congestion_21.png), over the connection table; detailed
   routing absorbs it.
