@@ -167,6 +167,13 @@ capture   scan_clk at clk_ring registers  312.9 ps   9.0 ps
 Routing and the ECO's clock-leaf splits added 37.2 ps of clk_core insertion and 47.8 ps of skew to the tree's
 estimates, as on run 17e.
 
-The clocks group was still running when this record was written. The views, gate-level simulation, DRC, LVS, routing,
+The clocks group took 3,869 s: 24 of 27 items passed, and clock-pin slew at TT is over 60 ps at 5 pins in every mode,
+worst 112.2 ps at u_occ_core.scan_select_q/CLK, an OCC control flop::
+
+    OPEN  clocks       24 of 27 items passed, 3869 s
+    SIGNOFF FAIL pompano_rtx (not signed off): 4 passed; failed: slack, electrical; open: clocks
+
+slack and electrical failed against the pending list of commit 1f83b67, whose rows named the older runs' figures;
+their rows now name run 21's. The views, gate-level simulation, DRC, LVS, routing,
 antenna, power, ir, crossings, structure, mutants and the rest of the command's checks, the OCC pulse simulation and
 the own checks were not run on run 21.

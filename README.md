@@ -40,7 +40,7 @@ centre band, and the clk_tx region at the south end of the west edge.
 | Detailed routing violations | none | 0 after the router's own rounds in 1 h 10 min 31 s, 22.3 GB at 8 threads, and the ECO route from the kept guides 0 after 53 min 36 s, 22.8 GB at 12 threads (run 21; run 20: 1 h 22 min 54 s and 1 h 27 min 29 s; run 17e: 2 h 19 min for the ECO route; run 08: 61,108 after one round) | run 21 |
 | Setup, routed, extracted | met in every mode and corner | func and capture: -167.2 ps at SS (113 endpoints, TNS -3.04 ns, the ack unit's retire register into the enable of clock gate _159625__part2, whose enable net the ECO's gate copies extended to 55.3 fF), +74.7 ps at TT, +121.5 ps at FF; shift: +670.7, +799.7 and +851.1 ps at SS, TT and FF; tx outputs -11.7 ps at SS in func and capture (run 17e: -43.3 ps and -17.5 ps) | `signoff run --only lock,design,corners,parasitics,slack,clocks,electrical` on run 21's final database (commit b397e58) |
 | Hold, routed, extracted | met in every mode and corner | func and capture: -1.7 ps at SS (the input tx_send_data[27]), +1.1 ps at TT, -16.6 ps at FF (18 scan-in pins, u_rtt_unit.rto_rd_conn[0]/SI); shift: registers +48.8 and +32.0 ps at SS and TT, -16.6 ps at FF (the same scan-in pins); tx outputs in shift -9.4, -5.1 and -3.4 ps at SS, TT and FF; func and capture outputs met (run 19e, func: -21.4 and -30.8 ps at TT and FF) | `signoff run --only lock,design,corners,parasitics,slack,clocks,electrical` on run 21's final database (commit b397e58); register figures from its hold reports |
-| Clock-pin slew | at most 60 ps at TT | not judged on run 21: its clocks group had not finished when this commit was made (run 14e: 96 pins over, worst 137.6 ps; run 08: 709, 310.7 ps) | sign-off groups, run 14e |
+| Clock-pin slew | at most 60 ps at TT | 5 pins over in every mode, worst 112.2 ps at u_occ_core.scan_select_q (an OCC control flop); the clocks group otherwise passed, 24 of 27 items (run 14e: 96 pins over, worst 137.6 ps) | sign-off command's clocks group on run 21's final database |
 | Slew, capacitance | at most 320 ps; Liberty | 316 pins over at SS, 205 at TT, 212 at FF, the same in every mode; 185 of those at SS are clock gates' SE pins and 74 their ENA pins, worst _159625__part2/ENA 803.0 ps; capacitance 2 pins over at every corner, worst _142779_/Y 55.3 fF against 46.1 (run 19e: 147 pins at FF) | `signoff run --only lock,design,corners,parasitics,slack,clocks,electrical` on run 21's final database (commit b397e58) |
 | Insertion delay, OCC included | at most 350 ps a domain | Run 21's final database, extracted, SS: func 436.6 (clk_core), 200.1 (clk_tx), 287.3 (clk_ring), 97.1 (scan_clk at the OCC control flops); shift (scan_clk) 489.0 at the clk_core registers, 216.4 at clk_tx, 312.9 at clk_ring; capture 436.6 (clk_core), 200.1 (clk_tx), 312.9 (scan_clk at clk_ring). At its tree (placement estimates): 399.4 for clk_core in func, 460.5 for scan_clk at the clk_core registers in shift (run 19e, func: 453.0) | check-clock-tree, one session a mode on run 21's 6_final.odb with its SPEF, and on its 4_cts.odb |
 | Skew | at most 80 ps a domain | Run 21's final database: 104.2 (clk_core, and scan_clk at its registers in shift), 33.5 (clk_tx), 9.0 (clk_ring) in every mode; 34.6 at the OCC flops in func. At its tree: 56.4, 27.9, 9.3 (run 19e, func: 120.4 for clk_core) | as above |
