@@ -15,7 +15,7 @@ Run 21 (runs/21_held_entry_acks.rst) laid out the RTL, constraints and flow of c
 drain decision that applies processed acknowledgments to the entries it holds behind a full loss FIFO (specification,
 Timer wheel), with the scan_clk paths timed from placement on and the tester's shift waveform (scan_clk 3 ns high,
 scan_en changing 0.1 to 4 ns after its fall). The commits after b397e58 change documents and run records only. On run 21's
-final database the sign-off command has run its timing groups (corners, parasitics, slack, electrical; func, shift
+final database the sign-off command has run its timing groups (corners, parasitics, slack, clocks, electrical; func, shift
 and capture at SS, TT and FF) and, alone, the RTL-to-netlist check; the routed timing, slew and RTL-to-netlist rows
 below come from those runs, and every miss that they found stands in signoff/pending by its mode and corner. The
 other checks (views, gate-level simulation, DRC, LVS, routing, power and the rest) have not run on it.
