@@ -101,10 +101,8 @@ Open (each with its figure in signoff/pending):
   the synthesized OCC with the 3 ns waveform, and was not run on a final netlist of this RTL.
 * The hand-off views, the integration notes' figures and the OCC pulse figures still come from runs 17e and 14e.
 
-The CI (`.ci/run`, `make -j 2 ci`) last passed as a whole on a clean clone of commit f1ddda6 in 1,508 s. For commit
-1f83b67, whose RTL and bench this commit keeps, its layout part (`make ci-layout`: the flow through global placement,
-its checks and `signoff --early`) passed on a clean clone with an empty HOME, and its function part (`make function`
-and `make mutant-proofs`) passed on the main checkout.
+The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit 2c624fc with an empty HOME in 1,515 s; the
+commit after it changes this paragraph only.
 
 ## Running it
 
