@@ -241,8 +241,10 @@ cycles. A list ends at its tail.
 
 For each entry the drain decides from the returned word and the connection state read in its decision stage. While
 an entry waits in the decision stages, held by a full loss FIFO or a refused re-insert, every acknowledgment processed
-for its connection acts on it as on the connection's row, so the entry is judged with every acknowledgment processed
-before the cycle in which its deadline is compared with the time:
+for its connection acts on it as on the connection's row: its una and acked word, and the rto that the rtt_unit
+writes from its RTT sample. The entry is so judged with every acknowledgment and every rto write of an RTT sample
+processed before the cycle in which its deadline is compared with the time. The drain's own doubling of rto at an
+expiry does not act on entries already in the stages (the last row below):
 
 ============================================================  ====================================================
 Case                                                          Action

@@ -251,6 +251,12 @@ loss_ready     First, at CYCLES_PER_US 900 and rto 4 with tx_loss_ready low, 88 
                cumulatively acknowledged five slots after that, about 2,600 core cycles
                before their timeouts, while the 22 hold the drain behind a full loss FIFO.
                The port opens 16 slots after the first send: exactly the 22 are reported.
+               Then, on the 66 with no RTT sample yet, the same stall with sequence 1: 22
+               are left to expire; the other 44 send sequence 1 again and then sequence 2,
+               and five slots later sequence 2 alone is acknowledged selectively, whose
+               first sample sets rto to 15 while two of them wait in the held decision
+               stages. The port opens 16 slots after the first send: exactly the 22 are
+               reported, since the 44 time out 30 slots after their second send.
                Then 64 connections, 20 % drops, tx_loss_ready random (50 %), alternating,
                150 cycles low and 30 high, random (25 %), and 3,000 cycles low and 200
                high.

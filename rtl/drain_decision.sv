@@ -22,6 +22,10 @@ module drain_decision
   input  logic [15:0] ack_wr_una,
   input  logic [31:0] ack_wr_set,
 
+  input  logic        rto_wr_en,
+  input  logic [6:0]  rto_wr_conn,
+  input  logic [10:0] rto_wr_rto,
+
   output logic [6:0]  drain_rd_conn,
   output logic [4:0]  drain_rd_slot,
   input  logic        drain_rd_valid,
@@ -83,7 +87,9 @@ module drain_decision
   logic        judge_touched;
   logic        judge_live;
   logic [15:0] judge_una;
+  logic [20:0] judge_time;
   logic [20:0] judge_deadline;
+  logic [20:0] judge_deadline_kept;
 
   logic        decide_valid;
   logic [11:0] decide_location;
@@ -99,7 +105,6 @@ module drain_decision
   logic        pop;
   logic [15:0] state_sequence;
   logic        state_outstanding;
-  logic [17:0] state_shifted;
   logic [10:0] state_timeout;
   logic [20:0] judge_elapsed;
   logic [20:0] judge_offset;
@@ -117,6 +122,15 @@ module drain_decision
   logic        state_retired_now;
   logic [15:0] judge_sequence;
   logic        judge_retired_now;
+  logic        seen_rto_valid;
+  logic [6:0]  seen_rto_conn;
+  logic [10:0] seen_rto;
+  logic        state_rto_hit;
+  logic [10:0] state_rto_now;
+  logic [20:0] state_deadline_kept;
+  logic [20:0] judge_deadline_kept_next;
+  logic        judge_rto_hit;
+  logic [20:0] judge_deadline_now;
 
   // A processed acknowledgment of the entry's connection retires the entry when
   // it moves the cumulative point past its sequence, counted from the una that
@@ -126,6 +140,13 @@ module drain_decision
                                        input logic [15:0] seq_number, input logic [15:0] una_old);
     ack_retires = valid && conn == location_conn(location)
                && ((seq_number - una_old) < (una_new - una_old) || set[location_seq_low(location)]);
+  endfunction
+
+  // Timeout in 1 us slots of a packet sent retry + 1 times: rto << retry, at most RTO_MAX
+  function automatic logic [10:0] backed_off(input logic [10:0] rto, input logic [2:0] retry);
+    logic [17:0] shifted;
+    shifted = {7'd0, rto} << retry;
+    backed_off = (|shifted[17:11]) ? 11'(RTO_MAX) : shifted[10:0];
   endfunction
 
   function automatic logic commit_hit(input logic valid, input logic [11:0] commit, input logic [11:0] location);
@@ -233,6 +254,21 @@ module drain_decision
     seen_set <= ack_wr_set;
   end
 
+  // Keep each rto write of an RTT sample for one cycle in the same way. A kept
+  // write replaces the rto of an entry of its connection in the state stage,
+  // and the deadline of one in the judge stage. The judge stage's deadline under
+  // the written rto is formed as the write is kept, so the kept write only
+  // selects it in the cycle of the compare.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seen_rto_valid <= 1'b0;
+    end else begin
+      seen_rto_valid <= rto_wr_en;
+    end
+    seen_rto_conn <= rto_wr_conn;
+    seen_rto <= rto_wr_rto;
+  end
+
   // Register the connection state
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -251,6 +287,7 @@ module drain_decision
     end else begin
       state_touched <= state_touched || commit_hit(send_commit_valid, send_commit_location, state_location);
       state_retired <= state_retired_now;
+      state_rto <= state_rto_now;
     end
   end
 
@@ -261,8 +298,13 @@ module drain_decision
   // Judge liveness and form the deadline from the backed-off timeout
   assign state_sequence = {state_seq_hi, location_seq_low(state_location)};
   assign state_outstanding = (state_sequence - state_una) < (state_next_seq - state_una);
-  assign state_shifted = {7'd0, state_rto} << state_retry;
-  assign state_timeout = (|state_shifted[17:11]) ? 11'(RTO_MAX) : state_shifted[10:0];
+  assign state_rto_hit = seen_rto_valid && seen_rto_conn == location_conn(state_location);
+  assign state_rto_now = state_rto_hit ? seen_rto : state_rto;
+  assign state_timeout = backed_off(state_rto_now, state_retry);
+
+  // Deadlines under this cycle's rto write, for the entry in the judge stage next cycle
+  assign state_deadline_kept = state_time + {6'd0, backed_off(rto_wr_rto, state_retry), 4'd0};
+  assign judge_deadline_kept_next = judge_time + {6'd0, backed_off(rto_wr_rto, judge_retry), 4'd0};
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -273,20 +315,26 @@ module drain_decision
       judge_touched <= state_touched || commit_hit(send_commit_valid, send_commit_location, state_location);
       judge_live <= state_conn_valid && state_outstanding && !state_acked && !state_retired_now;
       judge_una <= state_una;
+      judge_time <= state_time;
       judge_deadline <= state_time + {6'd0, state_timeout, 4'd0};
+      judge_deadline_kept <= state_deadline_kept;
     end else begin
       judge_touched <= judge_touched || commit_hit(send_commit_valid, send_commit_location, judge_location);
       judge_live <= judge_live && !judge_retired_now;
+      judge_deadline <= judge_deadline_now;
+      judge_deadline_kept <= judge_deadline_kept_next;
     end
   end
 
   assign judge_sequence = {judge_seq_hi, location_seq_low(judge_location)};
   assign judge_retired_now = ack_retires(seen_valid, seen_conn, seen_una, seen_set, judge_location, judge_sequence,
                                          judge_una);
+  assign judge_rto_hit = seen_rto_valid && seen_rto_conn == location_conn(judge_location);
+  assign judge_deadline_now = judge_rto_hit ? judge_deadline_kept : judge_deadline;
 
   // Compare the deadline with the time of entry to the commit stage, and find its slot
-  assign judge_elapsed = now_ticks - judge_deadline;
-  assign judge_offset = judge_deadline - {now_ticks[20:4], 4'd0};
+  assign judge_elapsed = now_ticks - judge_deadline_now;
+  assign judge_offset = judge_deadline_now - {now_ticks[20:4], 4'd0};
   assign judge_beyond = (|judge_offset[20:12]) || ((&judge_offset[11:4]) && (|judge_offset[3:0]));
   assign judge_target = judge_beyond ? now_slot + 8'd255 : now_slot + judge_offset[11:4] + {7'd0, |judge_offset[3:0]};
 

@@ -2649,6 +2649,7 @@ module pompano_rtx_tb;
     watchdog_us = 250.0;
     start_run();
     loss_stall_ack();
+    loss_stall_sample();
     set_cycles_per_us(32);
     set_initial_rto(4);
     model.backlog_ns = 400.0 * core_ns;
@@ -3235,6 +3236,79 @@ module pompano_rtx_tb;
     for (int c = 0; c < 88; c += 4) queue_ack(c, 1, '0, 0);
     wait_acks_sent();
     for (int c = 0; c < 88; c++) sched_next[c] = 1;
+  endtask
+
+  // RTT samples while the drain waits on a full loss FIFO (Loss requests section of the interface specification: the
+  // timeout uses the connection's rto at the time of the check; Acknowledgments section of the specification: the
+  // first sample replaces rto while backoff is set). Follows loss_stall_ack, on its 66 connections that have no sample
+  // yet (rto 4, backoff set). With tx_loss_ready low, each sends sequence 1 in one slot, and the 22 with conn % 4 == 2
+  // are left to expire. Two slots later the other 44 send sequence 1 again (retry 1, timeout eight slots after this
+  // send at rto 4) and then sequence 2. Five slots after that, one acknowledgment each with cumulative point 1 and
+  // selective bit 0 set acknowledges sequence 2 alone: it was sent once, so it gives the pair's first sample (R about
+  // 80 ticks) and rto becomes 15, which moves the timeout of sequence 1 to 480 ticks after its second send, about 30
+  // slots later. The 22 due entries fill the loss FIFO and hold the drain's decision stages on the entries behind
+  // them. The port opens 16 slots after the first send, and exactly the 22 are reported.
+  task automatic loss_stall_sample();
+    int ticket;
+    real t0;
+    int first_loss;
+    longint first_taken;
+    int expired;
+    int early;
+
+    ready_mode = READY_LOW;
+    wait_until($realtime + slot_ns());
+    t0 = $realtime;
+    first_loss = loss_log_conn.size();
+    first_taken = losses_taken;
+    for (int c = 0; c < 88; c++) begin
+      if (c % 4 != 0) ticket = queue_send(c, 1, 0);
+    end
+    wait_ticket(ticket);
+    $display("[%0t] loss_stall_sample: 66 sends of sequence 1 accepted, tx_loss_ready low", $time);
+    wait_until(t0 + 2.0 * slot_ns());
+    for (int c = 0; c < 88; c++) begin
+      if (c % 2 == 1) begin
+        ticket = queue_send(c, 1, 0);
+        ticket = queue_send(c, 2, 0);
+      end
+    end
+    wait_ticket(ticket);
+    $display("[%0t] loss_stall_sample: 44 sent sequence 1 again and sequence 2", $time);
+    wait_until(t0 + 7.0 * slot_ns());
+    for (int c = 0; c < 88; c++) begin
+      if (c % 2 == 1) queue_ack(c, 1, 32'h1, 0);
+    end
+    wait_acks_sent();
+    $display("[%0t] loss_stall_sample: sequence 2 of the 44 acknowledged selectively", $time);
+    wait_until(t0 + 16.0 * slot_ns());
+    ready_mode = READY_HIGH;
+    $display("[%0t] loss_stall_sample: tx_loss_ready high", $time);
+    wait_losses(first_taken + 22, 2000.0 * core_ns);
+    wait_core(2000);
+    expired = 0;
+    early = 0;
+    for (int j = first_loss; j < loss_log_conn.size(); j++) begin
+      if (loss_log_conn[j] % 4 == 2 && loss_log_seq[j] == 1) expired++;
+      else begin
+        early++;
+        $display("[%0t] loss_stall_sample: conn %0d sequence %0d reported", $time, loss_log_conn[j], loss_log_seq[j]);
+      end
+    end
+    $display("[%0t] loss_stall_sample: %0d of 22 expired packets and %0d other packets reported", $time, expired, early);
+    if (expired != 22) fail($sformatf("%0d of the 22 expired packets reported", expired));
+    if (early != 0) fail($sformatf("%0d packets reported before their timeout under the sampled rto", early));
+
+    // Retire what is outstanding and continue: the 22 from sequence 2, the 44 from sequence 3
+    for (int c = 0; c < 88; c++) begin
+      if (c % 4 == 2) queue_ack(c, 2, '0, 0);
+      else if (c % 2 == 1) queue_ack(c, 3, '0, 0);
+    end
+    wait_acks_sent();
+    for (int c = 0; c < 88; c++) begin
+      if (c % 4 == 2) sched_next[c] = 2;
+      else if (c % 2 == 1) sched_next[c] = 3;
+    end
   endtask
 
   initial begin

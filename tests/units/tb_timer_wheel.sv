@@ -28,11 +28,14 @@ module tb_timer_wheel;
   logic        recover_ready;
   logic        send_commit_valid;
   logic [11:0] send_commit_location;
-  // This bench models no acknowledgments; the drain's connection reads give liveness
+  // This bench models no acknowledgments or RTT samples; the drain's connection reads give liveness and rto
   logic        ack_wr_en = 1'b0;
   logic [6:0]  ack_wr_conn = '0;
   logic [15:0] ack_wr_una = '0;
   logic [31:0] ack_wr_set = '0;
+  logic        rto_wr_en = 1'b0;
+  logic [6:0]  rto_wr_conn = '0;
+  logic [10:0] rto_wr_rto = '0;
   logic [6:0]  drain_rd_conn;
   logic [4:0]  drain_rd_slot;
   logic        drain_rd_valid;
