@@ -367,33 +367,11 @@ What is not checked
 Open failures
 -------------
 
-No run fails on the design as it stands, on seeds 1 to 8 (each run with ``+seed=N``). On the design before the drain
-and reset changes, the new checks of drain, drain_lap, reset_core and reset_tx failed on seed 1:
-
-===========  ======================================================================================================
-Run          Failure on the earlier design
-===========  ======================================================================================================
-drain        drain interval 2,977 (1 a slot), 1,483 (2), 1,333 (3), 1,205 (5), 1,067 (9) and 1,056 (9, random
-             order); the tx port is open at E4 of its core reset
-drain_lap    after the stall, 12 of 64 reports after the limit of 878 cycles; without a stall, 721 of 3,072 after
-             the limit of 3,272 cycles, the last 4,511 cycles (281.9 slots) after the latest due time; the tx port
-             is open at E4 of its core reset
-reset_core   the tx port is open at E4 in its mid-traffic reset and in 8 of 8 pulses, with tx_loss_valid high
-             there in the four with loss requests waiting
-reset_tx     the tx port is open at E4 in both earlier resets (tx_loss_valid too in the first) and in 12 of 12
-             pulses, where E4 of the two 3-cycle pulses is also R1
-===========  ======================================================================================================
-
-On the design before acknowledgments acted on entries held in the drain's decision stages, loss_ready failed on seeds 1
-to 8: two of the 66 acknowledged packets were reported when the port opened (3 mismatches).
+No run fails on the design as it stands, on seeds 1 to 8 (each run with ``+seed=N``).
 
 On the design as it stands the sparse bursts give 992 (1 a slot), 988 (2), 982 (3), 992 (5), 994 (9) and 994 (9,
 random order). The burst intervals are timed at the tx port, whose transfers fall on clk_tx edges, so one clk_tx
 period is taken off each span. A single lost core cycle in a span still reads above 1,000.
-
-The reset_tx run failed on every seed before the recovery sweep was changed to take each pending connection as the
-acknowledgment port's walking address reaches it: the sweep had waited a full walk for each connection in turn, so
-its repeats came one or two wheel slots apart and, under traffic, some never came before the end of the run.
 
 Coverage
 --------
