@@ -19,11 +19,10 @@ top_supply_layer = "M9"
 # Macro power for IR analysis, at full activity: 3 mW per 256x64 or 128x64 macro, 2 mW per 256x32 macro.
 # The power check adds macro_mw to what each macro's Liberty view already gives. At 900 MHz the views' clock pins
 # alone give 2.42 mW per clock pin (1.345 pJ per edge) and 0.13 mW of leakage, so a 256x64 bank needs 0.5 mW more to
-# reach 3 mW. The 128x64 (two clock pins, 4.97 mW) and the 256x32 (2.55 mW) are above their figures without any.
+# reach 3 mW. The 128x64 (two clock pins, 4.97 mW) and the 256x32 (2.55 mW) are above their figures without any, so
+# they have no entry, because the check takes no entry of zero.
 [power]
 macro_mw.fakeram_256x64 = 0.5
-macro_mw.fakeregfile_128x64 = 0.0
-macro_mw.fakeram7_256x32 = 0.0
 
 # Clocks by mode
 [[timing.clock]]
