@@ -75,22 +75,8 @@ signoff: views
 	  -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --only $(SIGNOFF_REST) --record --out build/signoff/full \
 	  -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) ir-standin || status=1; \
 	$(MAKE) -k own-checks ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	exit $$status
-
-# Stand-in for the power and ir checks, which stop on the locked limits' zero macro powers (signoff/pending). The
-# configuration is the project's with those entries left out, since adding 0 mW and adding nothing are the same.
-IR_STANDIN = build/signoff/ir_standin_config
-
-.PHONY: ir-standin
-ir-standin:
-	mkdir -p $(IR_STANDIN)
-	grep -v '^macro_mw\.[a-z0-9_]* = 0\.0$$' signoff/pompano_rtx.limits.toml > $(IR_STANDIN)/limits.toml
-	sed 's|^include = .*|include = "$(IR_STANDIN)/limits.toml"\nname = "pompano_rtx"|' $(SIGNOFF_CONFIG) \
-	  > $(IR_STANDIN)/pompano_rtx.toml
-	signoff run $(IR_STANDIN)/pompano_rtx.toml -D variant=$(FLOW_VARIANT) --only power,ir --out build/signoff/ir_standin \
-	  -j $(SIGNOFF_JOBS)
 
 clean:
 	rm -rf build/flow build/signoff

@@ -115,8 +115,7 @@ commit after it changes this paragraph only.
 | `make eco` (`eco-repair`, `eco-route`) | the ECO stage alone on a routed database: repairs on the extracted wires, then a route of every signal net from the kept guides |
 | `make record-stage-key STAGE=route` | records the key of a stage whose results were made from the committed inputs before keys existed |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and constraints in build/views |
-| `make signoff` | the whole flow from a clean checkout, the RTL-to-netlist check alone, the sign-off command, the IR stand-in and the own checks |
-| `make ir-standin` | the power and ir checks with the locked zero macro powers left out |
+| `make signoff` | the whole flow from a clean checkout, the views and their read-back, the RTL-to-netlist check alone, the mutant check, the rest of the sign-off command with `--record`, and the own checks |
 | `make own-checks ODB=...` | unit benches, netlist simulations and physical checks on one database |
 | `make picture PICTURE_ODB=... PICTURE_PNG=...` | a picture of a database for the run records |
 | `make -j 2 ci` | the CI: function checks, and the flow through global placement with its checks and `signoff --early` |
