@@ -90,10 +90,50 @@ foreach net [$block getNets] {
 # Nets that the repairs change have no extracted wire until the route below. Read from SPEF alone, their load was
 # the pins alone (EST-0027), so run 17e's hold repair took the split clock leaves without their wires and missed by
 # 40 ps at FF once they were routed, and the copied clock gates' enable nets reached 600 ps of slew. With placement
-# as the parasitics source, each net that a split or a repair changes is estimated from its Steiner tree when the
-# next repair runs, and every other net keeps its extracted wires. The figures after the route are extracted again.
+# as the parasitics source, each net that a repair changes is estimated from its Steiner tree when the next repair
+# runs, the nets that the splits change are estimated after them (below), and every other net keeps its extracted
+# wires. The figures after the route are extracted again.
 global_route -start_incremental
 est::set_parasitics_src placement
+
+# Estimated signal wires of the split nets at twice the platform's resistance and capacitance per micron
+# The Steiner estimate misses the detours of the crowded middle. On run 21's routed database, the enable net of a
+# copied clock gate (_019385_, five ENA pins behind an AO21x1) was routed over 266 um for a half-perimeter of 101 um
+# and read 803 ps of slew at sign-off, and other long nets of few pins took 2.1 to 2.7 times their half-perimeter.
+# Over the 316 pins above the slew limit at sign-off (SS), the placement estimate at the platform's wire RC gave a
+# median of 0.41 times the extracted slew; at twice that RC the median was 1.02 (tenth percentile 0.61). So the nets
+# that the splits create, and the nets that repair_design then builds or changes, are estimated at twice the wire RC.
+# Timing repair takes the platform's RC again: on run 21's database, a trial with twice the RC throughout re-estimated
+# every net next to a resized cell and took setup from -85.4 to -459.0 ps. Clock nets keep the tree's setting, and
+# every unchanged net its extracted wires.
+# A net that only gains or loses pins in the splits (the enable and scan-enable nets that the clock gates' copies
+# join) keeps its extracted wires, since a pin connected in odb leaves them as they were: on run 21's database the
+# scan-enable net net29913 kept 254.2 ps at its worst pin after its 13 copy pins were added, against 402.3 ps once
+# estimated at twice the RC and 400.3 ps at sign-off. est::estimate_parasitic_net on those nets, after a full
+# estimate and the SPEF read again, gave that 402.3 ps on net29913 but left the enable net _019385_ at its extracted
+# 295.8 ps (603.8 estimated, 803.0 at sign-off) and gave the split net _045381_ no wire at all, so it is not used.
+namespace eval pompano {}
+set eco_wire_factor 2.0
+proc pompano::set_signal_wire_rc {factor} {
+  foreach corner $::env(CORNERS) {
+    set resistance [dict get $::pompano::platform_wire_rc $corner resistance]
+    set capacitance [dict get $::pompano::platform_wire_rc $corner capacitance]
+    utl::info FLW 411 [format "%s: signal wires estimated at %.4g and %.4g per micron, %.1f times the platform's" \
+      $corner [expr {$factor * $resistance}] [expr {$factor * $capacitance}] $factor]
+    set_wire_rc -signal -corner $corner -resistance [expr {$factor * $resistance}] \
+      -capacitance [expr {$factor * $capacitance}]
+  }
+}
+set ::pompano::platform_wire_rc [dict create]
+foreach corner $::env(CORNERS) {
+  set scene [sta::find_scene $corner]
+  set length_ui [sta::distance_ui_sta 1.0]
+  dict set ::pompano::platform_wire_rc $corner resistance \
+    [sta::resistance_sta_ui [expr {[est::wire_signal_resistance $scene] * $length_ui}]]
+  dict set ::pompano::platform_wire_rc $corner capacitance \
+    [sta::capacitance_sta_ui [expr {[est::wire_signal_capacitance $scene] * $length_ui}]]
+}
+pompano::set_signal_wire_rc $eco_wire_factor
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -293,10 +333,52 @@ proc pompano::split_clock_nets {threshold} {
   utl::info FLW 389 "$split clock nets with a sink slew over $threshold ps split, $copies driver copies added"
 }
 
+# The cells whose footprint or place differ from the recorded ones, and the nets that hold a changed or moved pin
+proc pompano::changed_cells {block cells_before} {
+  set changed {}
+  dict for {name state} [cell_states $block] {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+proc pompano::changed_nets {block changed_cells pins_before} {
+  set moved_cells [dict create]
+  foreach name $changed_cells {
+    dict set moved_cells $name 1
+  }
+  set changed_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      lappend pins $inst_name/[[$iterm getMTerm] getName]
+      if {[dict exists $moved_cells $inst_name]} {
+        set moved 1
+      }
+    }
+    set name [$net getName]
+    if {$moved || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
+      lappend changed_nets $net
+    }
+  }
+  return $changed_nets
+}
+
 pompano::split_clock_nets $clock_split_slew
 pompano::split_slow_nets $split_slew $split_loads $split_diameter BUFx6f_ASAP7_75t_L
 
+
+
+
 repair_design -verbose
+pompano::set_signal_wire_rc 1.0
 
 # Setup is repaired to a margin of 30 ps, since the changed nets are estimated here and extracted only after the
 # route: on run 14's database the repair ended at -30.0 ps on pin loads, and the same database, routed and
@@ -305,12 +387,15 @@ set eco_setup_margin [expr {max($::env(SETUP_SLACK_MARGIN), 30)}]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $::env(TNS_END_PERCENT) \
   -max_iterations 200 -skip_last_gasp -skip_gate_cloning -verbose
 
-# Repair hold with the delay cells, as after the tree
-# The margin is zero here: the extracted figures above equal the sign-off command's, and on run 11 the flow's margin
-# of 10 ps made 2,799 endpoints at the fast corner, most of them already met, and 4,368 new cells for the route.
-# Reaching the buffer limit ends hold repair with RSZ-0060, which is reported and passed over.
+# Repair hold with the delay cells, as after the tree, to a margin of 10 ps
+# Every signal net is routed again below, so unchanged nets' wires move too, and the changed nets' wires are
+# estimated at a raised RC, which makes their hold look better than it is. Run 21's ECO ended hold at +0.1 ps at the
+# fast corner with no margin, and its final database read -16.6 ps at sign-off (FF), on 18 scan-in pins behind
+# unbuffered scan wires. On that database 137 endpoints were under 5 ps of hold slack at the fast corner, 822 under
+# 10 and 3,328 under 15. Reaching the buffer limit ends hold repair with RSZ-0060, which is reported and passed over.
+set eco_hold_margin 10
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
-if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 2 -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -verbose} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }
@@ -336,33 +421,9 @@ foreach inst $held {
 check_placement -verbose
 
 # Find the nets whose pins changed or moved
-set cells_after [cell_states $block]
-set changed_cells [dict create]
-dict for {name state} $cells_after {
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-    dict set changed_cells $name 1
-  }
-}
-set changed_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set pins {}
-  set moved 0
-  foreach iterm [$net getITerms] {
-    set inst_name [[$iterm getInst] getName]
-    lappend pins $inst_name/[[$iterm getMTerm] getName]
-    if {[dict exists $changed_cells $inst_name]} {
-      set moved 1
-    }
-  }
-  set name [$net getName]
-  if {$moved || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
-    lappend changed_nets $net
-  }
-}
-utl::info FLW 391 "[dict size $changed_cells] cells and [llength $changed_nets] nets changed"
+set changed_cells [pompano::changed_cells $block $cells_before]
+set changed_nets [pompano::changed_nets $block $changed_cells $pins_before]
+utl::info FLW 391 "[llength $changed_cells] cells and [llength $changed_nets] nets changed"
 
 # Route the changed nets globally
 # The nets that the repairs changed get new guides; every other net keeps the guides of the stage's global route.
