@@ -378,25 +378,24 @@ Coverage
 
 You measure line and branch coverage of the RTL over all runs of the bench with
 ``signoff run signoff/pompano_rtx.toml --only lock,design,bench,coverage``. The bar is 90% of lines and 90% of
-branches, counting each module once however many instances it has. The last run gave these figures, with no
-exclusion in signoff/pompano_rtx.toml:
+branches, counting each module once however many instances it has. The last run (``make function`` on the RTL of
+commit 775e48b) gave these figures, with no exclusion in signoff/pompano_rtx.toml:
 
 ========  ===============  =======  ==================================================================================
 Measure   Covered          Result   Not covered
 ========  ===============  =======  ==================================================================================
-Lines     1,020 of 1,024   99.6%    the two scan_clk processes of occ (``scan_select_q`` and ``arm_q``)
-Branches  465 of 466       99.8%    reg_ring, the ring side waiting in NODE_PENDING while the synchronized acknowledge
-                                    is still high
+Lines     1,143 of 1,143   100%     none, with occ_capture; by the bench alone 99.7%, without the two scan_clk
+                                    processes of occ (``scan_select_q`` and ``arm_q``)
+Branches  521 of 522       99.8%    reg_ring (rtl/reg_ring.sv, line 160), the ring side waiting in NODE_PENDING while
+                                    the synchronized acknowledge is still high; 99.8% by the bench alone
 ========  ===============  =======  ==================================================================================
 
-The occ lines run only on scan_clk edges, which no run of the bench gives. occ_capture, the extra bench, gives them.
-With it, ``signoff run signoff/pompano_rtx.toml --only design,bench,coverage`` passed coverage's three items, and
-reported 99.6% of lines and 99.8% of branches for the bench alone, which is what binds at a release. The reg_ring
-branch needs
-a request frame that ends while the ring still sees the acknowledge of an abandoned access. After a ring reset the
-core side drops that acknowledge within a few core cycles and the ring sees it low about three ring cycles after the
-reset, while a request frame takes six, so no port sequence was found that reaches it. Neither is excluded, because
-the bar holds without them.
+The occ lines run only on scan_clk edges, which no run of the bench gives. occ_capture, the extra bench, gives them;
+the bench alone, which is what binds at a release, reaches 99.7% of lines and 99.8% of branches (the check's notes).
+The reg_ring branch needs a request frame that ends while the ring still sees the acknowledge of an abandoned access.
+After a ring reset the core side drops that acknowledge within a few core cycles and the ring sees it low about three
+ring cycles after the reset, while a request frame takes six, so no port sequence was found that reaches it. Neither
+is excluded, because the bar holds without them.
 
 Mutants
 -------
