@@ -102,16 +102,11 @@ est::set_parasitics_src placement
 # and read 803 ps of slew at sign-off, and other long nets of few pins took 2.1 to 2.7 times their half-perimeter.
 # Over the 316 pins above the slew limit at sign-off (SS), the placement estimate at the platform's wire RC gave a
 # median of 0.41 times the extracted slew; at twice that RC the median was 1.02 (tenth percentile 0.61). So the nets
-# that the splits create, and the nets that repair_design then builds or changes, are estimated at twice the wire RC.
+# that the splits create or change (see below), and the nets that repair_design then builds or changes, are estimated
+# at twice the wire RC.
 # Timing repair takes the platform's RC again: on run 21's database, a trial with twice the RC throughout re-estimated
 # every net next to a resized cell and took setup from -85.4 to -459.0 ps. Clock nets keep the tree's setting, and
 # every unchanged net its extracted wires.
-# A net that only gains or loses pins in the splits (the enable and scan-enable nets that the clock gates' copies
-# join) keeps its extracted wires, since a pin connected in odb leaves them as they were: on run 21's database the
-# scan-enable net net29913 kept 254.2 ps at its worst pin after its 13 copy pins were added, against 402.3 ps once
-# estimated at twice the RC and 400.3 ps at sign-off. est::estimate_parasitic_net on those nets, after a full
-# estimate and the SPEF read again, gave that 402.3 ps on net29913 but left the enable net _019385_ at its extracted
-# 295.8 ps (603.8 estimated, 803.0 at sign-off) and gave the split net _045381_ no wire at all, so it is not used.
 namespace eval pompano {}
 set eco_wire_factor 2.0
 proc pompano::set_signal_wire_rc {factor} {
@@ -373,6 +368,42 @@ proc pompano::changed_nets {block changed_cells pins_before} {
 
 pompano::split_clock_nets $clock_split_slew
 pompano::split_slow_nets $split_slew $split_loads $split_diameter BUFx6f_ASAP7_75t_L
+
+# Renew the signal nets that the splits changed
+# A pin connected in odb leaves its net's extracted parasitics as they were, and repair_design estimates only the
+# nets that are new or that it changes itself. On run 21's database the scan-enable net net29913, which the clock
+# gates' copies joined with 13 SE pins, still read 253.6 ps of slew at its worst pin after repair_design, as before
+# the splits, against 402.3 ps estimated at twice the RC and 400.3 ps at sign-off; the enable net _019385_ of the
+# copied gate _159625__part3 read 295.8 ps (603.8 estimated, 803.0 at sign-off), and the net _045381_ that a split
+# gave buffers 285.2 ps (555.0 estimated). est::estimate_parasitic_net on such nets left some as they were and gave
+# others no wire. So each signal net that the splits changed or moved, other than a port's, is made anew under its
+# own name: its pins move to a new net and the old one, with its extracted wires and guides, is destroyed. repair_design
+# then estimates it with the nets that the splits created, and the global route below routes it.
+proc pompano::renew_net {net} {
+  set block [ord::get_db_block]
+  set name [$net getName]
+  set fresh [odb::dbNet_create $block ${name}_eco_renewed]
+  $fresh setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  if {![$fresh rename $name]} {
+    utl::error FLW 412 "net $name could not take its name back"
+  }
+}
+
+set renewed 0
+foreach net [pompano::changed_nets $block [pompano::changed_cells $block $cells_before] $pins_before] {
+  if {![dict exists $pins_before [$net getName]] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0
+      || [$net isDoNotTouch] || [pompano::is_clock_net $net]} {
+    continue
+  }
+  pompano::renew_net $net
+  incr renewed
+}
+utl::info FLW 413 "$renewed signal nets that the splits changed made anew, to be estimated from placement"
 
 
 
