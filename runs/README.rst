@@ -54,6 +54,8 @@ Run    Stage reached             Commit          WNS (ps)   TNS (ps)     Hold (p
 20     detailed routing          e1dfa37         -          -            -          -         0       -
 21     global routing, repaired  b397e58         -9.8       -13          -          426       -       -
 21     ECO routed from guides    b397e58         -167.2     -3,035       -16.6      -         0       -
+22     global routing, repaired  2d16320         -8.2       -8           -          99        -       -
+22     ECO routed from guides    2d16320         -351.5     -22,320      -263.4     -         0       -
 =====  ========================  ==============  =========  ===========  =========  ========  ======  ============
 
 Records:
@@ -100,3 +102,5 @@ Records:
   M9 straps at 10.8 um
 * ``21_held_entry_acks.rst``: the held-entry acknowledgment RTL and the scan_clk fixes from synthesis to GDS, and the
   sign-off command's timing groups in every mode and corner on its final database
+* ``22_held_entry_rto.rst``: the held-entry rto RTL from synthesis to GDS with the ECO that makes its changed nets
+  anew, and the sign-off command's slack and electrical groups on its final database, worse than run 21's
