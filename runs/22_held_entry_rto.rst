@@ -142,8 +142,8 @@ The layout is worse than run 21's, and the ECO is the cause:
   and the nine pending capacitance rows were removed.
 * Hold: -254.7 to -263.4 ps at the scan-in pin of u_conn_table.acked[25][22] (26, 49 and 101 endpoints at SS, TT and
   FF), whose clock arrives at 657.0 ps. Minimum pulse width misses by 200.3 ps at SS at u_conn_table.acked[26][18]/CLK.
-* Why the nets that the ECO made anew came out of the incremental global route and the route from the kept guides
-  with such loads (85.9 fF on net28689 for five pins) was not traced.
+* The nets that the ECO changed came out of its incremental global route and its route from the kept guides with long
+  wires (below); why was not traced.
 
 check-clock-tree on 6_final.odb with its SPEF, one session a mode, SS:
 
@@ -164,9 +164,10 @@ capture   scan_clk at clk_ring registers  283.9 ps   20.4 ps
 
 An OpenSTA session on 6_final.odb with its SPEF (flow constraints, slow corner) traced the latest clk_core sink,
 u_conn_table.acked[25][22]: clk_core_tap_92 (BUFx16f, 18 loads, 105.1 fF) at 323.0 ps, then the clock gate
-_160357__part1 at 649.4 ps, 326.4 ps later. The ECO's leaf split had moved that gate from (132.8, 78.8) to
-(129.5, 68.0) um and given it a copy; the split of the arc's 326.4 ps between the tap's wire and the gate was not
-read.
+_160357__part1 at 649.4 ps, 326.4 ps later: 270.0 ps of wire delay to its CLK pin, which the edge reaches with
+810.1 ps of slew, and 56.4 ps in the gate. The ECO's leaf split had moved that gate from (132.8, 78.8) to (129.5, 68.0)
+um and given it a copy, so the tap's net was routed again; in 6_final.def it runs over 372 um, and the enable net
+net28689 of the same gate's parts over 420 um for six pins.
 
 The clocks group was started beside the slack run and stopped for time. The views, the RTL-to-netlist check,
 gate-level simulation, DRC, LVS, routing, antenna, power, ir, crossings, structure, mutants and the rest of the

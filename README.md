@@ -19,9 +19,9 @@ and repairs hold to a 10 ps margin. The commits after 2d16320 change documents, 
 
 Run 22's final database is worse than run 21's and is not a sign-off candidate. Its clk_core tree reads 657.0 ps of
 insertion and 326.5 ps of skew at SS (run 21: 436.6 and 104.2): the latest sinks sit behind the clock gate
-_160357__part1, which the ECO's leaf split moved by 14 um, and which reads 326.4 ps from its tap's output to its gated
-clock on the extracted wires. Setup (-351.5 ps at SS) and slew (209 pins, worst 2,568 ps) miss at the enable and
-scan-enable nets that the ECO made anew (85.9 fF on one enable net of five pins). Neither cause is traced further.
+_160357__part1, which the ECO's leaf split moved by 14 um: 270.0 ps of wire delay on the tap's net, which the ECO
+rerouted over 372 um, reach its CLK pin with 810 ps of slew. Setup (-351.5 ps at SS) and slew (209 pins, worst 2,568 ps) miss at the enable and
+scan-enable nets that the ECO made anew (85.9 fF on one enable net of five pins). Why the ECO's routes of those nets came out so long is not traced further.
 The routed rows below come from the sign-off command's slack and electrical groups on that database (func, shift and
 capture at SS, TT and FF; 2,225 s); the clocks group, the views, gate-level simulation, DRC, LVS, routing, power and
 ir and the rest of the command have not run on it.
@@ -48,7 +48,7 @@ centre band, and the clk_tx region at the south end of the west edge.
 | Hold, routed, extracted | met in every mode and corner | every mode: -254.7, -256.5 and -263.4 ps at SS, TT and FF (26, 49 and 101 endpoints), worst at the scan-in pin of u_conn_table.acked[25][22], clocked at 657.0 ps behind clock gate _160357__part1; tx outputs in shift -20.9, -16.6 and -14.7 ps; minimum pulse width -200.3 ps at SS at u_conn_table.acked[26][18]/CLK in func and capture (run 21: -1.7, +1.1 and -16.6 ps) | `signoff run --only lock,design,corners,parasitics,slack,electrical` on run 22's final database (commit 2d16320); register figures from its slack items |
 | Clock-pin slew | at most 60 ps at TT | not run on run 22 (the clocks group was stopped for time); on run 21: 5 pins over in every mode, worst 112.2 ps at u_occ_core.scan_select_q (an OCC control flop) | sign-off command's clocks group on run 21's final database |
 | Slew, capacitance | at most 320 ps; Liberty | 209 pins over at SS, 172 at TT, 173 at FF, the same in every mode; at SS 90 are clock gates' ENA pins and 66 their SE pins, worst 2,568 ps at the SE pin of an ECO copy; capacitance met at every corner (run 21: 316 pins at SS, worst 803 ps; capacitance 2 pins over) | `signoff run --only lock,design,corners,parasitics,slack,electrical` on run 22's final database (commit 2d16320) |
-| Insertion delay, OCC included | at most 350 ps a domain | Run 22's final database, extracted, SS: func 657.0 (clk_core), 201.6 (clk_tx), 277.8 (clk_ring), 103.5 (scan_clk at the OCC control flops); shift (scan_clk) 715.4 at the clk_core registers, 216.8 at clk_tx, 283.9 at clk_ring; capture as func, with 283.9 for scan_clk at clk_ring. clk_core's latest sinks sit behind clock gate _160357__part1, which reads 326.4 ps from its tap to its gated clock after the ECO moved it. At its tree (placement estimates): 396.1 for clk_core in func, 456.2 for scan_clk at the clk_core registers in shift (run 21's final database: 436.6 and 489.0) | check-clock-tree, one session a mode on run 22's 6_final.odb with its SPEF, and on its 4_cts.odb |
+| Insertion delay, OCC included | at most 350 ps a domain | Run 22's final database, extracted, SS: func 657.0 (clk_core), 201.6 (clk_tx), 277.8 (clk_ring), 103.5 (scan_clk at the OCC control flops); shift (scan_clk) 715.4 at the clk_core registers, 216.8 at clk_tx, 283.9 at clk_ring; capture as func, with 283.9 for scan_clk at clk_ring. clk_core's latest sinks sit behind clock gate _160357__part1, whose tap net the ECO routed again over 372 um (270.0 ps of wire, 810 ps of slew at its CLK pin). At its tree (placement estimates): 396.1 for clk_core in func, 456.2 for scan_clk at the clk_core registers in shift (run 21's final database: 436.6 and 489.0) | check-clock-tree, one session a mode on run 22's 6_final.odb with its SPEF, and on its 4_cts.odb |
 | Skew | at most 80 ps a domain | Run 22's final database: 326.5 (clk_core, and scan_clk at its registers in shift), 34.5 (clk_tx), 20.4 (clk_ring) in every mode; 42.8 at the OCC flops in func. At its tree: 56.5, 27.7, 21.6 (run 21's final database: 104.2 for clk_core) | as above |
 | RTL to netlist | equal | not run on run 22; on run 21's final netlist (the RTL before the rto change): equal, 7 of 7 items, 16 of 54,106 compare points on 20,000 random cycles | rtl check alone on run 21, 1,583 s |
 | IR drop | at most 3% a rail | not run on a layout of this RTL; the power and ir checks now take the locked limits as they stand. VDD 2.30%, VSS 2.14% on run 08's database with the new grid (estimates), through the stand-in target that commit f075926 and earlier had (`make ir-standin`) | runs/ir_grid.rst |
@@ -81,7 +81,7 @@ Open (each with its figure in signoff/pending):
 
 * No layout of this commit's RTL has been through the whole sign-off command. Run 22 is this RTL's only layout, and its
   clk_core tree is broken at one ECO-moved clock gate (Status). The next step is the ECO stage again on run 22's routed
-  database, once that gate's 326.4 ps is traced, then the whole command with `--record`, the views, the OCC pulse
+  database, once the long routes of the nets that it changes (the tap's net above, 372 um) are understood, then the whole command with `--record`, the views, the OCC pulse
   simulation and the own checks. `make signoff` has not run from a clean checkout since run 08, and runs/signoff.csv
   still holds run 07's figures.
 * Slew, capacitance, setup and hold on run 22 are given in the table above with its misses; each miss has its row in
