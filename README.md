@@ -99,8 +99,8 @@ Open (each with its figure in signoff/pending):
   the synthesized OCC with the 3 ns waveform, and was not run on a final netlist of this RTL.
 * The hand-off views, the integration notes' figures and the OCC pulse figures still come from runs 17e and 14e.
 
-The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit 2c624fc with an empty HOME in 1,515 s; the
-commit after it changes this paragraph only.
+The CI (`.ci/run`, `make -j 2 ci`) passed on a clean clone of commit 2d16320 with an empty HOME in 1,593 s; the
+commits after it change documents, run records, pending rows and this paragraph only.
 
 ## Running it
 
